@@ -1,0 +1,25 @@
+// ===========================================================================
+// fakeram7_256x32.sv  Simulation model of the fakeram7_256x32 macro
+// ===========================================================================
+
+module fakeram7_256x32 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [7:0]     addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] mem [0:255];
+
+  // A write replaces the word, and the read port shows the old word.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
