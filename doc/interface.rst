@@ -84,7 +84,8 @@ Every transfer must be 32 bits wide and aligned (``ahb_hsize`` = 2,
 ``ahb_haddr[1:0]`` = 0); any other ends in ERROR. An ERROR response takes
 two cycles, as AHB-Lite specifies. Address bits 31 to 20 are not decoded.
 Writes to core registers and to memories are posted: they are answered when
-they enter the crossing FIFO, and wait only while it is full. Reads of core
+they enter the crossing FIFO, and wait while it is full or the crossing is
+resetting. Reads of core
 registers and memories wait until the data has returned from the core.
 
 3. Registers
@@ -115,6 +116,15 @@ Offset  Name          Side   Access  Reset       Fields
 0x02C   ``STEP_MAX``  core   RO/WC   0           longest step in ``clk``
                                                  cycles; any write clears
 ======  ============  =====  ======  ==========  ==============================
+
+Bits outside the listed fields read as zero and ignore writes. A write of
+any value to ``STATUS`` clears ``TLAST_ERR`` where bit 3 is set and is
+otherwise ignored. ``RUN`` is set from the start of an utterance's clear to
+the end of its last step, ``CLEARING`` while any clear runs, and ``STEP``
+keeps the last step number between utterances. A change of ``SEED`` or a
+``REQ_*`` register during an utterance takes effect from a later step, but
+from which one is not specified, so software changes them only while
+``IDLE`` is set.
 
 ``ENABLE`` lets the scheduler start utterances. Clearing it lets the
 utterance in progress finish and starts no new one. ``IDLE`` is set while
@@ -162,12 +172,16 @@ AHB memory access while a step runs, or    ERROR, decided on the ``hclk``
 while the scheduler is not idle            side; the memory is unchanged
 AHB memory write accepted just before an   executed before the utterance's
 utterance starts                           first command (fence, spec 7.4)
-AHB write to ``CTRL``, ``SEED`` or a       takes effect when the command
-``REQ_*`` register during an utterance     leaves the FIFO; ``SEED`` and
-                                           ``REQ_*`` are read by the core at
-                                           each use, so a change during an
-                                           utterance changes later draws and
-                                           rows of it
+AHB write to ``SEED`` or a ``REQ_*``       takes effect from a later step;
+register during an utterance               which one is not specified
+AHB write to ``CTRL`` in the cycle the     order free: the utterance either
+scheduler starts an utterance              starts or waits for ``ENABLE``
+AHB write to ``HWM`` or ``STEP_MAX`` in    the write clears first, so the new
+the cycle a new level or step ends         level or step is kept
+W1C write of ``TLAST_ERR`` in the cycle    the new event wins, the bit stays
+a misplaced ``feat_tlast`` sets it         set
+AHB store write accepted before a clear    executed before the clear (fence),
+                                           then cleared with the stores
 AHB read of ``STEP``, ``STATUS`` or        the value at the cycle the read
 ``HWM`` during a step                      command leaves the FIFO
 Two AHB writes to one register             applied in order

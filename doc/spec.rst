@@ -32,7 +32,8 @@ most 12,000 cycles, 27 times real time.
 -----------
 
 Every weight, activation and vector element is a signed 8-bit integer.
-Accumulators are 25 bits wide. The helper functions below are used
+Accumulators are 25 bits wide and wrap in two's complement; a row that
+cannot overflow needs no more than 512 blocks of full-scale products. The helper functions below are used
 throughout.
 
 .. code-block:: text
@@ -90,7 +91,8 @@ coarse and fine layers are ``requant(acc)``.
 
 An utterance of *M* frames has *N* = 30 *M* elements in every subtensor.
 It takes *N* + 56 steps, numbered *s* = 0 to *N* + 55 from the start of
-the utterance. At step *s* subtensor *k* computes its element
+the utterance. An utterance holds at most 2,000 frames, so every step
+number fits in 16 bits. At step *s* subtensor *k* computes its element
 *n* = *s* - 8 *k*, and lane *k* is active when 0 <= *n* < *N*. Every value
 that a step produces for an inactive lane is zero: layer outputs, hidden
 state, context, features, logits and drawn bytes. The hidden state of every
@@ -156,8 +158,8 @@ and G[u] = round(16 ln(1 / ln(64 / (u + 0.5)))), which is the table below
 Because the noise depends only on these indices, the drawn byte is
 independent of the order in which logits arrive. The 16-bit sample of lane
 *k* is ``{c ^ 8'h80, f}``, that is (*c* - 128) * 256 + *f* in two's
-complement. The fine layer's coarse column holds ``c ^ 8'h80`` read as a
-signed byte. An inactive lane draws *c* = *f* = 0 and its coarse column is
+complement. The fine layer's coarse column (``s0`` word 145) holds, in byte *k*,
+``c ^ 8'h80`` of lane *k* read as a signed byte. An inactive lane draws *c* = *f* = 0 and its coarse column is
 zero.
 
 2.7 Output order
@@ -190,7 +192,8 @@ Phase   Action
 ======  ==========================================================
 
 Between steps, and while the scheduler waits, it issues ring reads for the
-PCM unfolder. Before the first step of an utterance it clears the stores
+PCM unfolder, never inside a step's phases. The scheduler clears the
+stores after each core reset and again before each utterance. Before the first step of an utterance it clears the stores
 (``CLEAR``, section 4.6).
 
 A step *s* starts only when all of the following hold:
@@ -288,7 +291,13 @@ weights are all zero fills unused slots. Row *i* of row group *g* in tile
 *k* is output row 32 *k* + 4 *g* + *i* of the conditioning, coarse and fine
 layers, and hidden unit 64 *k* + 4 *g* + *i* of the GRU.
 
-A 10-bit column selects a vector word as the table below gives. The hidden
+A 10-bit column selects a vector word as the table below gives. The
+conditioning layer must not name ``s1`` (columns 512 to 767), which it
+is writing, and the result of such a weight is undefined. ``s0`` word 145
+holds the coarse byte word of the previous step (zero at step 0) until the
+coarse draw of the step writes it, so the coarse layer sees the previous
+step's and the fine layer this step's. A weight memory that breaks the
+layout of this section gives undefined results. The hidden
 buffer is buffer *s* mod 2 for the conditioning layer and the GRU, and
 buffer (*s* + 1) mod 2, the state just computed, for the coarse and fine
 layers.
@@ -351,7 +360,13 @@ per-cycle trace at the ports unchanged.
 
 Each vector store has one port. In a cycle its users are served in the
 order: clear, bus write, post-processor read, read request, sequencer read.
-A user that loses waits one cycle. ``CLEAR`` writes zero to every word of
+A user that loses waits until it is served. The ring's users in the same
+order are: clear, bus write (model load), the ``SAMPLE`` write, the context
+reader, ``RING_READ`` and read requests. The weight stores are written by
+WGT beats and read by read requests only while the scheduler is idle, and
+by the sequencer only during a layer, so those never meet. No store beat
+reaches a tile during ``CLEAR`` because the scheduler waits for its
+barrier. ``CLEAR`` writes zero to every word of
 the six vector stores and the ring, all in parallel (256 cycles), then
 writes the constant word, and resets the ring's element count.
 
@@ -372,7 +387,11 @@ port is registered on the tile side.
 ---------
 
 Every transfer between units is a beat of 64 data bits and a 20-bit tag.
-The tag fields are given in the table below.
+The tag fields are given in the table below. Bit numbers of the address in
+section 5.2 are bits of the 12-bit address field, which is tag bits 12:1.
+``rb_tx_valid`` and ``rb_rx_valid`` are high exactly when a beat is sent;
+a valid beat never has kind 0. Fields that a kind does not use are zero.
+Tiles send LOGIT, RDATA and RING beats with destination 8.
 
 =======  ===========  ================================================
 Bits     Field        Meaning
@@ -459,9 +478,24 @@ tile receive register                  4
 vector store write                     5
 =====================================  =====
 
-Each tile reports its output FIFO level (``rb_level``, 0 to 8) from a
-register. In the base revision the top records each tile's highest level in
-the ``HWM`` register.
+After reset tile 0 comes first.
+
+Each tile reports its output FIFO level (``rb_level``, 0 to 8: the beats
+held in its output FIFO, not counting the transmit register) from a
+register. The top registers the levels again, so the arbiter sees a level
+one cycle old. In the base revision the top records each tile's highest
+level in the ``HWM`` register.
+
+5.4 Revision with level priority
+--------------------------------
+
+The second revision changes one rule of the arbiter: a requesting tile
+whose level, as the top has registered it, is 6 or more (three quarters of
+the FIFO) wins ahead of the rotating order. Several such tiles share by
+the same rotating priority, and the pointer moves as before. The grant
+still follows the request by one cycle. Nothing else changes: the tile,
+the ``HWM`` register and ``ID`` stay as they are, and the drawn bytes are
+the same in both revisions because the arrival order is free.
 
 6. Top units
 ============
@@ -492,7 +526,7 @@ gives the drawn bytes. The coarse draw is sent as the coarse byte word to
 
 The PCM unfolder holds a 16-entry FIFO. It requests a group of eight ring
 reads (element *n* of every ring, one RING_READ command) only when the FIFO
-has room for all eight, and group *n* only after step *n* + 56 has ended.
+has room for all eight, counting the reads already requested, and group *n* only after step *n* + 56 has ended.
 It places each RING beat by its source tile and sends the samples in order
 of *t* on ``pcm_tdata``.
 
@@ -500,8 +534,9 @@ of *t* on ``pcm_tdata``.
 -----------------------
 
 The scheduler runs the utterances and steps of section 3, counts the
-longest step in ``STEP_MAX`` (from its ``STEP`` command to the end of its
-``SAMPLE`` phase) and stalls on back-pressure. It clears the stores after
+longest step in ``STEP_MAX``, in ``clk`` cycles from the cycle in which the
+step's ``STEP`` command enters the top's transmit register to the cycle in
+which the barrier after its ``SAMPLE`` command ends, and stalls on back-pressure. It clears the stores after
 each core reset and before each utterance.
 
 7. Clocks, resets and the AHB crossing
@@ -552,22 +587,29 @@ with Gray pointers. Read data returns by a request and acknowledge
 handshake. Every crossing path is bounded by a maximum delay of 1.0 ns.
 
 The crossing is reset by either reset, and never clears a pointer while
-the far side could read it. The ``hclk`` side leads:
+the far side could act on it. The ``hclk`` side leads:
 
-1. When ``hresetn`` is low, or the core's reset is seen through its
-   synchronizer, the ``hclk`` side stops pushing and raises its reset
+1. While ``hresetn`` is low, and whenever the core's reset is seen through
+   its synchronizer, the ``hclk`` side stops pushing and raises its reset
    request towards the core.
-2. The core side holds its read pointer at zero and pops nothing while the
-   request or its own reset is seen, and returns an acknowledge.
-3. On the acknowledge the ``hclk`` side clears its write pointer and its
-   read-data handshake.
-4. Once both resets are released the ``hclk`` side drops its request. The
-   core side leaves hold when it sees the request low, and drops its
-   acknowledge.
+2. The core side holds while its own reset is asserted, from the release
+   of its own reset until it has seen the request rise and fall, and while
+   it sees the request. In hold it pops nothing, clears its read pointer
+   and its side of the read-data handshake, and drives its acknowledge
+   high.
+3. When the ``hclk`` side sees the acknowledge it clears its write pointer
+   and its side of the read-data handshake.
+4. When the core's reset is no longer seen, the ``hclk`` side drops its
+   request. The core side leaves hold when it sees the request low, and
+   drops its acknowledge.
 5. The ``hclk`` side starts pushing again when it sees the acknowledge low.
 
-While the core's reset is seen, core-bound accesses end in ERROR. During
-steps 1 to 5 otherwise they wait (``ahb_hreadyout`` low) until step 5.
+A read abandoned by either reset is never answered. Entries that are in
+the FIFO when the crossing reset begins are dropped, so a posted write
+answered shortly before a reset may be lost. While the core's reset is
+seen, core-bound accesses end in ERROR; during steps 1 to 5 otherwise they
+wait (``ahb_hreadyout`` low) until step 5. With both clocks running the
+handshake takes at most 20 ``hclk`` cycles after the later reset release.
 
 7.4 Memory window
 -----------------
@@ -581,10 +623,14 @@ time every memory command accepted before the close has been executed. When
 the scheduler returns to idle it withdraws the request and the window opens
 again.
 
-After ``hresetn`` the ``hclk`` side takes a request that is already raised
-as a new one: it keeps the window closed and pushes a fence once the
-crossing runs again. A fence that the core is not waiting for has no
-effect.
+The window is closed after either reset. It opens only when the crossing
+runs (step 5 of section 7.3) and the request is seen low. After
+``hresetn`` the ``hclk`` side takes a request that is already raised as a
+new one: it keeps the window closed and pushes a fence once the crossing
+runs again. A fence that the core is not waiting for has no effect.
+``STATUS.IDLE`` reads 1 only while the scheduler is idle and the core has
+seen the window open, so a master that reads it set can access the
+memories.
 
 8. Registers
 ============

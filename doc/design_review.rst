@@ -1,0 +1,234 @@
+.. ===========================================================================
+.. design_review.rst  Review findings, fixes and covering checks
+.. ===========================================================================
+
+=========================
+Inanga-VOC design review
+=========================
+
+1. Review
+=========
+
+The plan of Inanga-VOC was reviewed against the requirements before design
+work began, by working concrete cases through it: ordinary operation,
+limits, errors and mode changes, and the budgets. The plan was fixed and
+the fixed plan was reviewed again. Every finding below held for the plan
+it was raised against and is fixed in the specification.
+
+Fixes refer to sections of *Inanga-VOC vocoder block* (spec),
+*Inanga-VOC interface* (interface) and *Inanga-VOC implementation*
+(implementation). A test named ``test=NAME`` is a run of the top-level
+testbench, named by its plusargs. A check that does not exist yet is
+marked planned and is listed in ``tb/pending``.
+
+Severity is serious where the block would compute wrong speech, lose or
+corrupt data, or miss a target, and lesser otherwise.
+
+2. Findings
+===========
+
+The findings of the first review are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The fourth row of a row group reached the stores 16 to 17 cycles
+       after its last accumulation, against 14, because the GRU update
+       had only two stages.
+     - serious
+     - Six-stage post-processor, same latency in every layer, request
+       raised one cycle early, FIFO bypassed when empty. The fourth row
+       is written at cycle 13 (spec 4.5, 5.3).
+     - RTL assertion in the tile on every row of every layer, in every
+       run, with cycles lost to arbitration taken out.
+   * - DR2
+     - The drawn byte depended on the order in which logits arrived, so
+       the ECO's grant order or a per-beat noise generator changed the
+       speech.
+     - serious
+     - Noise from seed, step, draw, lane and logit index; ties go to the
+       lower index (spec 2.6).
+     - Every run compares PCM with the model, ``test=uneven`` with
+       uneven tile loads; the ECO revision's runs (planned).
+   * - DR3
+     - A 16-bit tag could not address weight word 1,535 of tile 5, high
+       half.
+     - serious
+     - 20-bit tag with a 12-bit address field (spec 5.1).
+     - ``test=registers`` loads and reads back the first and last word of
+       every store of every tile.
+   * - DR4
+     - A reset of one domain alone corrupted the AHB crossing: the core
+       replayed or ran stale commands, and a pointer cleared in flight
+       was sampled as a value that never existed.
+     - serious
+     - Crossing reset by either reset through a handshake; core-bound
+       accesses end in ERROR while the core is in reset (spec 7.2, 7.3).
+     - ``test=resets``; ``test=sweep`` (two seeds) asserts each reset in
+       every cycle of a crossing transfer at its minimum length.
+   * - DR5
+     - The first AHB transfer after ``hresetn`` met registers still held
+       by a synchronizer and was lost but answered OKAY.
+     - serious
+     - The ``hclk`` logic resets directly from ``hresetn``, which the
+       fabric releases on an ``hclk`` edge (spec 7.2).
+     - ``test=sweep`` presents a register and a memory access in the
+       first cycle after each reset.
+   * - DR6
+     - SRAM contents survived reset, and lanes not yet started drifted
+       through their biases.
+     - serious
+     - CLEAR after each core reset and before each utterance; lane-active
+       mask in model and RTL (spec 2.3, 4.6, 6.4).
+     - ``test=backtoback``; ``test=resets`` repeats an utterance after
+       ``rst_n`` in mid-utterance; ``test=registers`` leaves data in the
+       stores for the clear to remove.
+   * - DR7
+     - From a random start, a pointer behind a closed clock gate kept its
+       value through reset and random beats were broadcast.
+     - serious
+     - Every clock-gate wrapper opens its gate while its domain's reset
+       is asserted (implementation 3.4).
+     - ``test=sweep`` from random register values; sign-off's gate-level
+       runs from random starts.
+   * - DR8
+     - Four chains of 1,000 flops could not hold a tile's 5,186 flops.
+     - serious
+     - Eight chains of at most 1,000 flops a tile (implementation 6.1,
+       interface 1.1).
+     - Scan shift simulation through every chain (planned); CI floorplan
+       and scan check of chain count and length.
+   * - DR9
+     - Scan flops alone took 1,892 um2 of 3,100 um2 of cells, so a
+       171 by 168 um tile started at 58 to 60.5%.
+     - serious
+     - About 4,000 um2 of cells, tile about 176 by 173 um, top about 756
+       by 378 um; outline set from the first synthesis with W = H + 3 um
+       (implementation 1.1, 2.1).
+     - CI floorplan check of 56% starting utilization, 2:1 top and
+       channel widths.
+   * - L1
+     - A registered request cannot see a grant in flight, so a tile's
+       last beat earned an empty grant.
+     - lesser
+     - The tile lowers its request when a grant in flight covers its last
+       beat (spec 5.3).
+     - RTL assertion that every grant finds a beat, in every run.
+   * - L2
+     - Bus writes met sequencer reads on single-port stores.
+     - lesser
+     - Fixed port order, the read waits; conditioning outputs in a store
+       of their own (spec 4.2, 4.6).
+     - ``test=workload`` against the model; RTL assertion on the
+       post-processor's reads.
+   * - L3
+     - The output FIFO could overflow with six rows in the post-processor.
+     - lesser
+     - The MAC array stalls first, counting those rows (spec 4.4).
+     - ``test=uneven`` and ``test=stalls`` with PCM held back at random;
+       RTL assertion on FIFO overflow.
+   * - L4
+     - Memory accesses during a step, unmapped addresses and sub-word
+       writes had no defined answer.
+     - lesser
+     - ERROR, decided on the ``hclk`` side (interface 2, 4, 5.1).
+     - ``test=registers``.
+   * - L5
+     - Scan shift could write the stores.
+     - lesser
+     - The SRAM wrappers hold ``ce_in`` low in scan mode
+       (implementation 6.2).
+     - Scan shift simulation (planned).
+   * - L6
+     - The ECO rule did not say how several full tiles share, nor how old
+       the level is.
+     - lesser
+     - Same rotating priority among them; the level is one cycle old
+       (implementation 7).
+     - The ECO revision's runs (planned).
+   * - L7
+     - The request to grant loop might not keep a fixed 150 ps of slack.
+     - lesser
+     - Reserve of the ECO arbiter's measured extra delay plus 30 ps, held
+       by a flow-only constraint (implementation 5.4).
+     - Base top's routed timing at SS.
+   * - L8
+     - The PCM unfolder could request more ring reads than its FIFO held.
+     - lesser
+     - Requests a group only when the FIFO has room; one sample a ring
+       word (spec 4.2, 6.3).
+     - ``test=stalls``, ``test=uneven`` and ``test=backtoback`` with
+       random and held ``pcm_tready``.
+   * - L9
+     - The feature and PCM port registers stand 700 um apart and must
+       both lie within sign-off's window of the mean clock arrival.
+     - lesser
+     - Clock entry at the middle channel and equal tree paths to both
+       ends of the spine (implementation 3.1, 3.2).
+     - Sign-off clock check of port registers.
+   * - L10
+     - Scheduler control on separate wires would overfill the spine
+       (about 280 wires on about 440 tracks).
+     - lesser
+     - Commands and status travel as bus beats; ``ctl_*`` and ``sts_*``
+       stay within 8 wires a tile (spec 4.7, implementation 2.3).
+     - Top's global route congestion report.
+
+The findings of the review of the fixed plan are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The clear for the next utterance erased samples in the rings that
+       the PCM unfolder had not yet read.
+     - serious
+     - The next utterance starts only after the unfolder has received
+       the last ring read of the previous one (spec 3).
+     - ``test=backtoback`` with slow PCM across the boundary.
+   * - R2
+     - Context samples were undefined for lanes that stand at different
+       steps of the wavefront.
+     - serious
+     - Context index rule by ring, lane and delay (spec 2.4).
+     - Every run against the model, ``test=workload`` first.
+   * - R3
+     - A memory write answered OKAY could land in a running step.
+     - serious
+     - The ``hclk`` side closes the memory window and sends a fence
+       before the scheduler leaves idle (spec 7.4, interface 5.1).
+     - ``test=registers`` writes memory as an utterance starts.
+   * - R4
+     - ``hresetn`` alone could clear the write pointer while the core
+       read it, so the core ran an old command.
+     - serious
+     - Reset handshake that never clears a pointer while the far side
+       can read it (spec 7.3).
+     - ``test=sweep`` and ``test=resets`` with ``hresetn`` alone.
+   * - R5
+     - The ECO slack reserve covered few request-to-grant pairs and none
+       of the level-to-grant paths.
+     - serious
+     - Reserve on all 64 pairs, and ``rb_level`` held to the same bound
+       by a flow-only constraint (implementation 5.4).
+     - Base top's routed timing at SS; the ECO revision's sign-off.
+   * - R6
+     - Nothing ended an utterance, and ``feat_tlast`` had two meanings.
+     - serious
+     - ``feat_tlast`` only on the fifth beat of the last frame; on any
+       other beat it is ignored and sets ``TLAST_ERR`` (spec 6.1).
+     - ``test=registers`` (``feat_tlast`` on beat 2);
+       ``test=backtoback`` ends each utterance by ``feat_tlast``.

@@ -1,0 +1,535 @@
+.. ===========================================================================
+.. implementation.rst  Floorplan, clocks, power, budgets, test and integration
+.. ===========================================================================
+
+=============================
+Inanga-VOC implementation
+=============================
+
+Inanga-VOC is built in ASAP7 as two hardened levels. The tile ``voc_tile``
+holds 13 SRAMs and about 23,000 cells and is placed eight times. The top
+``inanga_voc`` holds the result bus centre, the scheduler, the sampler, the
+frame buffer, the PCM unfolder and the AHB-Lite slave in about 16,500 cells
+of its own. In all the block has about 200,000 placed cells and 104 SRAMs.
+Its function is specified in *Inanga-VOC vocoder block* and its ports and
+registers in *Inanga-VOC interface*. The sizes below are the plan's
+estimates; cell counts, areas, slack and drop as built are recorded with
+the runs that produced them.
+
+1. Tile floorplan
+=================
+
+1.1 Outline
+-----------
+
+The tile's SRAM area follows from the kit's macro sizes, as the table below
+gives.
+
+===========  ===================  ===============  =====  ===========
+Store        Macro                Size (um)        Count  Area (um2)
+===========  ===================  ===============  =====  ===========
+weights      fakeram_256x128      16.72 x 84.00    6       8,426.9
+vectors      fakeram_256x64       16.72 x 42.00    6       4,213.4
+fold ring    fakeram7_256x32       8.36 x 42.00    1         351.1
+total                                              13     12,991.4
+===========  ===================  ===============  =====  ===========
+
+The plan's standard-cell area is about 4,000 um2: 5,200 scan flops at
+0.3645 um2 (1,895 um2) and about 18,000 other cells. At the starting
+utilization of 56%, counted as SRAM and standard-cell area over the
+outline, the tile needs
+
+.. code-block:: text
+
+   A = (12,991 + 4,000) / 0.56       = 30,341 um2
+   W = H + 3 um,  H (H + 3) = A      ->  H = 172.7 um,  W = 175.7 um
+
+The height is then rounded up to a multiple of 8.64 um, the least common
+multiple of the row height (0.27 um) and the M6 pitch (0.064 um), and the
+width is kept at exactly H + 3 um:
+
+.. code-block:: text
+
+   H = 172.8 um   (640 rows, 2,700 M6 pitches)
+   W = 175.8 um   (3,662.5 M5 pitches)
+   utilization = 16,991 / 30,378 = 55.9%
+
+The half M5 pitch is intended. The kit's M5 tracks start 0.012 um from the
+origin, so a copy mirrored about the y axis has its M5 pins on the top's
+tracks only when the width is an odd number of half pitches. The rule
+W = H + 3 um is what keeps the top at 2:1 (section 2.1).
+
+The outline is set from the first synthesis's cell area by the same rule.
+The height is the smallest multiple of 8.64 um that gives at most 56% and
+leaves room for a column of two weight SRAMs (168 um) with its halos. The
+CI floorplan check holds the placed tile to this utilization.
+
+1.2 Macro placement
+-------------------
+
+The SRAMs stand upright in five columns of 16.72 um, with their pins on
+the left edge on M4, so each is placed R0 or MY. Three columns of weight
+SRAMs (two a column, 168 um) lie west of a central logic channel about
+60 um wide. Two columns of vector SRAMs lie east of it: one holds four
+vector SRAMs (168 um) and the other two vector SRAMs and the fold ring
+(126 um). Each column's pins face a logic channel. A column is placed R0
+when its channel lies to its west and MY when it lies to its east.
+
+The width is shared out as follows:
+
+.. code-block:: text
+
+   5 columns x 16.72 um     =  83.6 um
+   central channel          =  60   um  (about)
+   outer channels, halos    =  32.2 um
+   total                    = 175.8 um
+
+The MAC array, the accumulator banks and the post-processor sit in the
+central channel. Every SRAM output is registered beside its macro
+(section 5.2). The shorter vector column leaves 42 um free at its south
+end, where the bus interface sits, at the south-east corner next to the
+interface pins. M5 and M6 pass over the SRAMs, which block M1 to M4.
+
+1.3 Pins
+--------
+
+The interface pins (result bus, control, reset and scan) sit on M5 along
+the south edge, at its east end. In the top these corners face the die
+centre (section 2.2). Because the width is an odd number of half M5
+pitches, the pins fall on the top's M5 tracks in every orientation. The
+height is a whole number of rows and of M6 pitches, so the north and south
+edges of both rows of tiles lie on the top's row and M6 grids.
+
+2. Top floorplan
+================
+
+2.1 Outline
+-----------
+
+The top places the tiles in two rows of four, with 10 um channels between
+them and 11 um margins at the die edges. Its outline is
+
+.. code-block:: text
+
+   width  = 4 W + 3 x 10 + 2 x 11 = 4 W + 52
+   height = 2 H + 1 x 10 + 2 x 11 = 2 H + 32
+
+and a 2:1 outline needs 4 W + 52 = 4 H + 64, which is W = H + 3 um. With
+the tile of section 1.1 the top is 755.2 by 377.6 um (0.2852 mm2), 2:1
+exactly. Tile origins are snapped to the top's M5 grid in x and M6 grid
+in y. Snapping moves an edge by less than one pitch and is always done
+towards the narrower channel, so no channel exceeds 10 um. The placed
+coordinates are in the run records.
+
+2.2 Tile placement
+------------------
+
+The horizontal channel between the rows is the spine. Every tile is
+oriented so that its interface corner faces the die centre, as the table
+below gives.
+
+=====  =====  ========  ===========  =====================
+Tile   Row    Column    Orientation  Interface corner
+=====  =====  ========  ===========  =====================
+t0     north  0 (west)  R0           south-east
+t1     north  1         R0           south-east
+t2     north  2         MY           south-west
+t3     north  3 (east)  MY           south-west
+t4     south  0 (west)  MX           north-east
+t5     south  1         MX           north-east
+t6     south  2         R180         north-west
+t7     south  3 (east)  R180         north-west
+=====  =====  ========  ===========  =====================
+
+The farthest interface corners are those of t0, t3, t4 and t7. From the
+die centre (377.6, 188.8) to the corner of t0 at (186.8, 193.8) is
+190.8 + 5.0 = 195.8 um of Manhattan distance, which is the longest
+request or grant wire. The corners of t1, t2, t5 and t6 lie about 10 um
+from the centre.
+
+2.3 Spine and centre
+--------------------
+
+The arbiter, the centre (broadcast) register and the top's transmit
+register sit at the middle of the spine, where the middle vertical channel
+crosses it. The free rows beside the arbiter hold spare cells and room for
+at least the 150 cells that the ECO may add (section 7).
+
+The beats of the two tiles of a column pair are ORed in the spine at their
+column, and the pairs are ORed towards the centre. West of the centre the
+spine carries the combined beat towards the centre and the broadcast beat
+back (85 wires each: valid, 20-bit tag, 64-bit data), the request, grant,
+level and busy lines of the four western tiles (28), the feature words
+from the frame buffer to the top's transmit register, and the reset. This
+is about 280 horizontal wires on about 440 usable M2, M4 and M6 tracks.
+Scheduler control travels as bus beats for this reason, and each tile has
+only ``ctl_id`` and ``sts_busy`` besides the bus.
+
+2.4 Top units and ports
+-----------------------
+
+Each port group sits on one edge, as the table below gives.
+
+===========================  ======  ====  ====================================
+Group                        Edge    Pins  Placement
+===========================  ======  ====  ====================================
+``ahb_*``, ``hclk``,         north   108   middle channel, with the AHB-Lite
+``hresetn``                                slave and its crossing at its north
+                                           end
+``feat_*``                   west    131   about the spine, with the feature
+                                           port registers in the west margin
+                                           and the frame buffer at the west
+                                           end of the spine
+``pcm_*``                    east    18    about the spine, with the PCM
+                                           unfolder at the east end of the
+                                           spine
+``clk``, ``rst_n``           south   2     middle channel
+``scan_*``                   south   146   72 inputs, 72 outputs, ``scan_en``
+                                           and ``scan_mode``
+===========================  ======  ====  ====================================
+
+The registers of ``feat_*`` and ``pcm_*`` stand within 30 um of their pins.
+
+2.5 Rows and taps in the channels
+---------------------------------
+
+The 10 um vertical channels hold rows too short for the stock tap rule, so
+their taps are placed by the project's own script, or those channels are
+left without cells. Every placed cell must lie within the kit's tap
+distance, which the early sign-off run checks on the placed database.
+
+3. Clocks
+=========
+
+3.1 Clock tree
+--------------
+
+``clk`` enters on the south edge at the middle channel and runs north to
+the spine centre. From there the tree serves the tiles' clock pins and
+the top's own registers. The feature and PCM
+port registers stand about 700 um apart at the two ends of the spine. Both
+lie about 350 um from the centre, so the tree reaches them along equal
+paths. ``hclk`` enters on the north edge at the middle channel and serves
+only the AHB-Lite slave and the ``hclk`` side of the crossing.
+
+3.2 Skew
+--------
+
+The core clock skew across all tiles and the top is at most 100 ps. Each
+tile's own tree is fixed when the tile is hardened, and its insertion
+delay is taken from its Liberty views. The top's tree delivers the clock
+to each tile's clock pin earlier than to the top's registers by that
+insertion delay. Sign-off counts the top's own registers. The skew
+between tile and top registers is checked by the project's flat timing
+script.
+
+The registers on ``feat_*`` and ``pcm_*`` paths must be clocked within
+sign-off's window of the mean clock arrival at the port registers, at
+every corner. Port budgets count from that mean arrival (section 5.5).
+
+3.3 SRAM clock pins
+-------------------
+
+Every SRAM input needs about 50 ps of hold at every corner. The SRAM clock
+pins are taken off the clock net before the tree is built and joined to
+the register tree afterwards, at a point that clocks them ahead of the
+registers that drive them. This saves hold buffers on every input of
+every macro. The SRAM outputs go only to the registers beside each macro
+(section 5.2), and those keep their hold margin because the clock to
+output is at least 218 ps.
+
+3.4 Clock gates
+---------------
+
+Every clock gate is an ICGx1 cell behind the clock-gate wrapper. Its test
+enable is ``scan_en``, so every gate is open during shift. The wrapper
+also opens the gate while its domain's reset is asserted, so that a
+synchronous reset reaches every register behind it from any start state.
+
+4. Power
+========
+
+4.1 Grid
+--------
+
+The tile has its supply pins on M6 straps and routes signals on M1 to M6.
+Its grid runs M1 and M2 rails in the rows, M5 straps over the SRAM columns
+that join the macros' M4 supply rails, and M6 straps that carry the pins.
+The top routes signals up to M7. Its grid runs on M7, M8 and M9, joins
+the tiles' M6 straps from M7, and reaches the rows of the top's own cells
+in the channels and margins.
+
+4.2 Pads and sources
+--------------------
+
+The block is fed at bump pads 16 um wide. The pads of each rail (VDD and
+VSS) stand 50 um apart, so the 755.2 by 377.6 um outline holds about 105
+pads a rail (15 by 7). Every M9 strap that passes under a pad takes a source point
+there. A single source point a pad would carry the pad's whole current
+through one via stack, and the thin M9 would then dominate the drop.
+
+4.3 IR-drop budget
+------------------
+
+The static IR-drop limit of 3% a rail is shared between the levels, since
+their drops add, as the table below gives. The millivolts are at the
+typical corner's 0.7 V.
+
+=========  =====  ======
+Level      Share  Drop
+=========  =====  ======
+tile       1%      7 mV
+top        2%     14 mV
+total      3%     21 mV
+=========  =====  ======
+
+4.4 Power estimate
+------------------
+
+The plan's power estimate is given in the table below. The SRAM figures
+are the specification's; the logic figures are estimates until the
+workload's activity gives the measured power.
+
+=======================  ================================  ========
+Part                     Basis                             Power
+=======================  ================================  ========
+weight SRAMs, a tile     6 x 2.4 mW                        14.4 mW
+vector SRAMs, a tile     6 x 1.6 mW                         9.6 mW
+fold ring, a tile        1 x 0.9 mW                         0.9 mW
+logic, a tile            estimate                          about 20 mW
+tile                                                       about 45 mW
+eight tiles                                                about 360 mW
+top logic                estimate                          about 40 mW
+block                                                      about 400 mW
+=======================  ================================  ========
+
+Over 0.2852 mm2 this is about 1.4 W/mm2, and about 0.57 A a rail at
+0.7 V, or about 5.4 mA a pad.
+
+5. Timing budgets
+=================
+
+5.1 Corners and margins
+-----------------------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with
+extracted parasitics. The margins are given in the table below.
+
+=======================================  ==========================
+Margin                                   Value
+=======================================  ==========================
+``clk`` period                           1017.25 ps (983.04 MHz)
+``hclk`` period                          2500 ps (400 MHz)
+scan shift period, both clocks           10 ns
+uncertainty, setup and hold              30 ps, 8 ps
+derate on cells and nets                 5%, early and late
+derate on SRAMs (typical view only)      10%
+=======================================  ==========================
+
+The SRAMs have a typical view only, so every slack through an SRAM is an
+estimate.
+
+5.2 SRAM paths
+--------------
+
+The SRAM clock to output is 218 ps typical, 240 ps with its derate. Every
+SRAM output is registered beside its macro, and no logic stands between
+the macro and that register. The address, data and enable registers that
+drive an SRAM stand in the logic channel that its pins face.
+
+5.3 Datapath
+------------
+
+An 8x8 multiply fills one pipeline stage, and the 25-bit accumulate fills
+the next. The post-processor has six stages, as *Inanga-VOC vocoder
+block*, section 4.5, gives.
+
+5.4 Request to grant loop
+-------------------------
+
+A grant is registered at the tile one cycle after its request. The path
+runs from the request register in a tile, over up to 196 um of wire to the
+arbiter, through the arbiter, and back over the same distance to the grant
+register in a tile. Because the arbiter rotates its priority, every
+request reaches every grant, so the loop has 64 request-to-grant pairs.
+The base revision must keep, on every pair, a setup slack at SS of the
+ECO arbiter's extra delay plus 30 ps, as the table below gives.
+
+===============================  ========================================
+Item                             Value
+===============================  ========================================
+period                           1017.25 ps
+setup uncertainty                30 ps
+reserve                          ECO arbiter's extra delay + 30 ps
+left for the loop                987.25 ps - reserve, including clock to
+                                 output, two wires, arbiter and setup
+===============================  ========================================
+
+The ECO arbiter's extra delay is measured by synthesizing the ECO's
+arbiter before the base top is placed, and the measured figure is
+recorded in the run records. The flow holds the reserve with a tighter
+flow-only constraint on all 64 pairs, kept out of the sign-off
+constraints.
+
+The ECO also adds paths from each tile's ``rb_level`` register through a
+compare to the grants. In the base revision ``rb_level`` feeds only the
+high-water register, so the flow holds these wires to the same bound as
+the requests, ending at the arbiter's place in the spine. The ECO's added
+logic then finds the level at the arbiter as early as a request.
+
+5.5 Port budgets
+----------------
+
+Every input is driven by BUFx4_ASAP7_75t_R. The port budgets, counted from
+the mean clock arrival at the port registers, are given in the table
+below. The inside budget is the period less the outside delay and the
+setup uncertainty.
+
+===========  ======  =========  =========  =======  ==============
+Group        Clock   Outside    Inside     Load     Mode
+===========  ======  =========  =========  =======  ==============
+``feat_*``   clk     550 ps     437 ps     20 fF    func
+``pcm_*``    clk     400 ps     587 ps     5 fF     func
+``ahb_*``    hclk    1100 ps    1370 ps    10 fF    func
+``scan_*``   both    5000 ps    4970 ps    10 fF    shift
+===========  ======  =========  =========  =======  ==============
+
+The same budget holds in both directions. The ``feat_*`` and ``pcm_*``
+registers stand within 30 um of their pins, so that the inside budget is
+spent in the input or output buffer and the register.
+
+5.6 Crossings
+-------------
+
+Every path between ``clk`` and ``hclk`` runs through the crossing of
+*Inanga-VOC vocoder block*, section 7.3, and is bounded by a maximum
+delay of 1.0 ns. ``rst_n`` and ``hresetn`` reach the far domain only
+through synchronizers.
+
+5.7 Threshold voltages
+----------------------
+
+At most 32% of the cells are SLVT, in each level and in the block as a
+whole.
+
+6. Test
+=======
+
+6.1 Scan chains
+---------------
+
+Each chain holds the flops of one clock domain, so no chain needs a
+lockup latch. The chains are given in the table below.
+
+==========  ================  =====  ====================  ===========
+Level       Chains            Clock  Length                Top ports
+==========  ================  =====  ====================  ===========
+tile *t*    8                 clk    at most 1,000 flops   8 *t* to
+                                                           8 *t* + 7
+top         7                 clk    at most 1,000 flops   64 to 70
+top         1                 hclk   at most 1,000 flops   71
+==========  ================  =====  ====================  ===========
+
+The 72 chain inputs and 72 outputs, ``scan_en`` and ``scan_mode`` lie on
+the south edge, and chain numbers are those of *Inanga-VOC interface*,
+section 1.1. Eight chains a tile hold up to 8,000 flops, against the
+5,186 flops of the accumulator banks, SRAM output registers, output FIFO
+and port registers alone.
+
+Scan flops are swapped in after the floorplan and the chains are stitched
+by location after global placement, both by the project's own scripts.
+ASAP7's scan flop has an inverted output only, so data inverts at each
+stage, and a chain of odd length ends in an inverter so that every chain
+passes data unchanged. No chain ends on the first stage of a
+synchronizer.
+
+6.2 Scan mode
+-------------
+
+``scan_mode`` is constant in each mode: 0 in ``func`` and 1 in ``shift``.
+While it is high the resets are held inactive, so the reset logic cannot
+disturb shifting, and the SRAM wrappers hold ``ce_in`` low, so scan
+leaves the stores unchanged. Clock gates are open while ``scan_en`` is
+high (section 3.4). Both clocks shift at 10 ns.
+
+7. Functional ECO
+=================
+
+The ECO adds one rule to the arbiter. A tile whose ``rb_level`` is 6 or
+more (three quarters of 8) wins ahead of the rotating order, and several
+such tiles share by the same rotating priority. The arbiter sees
+``rb_level`` as the tile registered it, one cycle old. All else stays as
+in the base revision.
+
+The ECO is held to the limits below.
+
+=================================  =========================================
+Limit                              Provision in the base revision
+=================================  =========================================
+tile databases frozen              the tile is unchanged; all eight copies
+                                   keep their GDS, abstract and views
+top clock tree frozen              new flops join existing clock leaves
+                                   beside the arbiter
+at most 150 top cells added or     free rows and spare cells beside the
+moved                              arbiter
+new flops on existing scan chains  the top's chain that passes the arbiter
+                                   takes them
+loop stays at one cycle            the slack reserve of section 5.4, on all
+                                   64 pairs and on ``rb_level``
+=================================  =========================================
+
+The ECO is a script on the routed base database. The frozen RTL and
+scripts stay as they are, so the base database can be rebuilt, and the
+RTL change is a patch applied to a copy. The patched database is proven
+equivalent to the changed RTL and signed off again with the same limits,
+a frozen table and its own targets.
+
+8. Integration notes
+====================
+
+8.1 Views
+---------
+
+Both revisions are delivered with the views in the table below.
+
+=============  =============================================================
+View           Contents
+=============  =============================================================
+GDS            the top with all eight tiles
+LEF            abstracts of ``inanga_voc`` and ``voc_tile``
+Liberty        each corner, each written in a session of its own
+netlist        gate-level Verilog of the top and the tile
+SPEF           each corner
+SDC            ``func`` and ``shift``
+=============  =============================================================
+
+8.2 Clocks and resets
+---------------------
+
+``clk`` is 983.04 MHz, 40 times the 24.576 MHz audio master, and is
+generated outside the block. ``hclk`` is the 400 MHz fabric clock,
+asynchronous to ``clk``. In ``shift`` both run at 10 ns. ``clk`` and
+``rst_n`` enter on the south edge at the middle channel, ``hclk`` and
+``hresetn`` on the north edge at the middle channel.
+
+``rst_n`` may be asserted and released at any time. ``hresetn`` must be
+released on an ``hclk`` edge. Both clocks must run while either reset is
+asserted. What each reset does alone, and its minimum length, are given
+in *Inanga-VOC vocoder block*, section 7.2.
+
+8.3 Ports
+---------
+
+The port names, edges and functions are given in *Inanga-VOC interface*,
+section 1.1. The budgets, drivers and loads are those of section 5.5.
+The feature budget leaves 550 ps outside the block for the far NPU, and
+the PCM budget 400 ps for the adjacent audio DSP.
+
+8.4 Supplies
+------------
+
+The block has one supply, VDD and VSS, and is fed only at its own bump
+pads (section 4.2), 16 um wide and 50 um apart for each rail. The chip's
+bump plan must place a pad of each rail at every position of the block's
+grid. The block's 3% drop is counted from the pads. The drop in the
+package and the chip's bumps is outside it.
