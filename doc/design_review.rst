@@ -13,7 +13,7 @@ The plan of Inanga-VOC was reviewed against the requirements before design
 work began, by working concrete cases through it: ordinary operation,
 limits, errors and mode changes, and the budgets. The plan was fixed and
 the fixed plan was reviewed again. Every finding below held for the plan
-it was raised against and is fixed in the specification.
+it was raised against, and each is fixed as the tables give.
 
 Fixes refer to sections of *Inanga-VOC vocoder block* (spec),
 *Inanga-VOC interface* (interface) and *Inanga-VOC implementation*
@@ -53,10 +53,10 @@ The findings of the first review are given in the table below.
        the ECO's grant order or a per-beat noise generator changed the
        speech.
      - serious
-     - Noise from seed, step, draw, lane and logit index; ties go to the
-       lower index (spec 2.6).
+     - Noise from seed, step, draw, lane and logit index, and ties go to
+       the lower index (spec 2.6).
      - Every run compares PCM with the model, ``test=uneven`` with
-       uneven tile loads; the ECO revision's runs (planned).
+       uneven tile loads. The ECO revision's runs (planned).
    * - DR3
      - A 16-bit tag could not address weight word 1,535 of tile 5, high
        half.
@@ -69,9 +69,9 @@ The findings of the first review are given in the table below.
        replayed or ran stale commands, and a pointer cleared in flight
        was sampled as a value that never existed.
      - serious
-     - Crossing reset by either reset through a handshake; core-bound
+     - Crossing reset by either reset through a handshake, and core-bound
        accesses end in ERROR while the core is in reset (spec 7.2, 7.3).
-     - ``test=resets``; ``test=sweep`` (two seeds) asserts each reset in
+     - ``test=resets``. ``test=sweep`` (two seeds) asserts each reset in
        every cycle of a crossing transfer at its minimum length.
    * - DR5
      - The first AHB transfer after ``hresetn`` met registers still held
@@ -85,10 +85,10 @@ The findings of the first review are given in the table below.
      - SRAM contents survived reset, and lanes not yet started drifted
        through their biases.
      - serious
-     - CLEAR after each core reset and before each utterance; lane-active
-       mask in model and RTL (spec 2.3, 4.6, 6.4).
-     - ``test=backtoback``; ``test=resets`` repeats an utterance after
-       ``rst_n`` in mid-utterance; ``test=registers`` leaves data in the
+     - CLEAR after each core reset and before each utterance, and a
+       lane-active mask in model and RTL (spec 2.3, 4.6, 6.4).
+     - ``test=backtoback``. ``test=resets`` repeats an utterance after
+       ``rst_n`` in mid-utterance. ``test=registers`` leaves data in the
        stores for the clear to remove.
    * - DR7
      - From a random start, a pointer behind a closed clock gate kept its
@@ -96,22 +96,22 @@ The findings of the first review are given in the table below.
      - serious
      - Every clock-gate wrapper opens its gate while its domain's reset
        is asserted (implementation 3.4).
-     - ``test=sweep`` from random register values; sign-off's gate-level
-       runs from random starts.
+     - ``test=sweep`` from random register values, and sign-off's
+       gate-level runs from random starts.
    * - DR8
      - Four chains of 1,000 flops could not hold a tile's 5,186 flops.
      - serious
      - Eight chains of at most 1,000 flops a tile (implementation 6.1,
        interface 1.1).
-     - Scan shift simulation through every chain (planned); CI floorplan
-       and scan check of chain count and length.
+     - Scan shift simulation through every chain (planned), and the CI
+       floorplan and scan check of chain count and length.
    * - DR9
      - Scan flops alone took 1,892 um2 of 3,100 um2 of cells, so a
        171 by 168 um tile started at 58 to 60.5%.
      - serious
-     - About 4,000 um2 of cells, tile about 176 by 173 um, top about 756
-       by 378 um; outline set from the first synthesis with W = H + 3 um
-       (implementation 1.1, 2.1).
+     - About 4,000 um2 of cells, a tile of about 176 by 173 um and a top
+       of about 756 by 378 um. The outline is set from the first
+       synthesis with W = H + 3 um (implementation 1.1, 2.1).
      - CI floorplan check of 56% starting utilization, 2:1 top and
        channel widths.
    * - L1
@@ -124,16 +124,16 @@ The findings of the first review are given in the table below.
    * - L2
      - Bus writes met sequencer reads on single-port stores.
      - lesser
-     - Fixed port order, the read waits; conditioning outputs in a store
-       of their own (spec 4.2, 4.6).
-     - ``test=workload`` against the model; RTL assertion on the
+     - Fixed port order in which the read waits, and the conditioning
+       outputs in a store of their own (spec 4.2, 4.6).
+     - ``test=workload`` against the model, and an RTL assertion on the
        post-processor's reads.
    * - L3
      - The output FIFO could overflow with six rows in the post-processor.
      - lesser
      - The MAC array stalls first, counting those rows (spec 4.4).
-     - ``test=uneven`` and ``test=stalls`` with PCM held back at random;
-       RTL assertion on FIFO overflow.
+     - ``test=uneven`` and ``test=stalls`` with PCM held back at random,
+       and an RTL assertion on FIFO overflow.
    * - L4
      - Memory accesses during a step, unmapped addresses and sub-word
        writes had no defined answer.
@@ -150,8 +150,8 @@ The findings of the first review are given in the table below.
      - The ECO rule did not say how several full tiles share, nor how old
        the level is.
      - lesser
-     - Same rotating priority among them; the level is one cycle old
-       (implementation 7).
+     - Such tiles share by the same rotating priority, and the level is
+       one cycle old (spec 5.4, implementation 7).
      - The ECO revision's runs (planned).
    * - L7
      - The request to grant loop might not keep a fixed 150 ps of slack.
@@ -162,8 +162,8 @@ The findings of the first review are given in the table below.
    * - L8
      - The PCM unfolder could request more ring reads than its FIFO held.
      - lesser
-     - Requests a group only when the FIFO has room; one sample a ring
-       word (spec 4.2, 6.3).
+     - A group is requested only when the FIFO has room, and a ring word
+       holds one sample (spec 4.2, 6.3).
      - ``test=stalls``, ``test=uneven`` and ``test=backtoback`` with
        random and held ``pcm_tready``.
    * - L9
@@ -177,8 +177,8 @@ The findings of the first review are given in the table below.
      - Scheduler control on separate wires would overfill the spine
        (about 280 wires on about 440 tracks).
      - lesser
-     - Commands and status travel as bus beats; ``ctl_*`` and ``sts_*``
-       stay within 8 wires a tile (spec 4.7, implementation 2.3).
+     - Commands travel as bus beats, so ``ctl_*`` and ``sts_*`` stay
+       within 8 wires a tile (spec 4.7, implementation 2.3).
      - Top's global route congestion report.
 
 The findings of the review of the fixed plan are given in the table below.
@@ -222,13 +222,14 @@ The findings of the review of the fixed plan are given in the table below.
      - The ECO slack reserve covered few request-to-grant pairs and none
        of the level-to-grant paths.
      - serious
-     - Reserve on all 64 pairs, and ``rb_level`` held to the same bound
-       by a flow-only constraint (implementation 5.4).
-     - Base top's routed timing at SS; the ECO revision's sign-off.
+     - Reserve on all 64 pairs, and ``rb_level`` registered beside the
+       arbiter with its path bounded, both by flow-only constraints
+       (implementation 5.4).
+     - Base top's routed timing at SS, and the ECO revision's sign-off.
    * - R6
      - Nothing ended an utterance, and ``feat_tlast`` had two meanings.
      - serious
-     - ``feat_tlast`` only on the fifth beat of the last frame; on any
+     - ``feat_tlast`` only on the fifth beat of the last frame. On any
        other beat it is ignored and sets ``TLAST_ERR`` (spec 6.1).
-     - ``test=registers`` (``feat_tlast`` on beat 2);
-       ``test=backtoback`` ends each utterance by ``feat_tlast``.
+     - ``test=registers`` (``feat_tlast`` on beat 2), and
+       ``test=backtoback``, which ends each utterance by ``feat_tlast``.

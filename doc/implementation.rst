@@ -13,7 +13,7 @@ frame buffer, the PCM unfolder and the AHB-Lite slave in about 16,500 cells
 of its own. In all the block has about 200,000 placed cells and 104 SRAMs.
 Its function is specified in *Inanga-VOC vocoder block* and its ports and
 registers in *Inanga-VOC interface*. The sizes below are the plan's
-estimates; cell counts, areas, slack and drop as built are recorded with
+estimates. Cell counts, areas, slack and drop as built are recorded with
 the runs that produced them.
 
 1. Tile floorplan
@@ -35,70 +35,91 @@ total                                              13     12,991.4
 ===========  ===================  ===============  =====  ===========
 
 The plan's standard-cell area is about 4,000 um2: 5,200 scan flops at
-0.3645 um2 (1,895 um2) and about 18,000 other cells. At the starting
-utilization of 56%, counted as SRAM and standard-cell area over the
-outline, the tile needs
+0.3645 um2 (1,895 um2) and about 18,000 other cells. Utilization is
+counted as SRAM and standard-cell area over the core area. The core is
+inset from the outline by 0.432 um at the west and east edges and 0.54 um
+at the south and north edges (eight sites and two rows). At
+the starting utilization of 56% the tile needs
 
 .. code-block:: text
 
-   A = (12,991 + 4,000) / 0.56       = 30,341 um2
-   W = H + 3 um,  H (H + 3) = A      ->  H = 172.7 um,  W = 175.7 um
+   core area = (12,991 + 4,000) / 0.56          = 30,341 um2
+   (W - 0.864) (H - 1.080) = 30,341,  W = H + 3  ->  H = 173.7 um
 
-The height is then rounded up to a multiple of 8.64 um, the least common
-multiple of the row height (0.27 um) and the M6 pitch (0.064 um), and the
-width is kept at exactly H + 3 um:
+The outline is rounded to the kit's grids. The height is a multiple of
+8.64 um, the least common multiple of the row height (0.27 um) and the M6
+pitch (0.064 um). The width is a multiple of 0.432 um, the least common
+multiple of the site width (0.054 um) and the M5 pitch (0.048 um), and is
+the first such value at or above H + 3 um:
 
 .. code-block:: text
 
-   H = 172.8 um   (640 rows, 2,700 M6 pitches)
-   W = 175.8 um   (3,662.5 M5 pitches)
-   utilization = 16,991 / 30,378 = 55.9%
+   H = 172.8   um   (640 rows, 2,700 M6 pitches)
+   W = 175.824 um   (407 x 0.432 um, H + 3.024 um)
+   core = 174.96 x 171.72 um = 30,044 um2
+   utilization = 16,991 / 30,044 = 56.6% with 4,000 um2 of cells
 
-The half M5 pitch is intended. The kit's M5 tracks start 0.012 um from the
-origin, so a copy mirrored about the y axis has its M5 pins on the top's
-tracks only when the width is an odd number of half pitches. The rule
-W = H + 3 um is what keeps the top at 2:1 (section 2.1).
-
-The outline is set from the first synthesis's cell area by the same rule.
-The height is the smallest multiple of 8.64 um that gives at most 56% and
-leaves room for a column of two weight SRAMs (168 um) with its halos. The
-CI floorplan check holds the placed tile to this utilization.
+The outline is set from the first synthesis's cell area by the same rule,
+with the height at the multiple of 8.64 um nearest the exact root. One
+step of 8.64 um moves utilization by about five points, so the starting
+utilization lands near 56% rather than on it. The cell area used and the
+resulting figure are given in the run record of the first synthesis, and
+the CI floorplan check holds the placed tile to them.
 
 1.2 Macro placement
 -------------------
 
 The SRAMs stand upright in five columns of 16.72 um, with their pins on
-the left edge on M4, so each is placed R0 or MY. Three columns of weight
-SRAMs (two a column, 168 um) lie west of a central logic channel about
-60 um wide. Two columns of vector SRAMs lie east of it: one holds four
-vector SRAMs (168 um) and the other two vector SRAMs and the fold ring
-(126 um). Each column's pins face a logic channel. A column is placed R0
-when its channel lies to its west and MY when it lies to its east.
+the left edge on M4, so each is placed R0 or MY and its pins face a logic
+channel. The columns hang from the north edge of the core, with a halo of
+2 um. They are given from west to east in the table below.
+
+======  ===================================  ===========  ==============
+Column  Contents                             Orientation  Pins face
+======  ===================================  ===========  ==============
+A       two weight SRAMs, flush with the     MY           channel W
+        west edge
+B       two weight SRAMs                     R0           channel W
+C       two weight SRAMs, back to back       MY           central channel
+        with B
+D       four hidden-buffer SRAMs             R0           central channel
+E       ``s0``, ``s1`` and the fold ring     R0           channel E
+        lowest, flush with the east edge
+======  ===================================  ===========  ==============
 
 The width is shared out as follows:
 
 .. code-block:: text
 
-   5 columns x 16.72 um     =  83.6 um
-   central channel          =  60   um  (about)
-   outer channels, halos    =  32.2 um
-   total                    = 175.8 um
+   5 columns x 16.72 um          =  83.600 um
+   channel W                     =  18.144 um
+   channel E                     =  13.068 um
+   central channel               =  60.148 um
+   core width                    = 174.960 um
 
-The MAC array, the accumulator banks and the post-processor sit in the
-central channel. Every SRAM output is registered beside its macro
-(section 5.2). The shorter vector column leaves 42 um free at its south
-end, where the bus interface sits, at the south-east corner next to the
-interface pins. M5 and M6 pass over the SRAMs, which block M1 to M4.
+Columns A to D are 168 um tall. Column E is 126 um tall, so the
+south-east corner below it is free for the bus interface, next to the
+interface pins and the ring. The MAC array, the accumulator banks and the
+post-processor sit in the central channel. Every SRAM output is registered
+beside its macro (section 5.2). A strip 4 um wide along each pin edge is
+held to 40% placement density, so that hold buffers for the SRAM inputs
+find room there. The rows under the weight columns are kept free of cells
+by a soft blockage, because they are the only M1 to M4 path between
+channel W and the central channel. M5 and M6 pass over the SRAMs, which
+block M1 to M4.
 
 1.3 Pins
 --------
 
-The interface pins (result bus, control, reset and scan) sit on M5 along
-the south edge, at its east end. In the top these corners face the die
-centre (section 2.2). Because the width is an odd number of half M5
-pitches, the pins fall on the top's M5 tracks in every orientation. The
-height is a whole number of rows and of M6 pitches, so the north and south
-edges of both rows of tiles lie on the top's row and M6 grids.
+All of the tile's ports (about 200) sit on M5 along the south edge, from
+2 um west of the south-east corner, on every second M5 track and clear of
+the M5 supply straps. In the top these corners face the die centre
+(section 2.2). The kit's M5 tracks lie at 0.012 um plus a whole number of
+pitches, and the width is a whole number of M5 pitches, so a copy
+mirrored about the y axis (MY or R180) has its pins on the top's tracks
+when its origin lies half a pitch (0.024 um) off the M5 grid. The height
+is a whole number of rows and of M6 pitches, so both rows of tiles keep
+their north and south edges on the top's row and M6 grids.
 
 2. Top floorplan
 ================
@@ -115,11 +136,13 @@ them and 11 um margins at the die edges. Its outline is
    height = 2 H + 1 x 10 + 2 x 11 = 2 H + 32
 
 and a 2:1 outline needs 4 W + 52 = 4 H + 64, which is W = H + 3 um. With
-the tile of section 1.1 the top is 755.2 by 377.6 um (0.2852 mm2), 2:1
-exactly. Tile origins are snapped to the top's M5 grid in x and M6 grid
-in y. Snapping moves an edge by less than one pitch and is always done
-towards the narrower channel, so no channel exceeds 10 um. The placed
-coordinates are in the run records.
+H = 172.8 um the top is 755.2 by 377.6 um (0.2852 mm2). The tile is
+0.024 um wider than H + 3 um, and the west and east margins take up the
+0.096 um that this adds over four tiles, so the top stays 2:1. Tile
+origins are snapped to the top's grids (section 1.3). Snapping moves an
+edge by less than one pitch and is always done towards the narrower
+channel, so no channel exceeds 10 um. The placed coordinates are in the
+run records.
 
 2.2 Tile placement
 ------------------
@@ -142,8 +165,8 @@ t7     south  3 (east)  R180         north-west
 =====  =====  ========  ===========  =====================
 
 The farthest interface corners are those of t0, t3, t4 and t7. From the
-die centre (377.6, 188.8) to the corner of t0 at (186.8, 193.8) is
-190.8 + 5.0 = 195.8 um of Manhattan distance, which is the longest
+die centre (377.6, 188.8) to the corner of t0 at about (186.8, 193.8)
+is 190.8 + 5.0 = 195.8 um of Manhattan distance, which is the longest
 request or grant wire. The corners of t1, t2, t5 and t6 lie about 10 um
 from the centre.
 
@@ -206,11 +229,11 @@ distance, which the early sign-off run checks on the placed database.
 
 ``clk`` enters on the south edge at the middle channel and runs north to
 the spine centre. From there the tree serves the tiles' clock pins and
-the top's own registers. The feature and PCM
-port registers stand about 700 um apart at the two ends of the spine. Both
-lie about 350 um from the centre, so the tree reaches them along equal
-paths. ``hclk`` enters on the north edge at the middle channel and serves
-only the AHB-Lite slave and the ``hclk`` side of the crossing.
+the top's own registers. The feature and PCM port registers stand about
+700 um apart at the two ends of the spine. Both lie about 350 um from the
+centre, so the tree reaches them along equal paths. ``hclk`` enters on
+the north edge at the middle channel and serves only the AHB-Lite slave
+and the ``hclk`` side of the crossing.
 
 3.2 Skew
 --------
@@ -264,9 +287,10 @@ in the channels and margins.
 
 The block is fed at bump pads 16 um wide. The pads of each rail (VDD and
 VSS) stand 50 um apart, so the 755.2 by 377.6 um outline holds about 105
-pads a rail (15 by 7). Every M9 strap that passes under a pad takes a source point
-there. A single source point a pad would carry the pad's whole current
-through one via stack, and the thin M9 would then dominate the drop.
+pads a rail (15 by 7). Every M9 strap that passes under a pad takes a
+source point there. A single source point a pad would carry the pad's
+whole current through one via stack, and the thin M9 would then dominate
+the drop.
 
 4.3 IR-drop budget
 ------------------
@@ -287,7 +311,7 @@ total      3%     21 mV
 ------------------
 
 The plan's power estimate is given in the table below. The SRAM figures
-are the specification's; the logic figures are estimates until the
+are the specification's, and the logic figures are estimates until the
 workload's activity gives the measured power.
 
 =======================  ================================  ========
@@ -371,11 +395,12 @@ recorded in the run records. The flow holds the reserve with a tighter
 flow-only constraint on all 64 pairs, kept out of the sign-off
 constraints.
 
-The ECO also adds paths from each tile's ``rb_level`` register through a
-compare to the grants. In the base revision ``rb_level`` feeds only the
-high-water register, so the flow holds these wires to the same bound as
-the requests, ending at the arbiter's place in the spine. The ECO's added
-logic then finds the level at the arbiter as early as a request.
+The top registers each tile's ``rb_level`` beside the arbiter in both
+revisions. The base revision uses these registers only for ``HWM``, and
+the ECO adds paths from them through a compare to the grants. The flow
+holds the path from each tile's ``rb_level`` to these registers to the
+tile's share of the loop and one wire leg, so that the registers stay
+beside the arbiter and the ECO's added paths remain short.
 
 5.5 Port budgets
 ----------------
@@ -455,19 +480,20 @@ high (section 3.4). Both clocks shift at 10 ns.
 7. Functional ECO
 =================
 
-The ECO adds one rule to the arbiter. A tile whose ``rb_level`` is 6 or
-more (three quarters of 8) wins ahead of the rotating order, and several
-such tiles share by the same rotating priority. The arbiter sees
-``rb_level`` as the tile registered it, one cycle old. All else stays as
-in the base revision.
+The ECO adds the level priority of *Inanga-VOC vocoder block*, section
+5.4, to the arbiter in the top. The arbiter takes the level from the top's
+registers of ``rb_level`` (section 5.4), so the level is one cycle old,
+and a grant still follows its request by one cycle. All else stays as in
+the base revision.
 
 The ECO is held to the limits below.
 
 =================================  =========================================
 Limit                              Provision in the base revision
 =================================  =========================================
-tile databases frozen              the tile is unchanged; all eight copies
-                                   keep their GDS, abstract and views
+tile databases frozen              the tile is unchanged, and all eight
+                                   copies keep their GDS, abstract and
+                                   views
 top clock tree frozen              new flops join existing clock leaves
                                    beside the arbiter
 at most 150 top cells added or     free rows and spare cells beside the
@@ -475,7 +501,8 @@ moved                              arbiter
 new flops on existing scan chains  the top's chain that passes the arbiter
                                    takes them
 loop stays at one cycle            the slack reserve of section 5.4, on all
-                                   64 pairs and on ``rb_level``
+                                   64 pairs, and ``rb_level`` registered
+                                   beside the arbiter
 =================================  =========================================
 
 The ECO is a script on the routed base database. The frozen RTL and

@@ -119,8 +119,8 @@ Offset  Name          Side   Access  Reset       Fields
 
 Bits outside the listed fields read as zero and ignore writes. A write of
 any value to ``STATUS`` clears ``TLAST_ERR`` where bit 3 is set and is
-otherwise ignored. ``RUN`` is set from the start of an utterance's clear to
-the end of its last step, ``CLEARING`` while any clear runs, and ``STEP``
+otherwise ignored. ``RUN`` is set while the scheduler is not idle (from the
+close of the window to its return to idle), ``CLEARING`` while any clear runs, and ``STEP``
 keeps the last step number between utterances. A change of ``SEED`` or a
 ``REQ_*`` register during an utterance takes effect from a later step, but
 from which one is not specified, so software changes them only while

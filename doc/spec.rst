@@ -32,8 +32,8 @@ most 12,000 cycles, 27 times real time.
 -----------
 
 Every weight, activation and vector element is a signed 8-bit integer.
-Accumulators are 25 bits wide and wrap in two's complement; a row that
-cannot overflow needs no more than 512 blocks of full-scale products. The helper functions below are used
+Accumulators are 25 bits wide and wrap in two's complement. A row of at most 1,023 blocks cannot
+overflow. The helper functions below are used
 throughout.
 
 .. code-block:: text
@@ -193,7 +193,8 @@ Phase   Action
 
 Between steps, and while the scheduler waits, it issues ring reads for the
 PCM unfolder, never inside a step's phases. The scheduler clears the
-stores after each core reset and again before each utterance. Before the first step of an utterance it clears the stores
+stores after each core reset and again before the first step of each
+utterance
 (``CLEAR``, section 4.6).
 
 A step *s* starts only when all of the following hold:
@@ -574,7 +575,8 @@ release the scheduler clears the stores. While it is asserted
 ends in ERROR. Its minimum length is 4 ``clk`` cycles.
 
 ``hresetn`` is released by the fabric on an ``hclk`` edge, and the
-``hclk`` logic resets from it directly, so an access in the first cycle
+``hclk`` logic resets from it directly, except the crossing, which
+resets by the handshake of section 7.3, so an access in the first cycle
 after its release is served. Asserted alone, it resets the AHB slave and
 the crossing (section 7.3) and leaves the core running: an utterance in
 progress goes on. Its minimum length is 2 ``hclk`` cycles.
@@ -599,13 +601,16 @@ the far side could act on it. The ``hclk`` side leads:
    high.
 3. When the ``hclk`` side sees the acknowledge it clears its write pointer
    and its side of the read-data handshake.
-4. When the core's reset is no longer seen, the ``hclk`` side drops its
-   request. The core side leaves hold when it sees the request low, and
+4. Once it has cleared its write pointer, and while ``hresetn`` is high
+   and the core's reset is not seen, the ``hclk`` side drops its request. The core side leaves hold when it sees the request low, and
    drops its acknowledge.
 5. The ``hclk`` side starts pushing again when it sees the acknowledge low.
 
-A read abandoned by either reset is never answered. Entries that are in
-the FIFO when the crossing reset begins are dropped, so a posted write
+A read abandoned by either reset is never answered. On ``rst_n`` the core
+side clears its read pointer before the ``hclk`` side has stopped pushing,
+and the ``hclk`` side may then take a slot for free. This is harmless,
+because every entry is dropped when the write pointer is cleared in step 3.
+Entries that are in the FIFO when the crossing reset begins are dropped, so a posted write
 answered shortly before a reset may be lost. While the core's reset is
 seen, core-bound accesses end in ERROR; during steps 1 to 5 otherwise they
 wait (``ahb_hreadyout`` low) until step 5. With both clocks running the
