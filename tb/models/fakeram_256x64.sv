@@ -13,12 +13,15 @@ module fakeram_256x64 (
 
   logic [63:0] mem [0:255];
 
-  // A write replaces the word, and the read port shows the old word.
+  // A write replaces the word and the read port shows the old word. As in
+  // the kit's model, the output is unknown after a cycle without enable.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 

@@ -1,0 +1,100 @@
+# ===========================================================================
+# config.mk  ORFS settings for the inanga_voc top
+# ===========================================================================
+
+VOC_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(VOC_ROOT)/flow/top
+TOP_VIEWS ?= $(VOC_ROOT)/build/flow/top/views
+export VOC_ROOT
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = inanga_voc
+export DESIGN_NICKNAME  = inanga_voc
+
+# The tile and its SRAM wrappers are left out: voc_tile comes from its
+# Liberty view as a black box.
+TOP_RTL_LIST            = $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' $(VOC_ROOT)/rtl/top/files.f)
+TOP_COMMON              = $(filter-out %/voc_pkg.sv %/voc_sram_r.sv %/voc_sram_v.sv %/voc_sram_w.sv, \
+                            $(sort $(wildcard $(VOC_ROOT)/rtl/common/*.sv)))
+export VERILOG_FILES    = $(VOC_ROOT)/rtl/common/voc_pkg.sv $(TOP_COMMON) \
+                          $(addprefix $(VOC_ROOT)/,$(TOP_RTL_LIST))
+
+# The flow's SDC is the sign-off SDC with scan pins free and the arbiter
+# loop reserve added.
+export SDC_FILE         = $(VOC_ROOT)/constraints/inanga_voc_flow.sdc
+export TOP_SDC_FILE     = $(SDC_FILE)
+
+# ---------------------------------------------------------------------------
+# Tile views and corners
+# ---------------------------------------------------------------------------
+
+# voc_tile is a hardened block: its abstract LEF and one Liberty view a
+# corner, written by top.mk from the tile's database.
+export ADDITIONAL_LEFS  = $(TOP_VIEWS)/voc_tile.lef
+export ADDITIONAL_LIBS  = $(TOP_VIEWS)/voc_tile_slow.lib
+
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/voc_tile_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/voc_tile_fast.lib
+
+export ASAP7_USE_VT     = LVT RVT SLVT
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# Hierarchy is kept so that the floorplan finds each unit by its instance
+# name.
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 1017.25
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# outline.tcl sets DIE_AREA and CORE_AREA from the tile's size
+export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/outline.tcl
+export FOOTPRINT_TCL        = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/tiles.tcl
+export TAPCELL_TCL          = $(TOP_FLOW)/taps.tcl
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+# Rows stop 1.08 um (20 sites) and 0.54 um (2 rows) short of each tile.
+export TOP_TILE_HALO        = 1.08 0.54
+export MACRO_ROWS_HALO_X    = $(word 1,$(TOP_TILE_HALO))
+export MACRO_ROWS_HALO_Y    = $(word 2,$(TOP_TILE_HALO))
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
+# The free area is only the margins, the spine and the channels, so a
+# low target density keeps the placer's fillers from crowding them.
+export PLACE_DENSITY                = 0.40
+
+# Timing-driven global placement stops in its rebuffering (RSZ-2008, wire
+# step options empty, on an input port buffer), so placement is driven by
+# wire length and the regions, and timing is repaired after it.
+export GPL_TIMING_DRIVEN            = 0
+
+# With routability inflation the narrow regions of the spine diverged
+# (GPL-0324) and left cells on the tiles, which legalization could not
+# move back (DPL-0017).
+export GPL_ROUTABILITY_DRIVEN       = 0
+
+# Cells that global placement leaves on a tile are legalized into the
+# nearest channel, which can be further than the default window.
+export DETAIL_PLACEMENT_ARGS        = -max_displacement {200 100}
+export SKIP_REPORT_METRICS          = 1

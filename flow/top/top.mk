@@ -1,0 +1,94 @@
+# ===========================================================================
+# top.mk  Flow targets of the inanga_voc top
+# ===========================================================================
+
+TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_WORK    := $(TOP_ROOT)/build/flow/top
+TOP_VIEWS   := $(TOP_WORK)/views
+TOP_RESULTS := $(TOP_WORK)/results/asap7/inanga_voc/base
+TOP_CONFIG  := $(TOP_ROOT)/flow/top/config.mk
+TOP_PLACED_ODB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+# the tile's placed database until its routed one exists
+TILE_ODB    ?= $(TOP_ROOT)/build/flow/tile/results/asap7/voc_tile/base/3_place.odb
+
+# Runs are pinned to four cores so that they repeat.
+TOP_CORES   ?= 4
+TOP_CPUS    ?= 0-3
+TOP_PIN     := taskset -c $(TOP_CPUS)
+
+# DFFHQx4 has no scan twin, so it joins the platform's list here: the
+# platform would overwrite a setting in config.mk.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
+  VOC_ROOT=$(TOP_ROOT) TOP_VIEWS=$(TOP_VIEWS) NUM_CORES=$(TOP_CORES) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+.PHONY: top-views top-synth top-place top top-early tile-early top-signoff top-clean
+
+# ---------------------------------------------------------------------------
+# Tile views
+# ---------------------------------------------------------------------------
+
+TOP_VIEW_FILES := $(TOP_VIEWS)/voc_tile.lef $(foreach c,slow typical fast,$(TOP_VIEWS)/voc_tile_$(c).lib)
+
+top-views: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/voc_tile_%.lib: $(TILE_ODB) $(TOP_ROOT)/flow/top/tile_views.tcl $(TOP_ROOT)/constraints/voc_tile.sdc
+	mkdir -p $(TOP_VIEWS)
+	cd $(TOP_ROOT) && VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) TILE_ODB=$(TILE_ODB) \
+	  VOC_ROOT=$(TOP_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(TOP_PIN) openroad -no_init -exit -threads $(TOP_CORES) \
+	  flow/top/tile_views.tcl > $(TOP_VIEWS)/voc_tile_$*.log 2>&1
+
+$(TOP_VIEWS)/voc_tile.lef: $(TOP_VIEWS)/voc_tile_slow.lib
+
+# ---------------------------------------------------------------------------
+# Synthesis and placement
+# ---------------------------------------------------------------------------
+
+top-synth: $(TOP_VIEW_FILES)
+	$(TOP_ORFS) synth > $(TOP_WORK)/synth.log 2>&1
+
+top-place: top-synth
+	$(TOP_ORFS) place place_repair_timing > $(TOP_WORK)/place.log 2>&1
+	cd $(TOP_ROOT) && VOC_BUMPS_FILE=$(TOP_WORK)/bumps.toml VOC_ROOT=$(TOP_ROOT) \
+	  $(TOP_PIN) openroad -no_init -exit -threads $(TOP_CORES) \
+	  -db $(TOP_PLACED_ODB) flow/top/bumps.tcl > $(TOP_WORK)/bumps.log 2>&1
+	cd $(TOP_ROOT) && TOP_ODB=$(TOP_PLACED_ODB) TOP_VIEWS=$(TOP_VIEWS) VOC_ROOT=$(TOP_ROOT) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(TOP_PIN) openroad -no_init -exit \
+	  -threads $(TOP_CORES) flow/top/report_place.tcl > $(TOP_WORK)/report_place.log 2>&1
+
+top: top-place
+
+# ---------------------------------------------------------------------------
+# Early sign-off
+# ---------------------------------------------------------------------------
+
+# Without a placed top (as in CI) the early run reads a synthesis of the
+# top with voc_tile as a black box.
+TOP_EARLY_NETLIST := $(TOP_WORK)/early/inanga_voc_blackbox.v
+
+$(TOP_EARLY_NETLIST): $(TOP_ROOT)/flow/top/early_synth.tcl $(wildcard $(TOP_ROOT)/rtl/*/*.sv)
+	mkdir -p $(dir $@)
+	cd $(TOP_ROOT) && VOC_ROOT=$(TOP_ROOT) EARLY_NETLIST=$@ \
+	  $(TOP_PIN) yosys -c flow/top/early_synth.tcl > $(TOP_WORK)/early/early_synth.log 2>&1
+
+ifneq ($(wildcard $(TOP_PLACED_ODB)),)
+top-early:
+	cd $(TOP_ROOT) && signoff run signoff/inanga_voc.toml --early $(TOP_PLACED_ODB)
+else
+top-early: $(TOP_EARLY_NETLIST)
+	cd $(TOP_ROOT) && signoff run signoff/inanga_voc.toml --early $(TOP_EARLY_NETLIST)
+endif
+
+tile-early:
+	cd $(TOP_ROOT) && signoff run signoff/voc_tile.toml --early $(TILE_ODB)
+
+top-signoff:
+	cd $(TOP_ROOT) && signoff run signoff/inanga_voc.toml
+
+top-clean:
+	rm -rf $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/results

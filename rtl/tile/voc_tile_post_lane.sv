@@ -1,0 +1,160 @@
+// ===========================================================================
+// voc_tile_post_lane.sv  One subtensor lane of the post-processor
+// ===========================================================================
+
+module voc_tile_post_lane (
+  input  logic        clk,
+
+  // layer settings
+  input  logic [3:0]  scale,
+  input  logic [4:0]  shift,
+  input  logic        gru,
+  input  logic        relu,
+  input  logic        active,
+
+  // stage inputs, gate values one stage ahead of their use
+  input  logic [24:0] accumulator,
+  input  logic [7:0]  gate_r,
+  input  logic [7:0]  input_part,
+  input  logic [7:0]  previous,
+  input  logic [7:0]  gate_z,
+
+  // stage outputs
+  output logic [7:0]  quantized,
+  output logic [7:0]  result
+);
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: scale
+  // ---------------------------------------------------------------------------
+
+  logic signed [28:0] scaled;
+
+  always_ff @(posedge clk) begin
+    scaled <= $signed(accumulator) * $signed({1'b0, scale});
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: round, shift, saturate
+  // ---------------------------------------------------------------------------
+
+  // rsr(x, s) is (2x >> s) >> 1 plus the last bit shifted out, for every s
+  // including 0. The increment can only carry out of the byte at 127, so
+  // the range check runs beside it.
+  logic signed [29:0] shifted;
+  logic signed [28:0] truncated;
+  logic               round_up;
+  logic               in_range;
+  logic [7:0]         rounded;
+  logic [7:0]         reset_gate;
+
+  assign shifted   = $signed({scaled, 1'b0}) >>> shift;
+  assign truncated = shifted[29:1];
+  assign round_up  = shifted[0];
+  assign in_range  = (truncated[28:7] == {22{truncated[7]}});
+  assign rounded   = truncated[7:0] + {7'd0, round_up};
+
+  always_ff @(posedge clk) begin
+    if (!in_range)
+      quantized <= truncated[28] ? 8'h80 : 8'h7F;
+    else if (round_up && (truncated[7:0] == 8'h7F))
+      quantized <= 8'h7F;
+    else
+      quantized <= rounded;
+    reset_gate <= gate_r;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: r times the n_hid part
+  // ---------------------------------------------------------------------------
+
+  // r is below 256, so the rounded product stays within -127 to 127.
+  logic signed [16:0] reset_product;
+  logic signed [7:0]  reset_rounded;
+  logic signed [7:0]  value3;
+  logic signed [7:0]  input_gate;
+
+  assign reset_product = $signed({1'b0, reset_gate}) * $signed(quantized);
+  assign reset_rounded = 8'((reset_product + 17'sd128) >>> 8);
+
+  always_ff @(posedge clk) begin
+    value3     <= gru ? reset_rounded : quantized;
+    input_gate <= input_part;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: add the n_in part, saturate, tanh
+  // ---------------------------------------------------------------------------
+
+  // tanh8(sat8(t)) is 127 above 15, -127 below -15 and 8t between, so the
+  // saturation drops out. The difference to the previous state is formed
+  // for all three cases beside the range check; the middle one wraps at
+  // nine bits, which is exact for the sums that select it.
+  logic signed [8:0]  candidate_sum;
+  logic signed [8:0]  middle_difference;
+  logic signed [7:0]  value4;
+  logic signed [8:0]  difference4;
+  logic [7:0]         update_gate;
+
+  assign candidate_sum     = input_gate + value3;
+  assign middle_difference = 9'($signed(previous)) - 9'(input_gate) * 9'sd8 - 9'(value3) * 9'sd8;
+
+  always_ff @(posedge clk) begin
+    if (candidate_sum > 9'sd15) begin
+      value4      <= gru ? 8'sd127 : value3;
+      difference4 <= 9'($signed(previous)) - 9'sd127;
+    end else if (candidate_sum < -9'sd15) begin
+      value4      <= gru ? -8'sd127 : value3;
+      difference4 <= 9'($signed(previous)) + 9'sd127;
+    end else begin
+      value4      <= gru ? 8'(candidate_sum * 9'sd8) : value3;
+      difference4 <= middle_difference;
+    end
+    update_gate <= gate_z;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 5: z blend with the previous state
+  // ---------------------------------------------------------------------------
+
+  logic signed [7:0]  value5;
+  logic signed [16:0] blend5;
+
+  always_ff @(posedge clk) begin
+    value5 <= value4;
+    blend5 <= $signed({1'b0, update_gate}) * difference4;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 6: round, saturate, lane mask
+  // ---------------------------------------------------------------------------
+
+  logic signed [9:0] blend_rounded;
+  logic signed [9:0] state_sum;
+  logic signed [7:0] state;
+  logic signed [7:0] output_value;
+
+  assign blend_rounded = 10'((blend5 + 17'sd128) >>> 8);
+  assign state_sum     = 10'(value5) + blend_rounded;
+
+  always_comb begin
+    if (state_sum > 10'sd127)
+      state = 8'sd127;
+    else if (state_sum < -10'sd128)
+      state = -8'sd128;
+    else
+      state = state_sum[7:0];
+
+    if (gru)
+      output_value = state;
+    else if (relu & value5[7])
+      output_value = 8'sd0;
+    else
+      output_value = value5;
+  end
+
+  always_ff @(posedge clk) begin
+    result <= active ? output_value : 8'd0;
+  end
+
+endmodule

@@ -1,0 +1,78 @@
+# ===========================================================================
+# voc_tile.toml  Sign-off configuration of the vocoder tile
+# ===========================================================================
+
+include = "signoff/voc_tile.limits.toml"
+design = "designs/voc_tile.json"
+
+[files]
+synth = "build/flow/tile/results/asap7/voc_tile/base/1_2_yosys.v"
+odb   = "build/flow/tile/results/asap7/voc_tile/base/6_final.odb"
+gds   = "build/flow/tile/results/asap7/voc_tile/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/voc_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/voc_tile.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# Derived from the result bus timing through the top (tile register to
+# tile register in one period): 150 ps from the clock to an output pin and
+# 120 ps from an input pin to its register. Scan ports keep 387 ps inside
+# the tile in func, and 5 ns at the top's ports plus 1 ns of the top's
+# wires in shift.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.86725]
+output_ns = [0.0, 0.83725]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and the eight chains stitched after placement; the RTL's scan ports are placeholders until then"
