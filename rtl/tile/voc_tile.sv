@@ -242,7 +242,7 @@ module voc_tile
   logic                        product_valid;
   logic [3:0][LANES-1:0][15:0] products;
   logic [1:0]                  product_bank;
-  logic [3:0][3:0]             product_select;
+  logic                        product_add;
   logic [3:0]                  product_group;
   logic                        product_last;
   logic                        product_beat;
@@ -264,7 +264,7 @@ module voc_tile
     .product_valid (product_valid),
     .products      (products),
     .product_bank  (product_bank),
-    .product_select (product_select),
+    .product_add   (product_add),
     .product_group (product_group),
     .product_last  (product_last),
     .product_beat  (product_beat),
@@ -297,7 +297,7 @@ module voc_tile
     .product_valid (product_valid),
     .products      (products),
     .product_bank  (product_bank),
-    .product_select (product_select),
+    .product_add   (product_add),
     .product_group (product_group),
     .product_last  (product_last),
     .product_beat  (product_beat),

@@ -13,7 +13,7 @@ module voc_tile_banks #(
   input  logic                          product_valid,
   input  logic [3:0][LANES-1:0][15:0]   products,
   input  logic [1:0]                    product_bank,
-  input  logic [3:0][3:0]               product_select,
+  input  logic                          product_add,
   input  logic [3:0]                    product_group,
   input  logic                          product_last,
   input  logic                          product_beat,
@@ -56,21 +56,22 @@ module voc_tile_banks #(
 
   logic [3:0][LANES-1:0][24:0] sum;
 
-  always_comb begin
-    for (int row = 0; row < 4; row++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        logic [24:0] previous;
-        logic [24:0] product;
+  for (genvar row = 0; row < 4; row++) begin : g_adder_row
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_adder_lane
+      logic [24:0] previous;
+      logic [24:0] product;
+
+      always_comb begin
         case (product_bank)
           2'd0:    previous = held[0][row][0][lane];
           2'd1:    previous = held[1][row][0][lane];
           2'd2:    previous = held[2][row][0][lane];
           default: previous = held[3][row][0][lane];
         endcase
-        previous = previous & {25{|product_select[row]}};
-        product = 25'($signed(products[row][lane]));
-        sum[row][lane] = previous + product;
       end
+
+      assign product = 25'($signed(products[row][lane]));
+      assign sum[row][lane] = (previous & {25{product_add}}) + product;
     end
   end
 
@@ -83,6 +84,7 @@ module voc_tile_banks #(
       logic                                gclk;
       logic                                accumulate;
       logic                                write_back;
+      logic [PARTS-1:0][LANES-1:0][24:0]   moved;
       logic [PARTS-1:0][LANES-1:0][24:0]   next;
       logic [PARTS-1:0][LANES-1:0][24:0]   cell_row;
 
@@ -98,17 +100,12 @@ module voc_tile_banks #(
       );
 
       // Gate values replace the low byte of every subtensor, in place.
-      always_comb begin
-        for (int part = 0; part < PARTS - 1; part++) begin
-          next[part] = cell_row[part + 1];
-        end
-        next[PARTS-1] = sum[row];
-        if (write_back) begin
-          for (int part = 0; part < PARTS; part++) begin
-            for (int lane = 0; lane < LANES; lane++) begin
-              next[part][lane][7:0] = gate_data[part * LANES + lane];
-            end
-          end
+      assign moved = {sum[row], cell_row[PARTS-1:1]};
+
+      for (genvar part = 0; part < PARTS; part++) begin : g_part
+        for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+          assign next[part][lane] = write_back ? {moved[part][lane][24:8], gate_data[part * LANES + lane]}
+                                               : moved[part][lane];
         end
       end
 
@@ -129,22 +126,36 @@ module voc_tile_banks #(
   assign done_group = product_group;
   assign done_beat  = product_beat;
 
+  logic [15:0][7:0][24:0] read_choice;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_read_bank
+    for (genvar row = 0; row < 4; row++) begin : g_read_row
+      assign read_choice[4 * bank + row] = {200{read_select[bank][row]}} & held[bank][row];
+    end
+  end
+
   always_comb begin
     read_data = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int row = 0; row < 4; row++) begin
-        read_data = read_data | ({200{read_select[bank][row]}} & held[bank][row]);
-      end
+    for (int index = 0; index < 16; index++) begin
+      read_data = read_data | read_choice[index];
     end
   end
 
   // gate rows of the GRU: r in bank 0, z in bank 1, n_in in bank 2
-  always_comb begin
-    for (int subtensor = 0; subtensor < 8; subtensor++) begin
-      gate_r[subtensor]     = held[0][r_row][subtensor / LANES][subtensor % LANES][7:0];
-      gate_z[subtensor]     = held[1][z_row][subtensor / LANES][subtensor % LANES][7:0];
-      input_part[subtensor] = held[2][n_row][subtensor / LANES][subtensor % LANES][7:0];
+  logic [3:0][7:0][7:0] r_rows;
+  logic [3:0][7:0][7:0] z_rows;
+  logic [3:0][7:0][7:0] n_rows;
+
+  for (genvar row = 0; row < 4; row++) begin : g_gate_row
+    for (genvar subtensor = 0; subtensor < 8; subtensor++) begin : g_gate_subtensor
+      assign r_rows[row][subtensor] = held[0][row][subtensor / LANES][subtensor % LANES][7:0];
+      assign z_rows[row][subtensor] = held[1][row][subtensor / LANES][subtensor % LANES][7:0];
+      assign n_rows[row][subtensor] = held[2][row][subtensor / LANES][subtensor % LANES][7:0];
     end
   end
+
+  assign gate_r     = r_rows[r_row];
+  assign gate_z     = z_rows[z_row];
+  assign input_part = n_rows[n_row];
 
 endmodule

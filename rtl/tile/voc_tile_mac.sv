@@ -25,7 +25,7 @@ module voc_tile_mac #(
   output logic                          product_valid,
   output logic [3:0][LANES-1:0][15:0]   products,
   output logic [1:0]                    product_bank,
-  output logic [3:0][3:0]               product_select,
+  output logic                          product_add,
   output logic [3:0]                    product_group,
   output logic                          product_last,
   output logic                          product_beat,
@@ -176,6 +176,8 @@ module voc_tile_mac #(
   // Multiplies
   // ---------------------------------------------------------------------------
 
+  // The first block of a run clears product_add, so that its products are
+  // written without adding.
   always_ff @(posedge clk) begin
     if (reset)
       product_valid <= 1'b0;
@@ -183,18 +185,18 @@ module voc_tile_mac #(
       product_valid <= operand_valid;
   end
 
+  logic [3:0][LANES-1:0][15:0] product_next;
+
+  for (genvar row = 0; row < 4; row++) begin : g_row
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign product_next[row][lane] = 16'($signed(operand_weights[8 * row +: 8]) * $signed(operand[lane]));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int row = 0; row < 4; row++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        products[row][lane] <= 16'($signed(operand_weights[8 * row +: 8]) * $signed(operand[lane]));
-      end
-    end
+    products      <= product_next;
     product_bank  <= operand_bank;
-    // The first block of a run selects no bank, so its products are written
-    // without adding.
-    for (int row = 0; row < 4; row++) begin
-      product_select[row] <= operand_first ? 4'b0000 : (4'b0001 << operand_bank);
-    end
+    product_add   <= ~operand_first;
     product_group <= operand_group;
     product_last  <= operand_last;
     product_beat  <= operand_beat;

@@ -195,14 +195,18 @@ module voc_tile_post
   logic [7:0][7:0] sigmoid;
 
   // sig(q) = min(max(128 + 4q, 0), 255)
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      if ($signed(quantized[lane]) > 8'sd31)
+  for (genvar lane = 0; lane < 8; lane++) begin : g_sigmoid
+    logic signed [7:0] value;
+
+    assign value = quantized[lane];
+
+    always_comb begin
+      if (value > 8'sd31)
         sigmoid[lane] = 8'd255;
-      else if ($signed(quantized[lane]) < -8'sd32)
+      else if (value < -8'sd32)
         sigmoid[lane] = 8'd0;
       else
-        sigmoid[lane] = {~quantized[lane][5], quantized[lane][4:0], 2'b00};
+        sigmoid[lane] = {~value[5], value[4:0], 2'b00};
     end
   end
 
