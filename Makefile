@@ -26,6 +26,7 @@ TILE_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_GP_ODB   := $(TILE_RESULTS)/3_3_place_gp.odb
 TILE_ODB      := $(TILE_RESULTS)/3_place.odb
+TILE_PLACED    = $(shell ls -t $(TILE_ODB) $(TILE_GP_ODB) 2> /dev/null | head -1)
 OPENROAD      := openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: tile-synth tile-floorplan tile-gp tile-place tile tile-report tile-image clean-tile
@@ -33,7 +34,8 @@ OPENROAD      := openroad -no_init -threads $(THREADS) -exit
 tile-synth:
 	@mkdir -p $(TILE_WORK)
 	$(TILE_ORFS) synth
-	@grep -E "Number of cells|Chip area" $(TILE_REPORTS)/synth_stat.txt | tail -2
+	@grep -A5 "=== design hierarchy ===" $(TILE_REPORTS)/synth_stat.txt | tail -1
+	@grep "Chip area" $(TILE_REPORTS)/synth_stat.txt | tail -1
 
 tile-floorplan:
 	$(TILE_ORFS) floorplan
@@ -70,13 +72,13 @@ clean-tile:
 # Top flow
 # ---------------------------------------------------------------------------
 
-# flow/top/top.mk gives top-synth, top-place, top, top-early and
-# top-signoff, and reads TILE_ODB for the tile's views.
+# flow/top/top.mk gives top-synth, top-place, top, top-eco, top-early,
+# top-signoff and top-eco-signoff, and reads TILE_ODB for the tile's views.
 ifneq ($(wildcard flow/top/top.mk),)
 include flow/top/top.mk
 else
-.PHONY: top-synth top-place top top-early top-signoff
-top-synth top-place top top-early top-signoff:
+.PHONY: top-synth top-place top top-eco top-early top-signoff top-eco-signoff
+top-synth top-place top top-eco top-early top-signoff top-eco-signoff:
 	@echo "$@: flow/top/top.mk is missing" >&2
 	@exit 1
 endif
@@ -113,14 +115,14 @@ check-floorplan: check-floorplan-tile
 	fi
 
 check-floorplan-tile:
-	LEVEL=tile PLACED_ODB=$(firstword $(wildcard $(TILE_ODB)) $(TILE_GP_ODB)) \
+	LEVEL=tile PLACED_ODB=$(TILE_PLACED) \
 	  TILE_CONFIG=$(ROOT)/flow/tile/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # Each fault is planted in a copy of the placed tile or of its settings, and
 # the check must fail on it with the expected message.
 check-floorplan-selftest:
-	scripts/check_floorplan_selftest.sh $(firstword $(wildcard $(TILE_ODB)) $(TILE_GP_ODB))
+	scripts/check_floorplan_selftest.sh $(TILE_PLACED)
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -131,17 +133,20 @@ check-floorplan-selftest:
 early: early-tile top-early
 
 early-tile:
-	signoff run signoff/voc_tile.toml --early $(firstword $(wildcard $(TILE_ODB)) $(TILE_GP_ODB))
+	signoff run signoff/voc_tile.toml --early $(TILE_PLACED)
+
+# The project's own checks beside the sign-off command
+OWN_CHECKS ?= check-floorplan check-floorplan-selftest
 
 # Rebuilds both levels and the ECO from a clean build folder, then runs the
 # sign-off command at every level and the project's own checks.
 signoff:
 	rm -rf $(BUILD)/flow
 	$(MAKE) tile
-	$(MAKE) top
+	$(MAKE) top top-eco TILE_ODB=$(TILE_RESULTS)/6_final.odb
 	signoff run signoff/voc_tile.toml
-	$(MAKE) top-signoff
-	$(MAKE) check-floorplan
+	$(MAKE) top-signoff top-eco-signoff TILE_ODB=$(TILE_RESULTS)/6_final.odb
+	$(MAKE) $(OWN_CHECKS)
 
 # ---------------------------------------------------------------------------
 # CI
@@ -150,4 +155,5 @@ signoff:
 .PHONY: ci
 
 ci:
-	scripts/run_ci.sh function tile-gp early-tile top-early check-floorplan-tile
+	scripts/run_ci.sh function tile-gp early-tile top-early check-floorplan-tile \
+	  check-floorplan-selftest

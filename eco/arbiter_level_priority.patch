@@ -55,7 +55,7 @@
      .grant   (tile_grant)
    );
  
-@@ -101,8 +104,7 @@
+@@ -111,8 +114,7 @@
    assign rx_data  = centre[63:0];
  
    // tile status registers

@@ -142,13 +142,35 @@ proc check_tile { block die } {
   }
   lappend passed "[llength $macros] SRAMs in [llength $columns] columns, R0 or MY, pins on channels"
 
+  # The keep-out is held by the rows, which end 2 um from every SRAM. Cells
+  # are checked too once they are legalized (on row origins).
   set halo 1900
+  set close_rows 0
+  set row_origins {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set row_origins [$box yMin] 1
+    foreach macro $macros {
+      set mbox [$macro getBBox]
+      if { [$box xMax] > [$mbox xMin] - $halo && [$box xMin] < [$mbox xMax] + $halo &&
+           [$box yMax] > [$mbox yMin] - $halo && [$box yMin] < [$mbox yMax] + $halo } {
+        incr close_rows
+      }
+    }
+  }
+  if { $close_rows > 0 } {
+    finding "$close_rows rows reach into the 2 um keep-out of an SRAM"
+  }
   set too_close 0
+  set off_row 0
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
       continue
     }
     set box [$inst getBBox]
+    if { ![dict exists $row_origins [$box yMin]] } {
+      incr off_row
+    }
     foreach macro $macros {
       set mbox [$macro getBBox]
       if { [$box xMax] > [$mbox xMin] - $halo && [$box xMin] < [$mbox xMax] + $halo &&
@@ -157,8 +179,13 @@ proc check_tile { block die } {
       }
     }
   }
-  if { $too_close > 0 } {
+  if { $off_row > 0 } {
+    set cell_note "cells not legalized yet ($off_row off rows), rows checked"
+  } elseif { $too_close > 0 } {
     finding "$too_close cells inside the 2 um keep-out of an SRAM"
+    set cell_note ""
+  } else {
+    set cell_note "no cell within 2 um of an SRAM"
   }
   set partial 0
   foreach blockage [$floorplan getBlockages] {
@@ -169,7 +196,7 @@ proc check_tile { block die } {
   if { $partial < 6 } {
     finding "$partial partial blockages at SRAM pin edges, the floorplan has 5"
   }
-  lappend passed "keep-outs: no cell within 2 um of an SRAM, $partial pin-edge blockages"
+  lappend passed "keep-outs: no row within 2 um of an SRAM, $cell_note, $partial pin-edge blockages"
 
   # -------------------------------------------------------------------------
   # Pins

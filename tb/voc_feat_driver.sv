@@ -73,10 +73,6 @@ module voc_feat_driver (
     beat_release = release_count;
   endtask
 
-  function automatic logic idle();
-    return queue.size() == 0 && !feat_tvalid;
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Stream
   // ---------------------------------------------------------------------------

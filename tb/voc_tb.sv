@@ -10,7 +10,6 @@ module voc_tb;
 
   localparam int OKAY  = 0;
   localparam int ERROR = 1;
-  localparam int LOST  = 2;
   localparam int ANY   = 4;
 
   localparam logic [1:0] NONSEQ = 2'b10;
@@ -552,15 +551,32 @@ module voc_tb;
   // Utterances
   // ===========================================================================
 
-  int utterances_started;
-  initial utterances_started = 0;
-
   task automatic start_utterance(input int u, input int tlast_misuse);
     u_feat.send(frame_first[u], frame_count[u], tlast_misuse);
     for (int i = 0; i < utterance_samples(u); i++) begin
       u_pcm.expect_sample(expected_sample(u, i), u, i);
     end
-    utterances_started++;
+  endtask
+
+  // The clear before an utterance shows in STATUS as CLEARING with RUN.
+  task automatic watch_clearing();
+    logic [31:0] status;
+    logic        seen;
+    seen = 1'b0;
+    for (int i = 0; i < 200; i++) begin
+      read_reg(REG_STATUS, status);
+      if (status[2]) begin
+        seen = 1'b1;
+        if ((status & 32'h7) != (STATUS_CLEAR | STATUS_RUN)) begin
+          fail($sformatf("STATUS 0x%08h during the clear", status));
+        end
+      end else if (seen) begin
+        break;
+      end
+    end
+    if (!seen) begin
+      fail($sformatf("CLEARING never seen at the start of an utterance (STATUS 0x%08h)", status));
+    end
   endtask
 
   task automatic wait_pcm_done(input real limit_ns, input string what);
@@ -644,6 +660,14 @@ module voc_tb;
     if (value < 1280 || value > 40000) begin
       fail($sformatf("STEP_MAX %0d after an utterance", value));
     end
+  endtask
+
+  // HWM and STEP_MAX clear on any write, while idle.
+  task automatic clear_figures();
+    write_reg(REG_STEP_MAX, random_word());
+    expect_reg(REG_STEP_MAX, 32'h0, 32'hFFFF_FFFF, "STEP_MAX after a write");
+    write_reg(REG_HWM, random_word());
+    expect_reg(REG_HWM, 32'h0, 32'hFFFF_FFFF, "HWM after a write");
   endtask
 
   // ===========================================================================
@@ -838,11 +862,7 @@ module voc_tb;
       fail($sformatf("STEP_MAX %0d does not agree with the polled step length %0d", value, longest));
     end
 
-    // clear on write
-    write_reg(REG_STEP_MAX, 32'h0);
-    expect_reg(REG_STEP_MAX, 32'h0, 32'hFFFF_FFFF, "STEP_MAX after a write");
-    write_reg(REG_HWM, 32'hFFFF_FFFF);
-    expect_reg(REG_HWM, 32'h0, 32'hFFFF_FFFF, "HWM after a write");
+    clear_figures();
     check_weights(1);
   endtask
 
@@ -919,6 +939,7 @@ module voc_tb;
     wait_status(32'h7, STATUS_IDLE, 100000.0, "idle after two utterances");
     expect_reg(REG_STATUS, STATUS_IDLE | STATUS_TLAST, 32'hFFFF_FFFF, "STATUS after tlast on beat 4");
     check_after_utterance(2);
+    clear_figures();
     check_weights(1);
     check_rings(short_utt);
     for (int t = 0; t < 8; t++) begin
@@ -1128,8 +1149,9 @@ module voc_tb;
     u_feat.hold_beats(5);
     start_utterance(longer, 0);
     write_reg(REG_CTRL, 32'h1);
+    watch_clearing();
     wait_step(30, 400000.0, "first frame");
-    repeat (6000) @(posedge clk);
+    repeat (4000) @(posedge clk);
     read_reg(REG_STEP, held);
     if (held != 30) begin
       fail($sformatf("STEP %0d while the second frame is missing, expected 30", held));
@@ -1140,7 +1162,7 @@ module voc_tb;
     u_feat.hold_beats(5 * frame_count[longer] + 2);
     start_utterance(shorter, 0);
     u_pcm.set_ready(READY_RANDOM, 80, 0);
-    stop_step = 64 + (($random(seed) & 32'h7fff) % 16);
+    stop_step = 59 + (($random(seed) & 32'h7fff) % 8);
     wait_step(stop_step, 400000.0, "utterance cut by rst_n");
     if (u_feat.beats_sent != 5 * frame_count[longer] + 2) begin
       fail($sformatf("%0d feature beats taken before the reset", u_feat.beats_sent));
@@ -1148,12 +1170,17 @@ module voc_tb;
     if (u_pcm.received == 0) begin
       fail("no sample before the reset");
     end
+    // a sample waits on the port when the reset comes
+    u_pcm.set_ready(READY_HOLD, 0, 0);
+    while (pcm_tvalid !== 1'b1) @(posedge clk);
+    repeat (($random(seed) & 32'h7fff) % 40) @(posedge clk);
     post_read(REG_SEED, ANY, '0, '0);
     u_ahb.post(1'b1, decorate(REG_REQ_FINE), case_req[3], ANY, 1'b0, '0, '0, 3'd2, NONSEQ, fine_id);
     post_read(weight_address(2, 3, 1), ANY, '0, '0);
     core_reset_at_random(4 + ($random(seed) & 15));
     u_ahb.wait_all();
     u_pcm.drop_expected();
+    u_pcm.set_ready(READY_RANDOM, 80, 0);
     u_feat.hold_beats(1 << 30);
     note($sformatf("rst_n at step %0d after %0d samples", stop_step, u_pcm.received));
 
@@ -1234,6 +1261,7 @@ module voc_tb;
       fail("samples of the next utterance sent with ENABLE clear");
     end
     check_after_utterance(1);
+    clear_figures();
     check_weights(1);
 
     // ENABLE again starts it; the run ends in its first steps
@@ -1383,6 +1411,7 @@ module voc_tb;
     logic [31:0] value;
     logic [31:0] zero_or_old;
     int          ids [7];
+    int          resp;
     longint      start;
     string       where;
 
@@ -1479,9 +1508,9 @@ module voc_tb;
 
     // weight word: old, new, or parts of each; an old command never returns
     for (int q = 0; q < 4; q++) begin
-      try_access(1'b0, weight_address(tile, WORDS - 1, q), '0, ids[0], value);
-      if (ids[0] != OKAY) begin
-        fail($sformatf("%s: weight read-back answered %0d", where, ids[0]));
+      try_access(1'b0, weight_address(tile, WORDS - 1, q), '0, resp, value);
+      if (resp != OKAY) begin
+        fail($sformatf("%s: weight read-back answered %0d", where, resp));
       end else if (offset < 0 && value != new_word[q]) begin
         fail($sformatf("calibration: weight part %0d 0x%08h, expected 0x%08h", q, value, new_word[q]));
       end else if (!(one_of(value, sweep_word[tile][q], new_word[q]) || value == 0)) begin
@@ -1493,10 +1522,10 @@ module voc_tb;
     end
 
     // ring word: a core reset clears it
-    try_access(1'b0, ring_address(tile, 5), '0, ids[0], value);
+    try_access(1'b0, ring_address(tile, 5), '0, resp, value);
     zero_or_old = (kind == SWEEP_AHB) ? sweep_ring[tile] : 32'h0;
-    if (ids[0] != OKAY) begin
-      fail($sformatf("%s: ring read-back answered %0d", where, ids[0]));
+    if (resp != OKAY) begin
+      fail($sformatf("%s: ring read-back answered %0d", where, resp));
     end else if (offset < 0 && value != new_ring) begin
       fail($sformatf("calibration: ring word 0x%08h, expected 0x%08h", value, new_ring));
     end else if (offset >= 0 && !one_of(value, zero_or_old, new_ring)) begin

@@ -77,6 +77,10 @@ export PDN_TCL              = $(TILE_FLOW)/pdn.tcl
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 
+# width, spacing, pitch and offset in um, for pdn.tcl and pins.tcl
+export TILE_M5_STRAPS       = 0.12 0.072 5.4 0.300
+export TILE_M6_STRAPS       = 0.288 0.096 5.4 0.513
+
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
 
@@ -99,11 +103,3 @@ export POST_CTS_TCL           = $(TILE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_REPORT_METRICS    = 1
-
-# ---------------------------------------------------------------------------
-# Power grid
-# ---------------------------------------------------------------------------
-
-# width, spacing, pitch and offset in um, for pdn.tcl and pins.tcl
-export TILE_M5_STRAPS = 0.12 0.072 5.4 0.300
-export TILE_M6_STRAPS = 0.288 0.096 5.4 0.513

@@ -2,15 +2,19 @@
 # floorplan.tcl  SRAM columns, keep-outs and channels of the tile
 # ===========================================================================
 
-# The tile is a rectangle of width = height + 3 um at 56% starting
-# utilization. From the first synthesis (runs/tile_first_synth.rst):
-#   cell area after the scan swap   A_c = 4,096 um2 (estimate, see below)
-#   SRAM area                       A_m = 6 x 16.72 x 84 + 6 x 16.72 x 42
-#                                         + 8.36 x 42 = 12,991 um2
-#   core area                       (A_c + A_m) / 0.56
-#   core = (W - 0.864) x (H - 1.080), W = H + 3, H on 8.64 um (row height
-#   0.27 and M6 pitch 0.064), W on 0.432 um (site 0.054 and M5 pitch 0.048)
-# The figures in config.mk (TILE_WIDTH, TILE_HEIGHT) come from this.
+# Outline, set once from the first synthesis of the tile:
+#   cell area                 7,422.6 um2 (59,926 cells)
+#   scan swap                 + 7,747 flops x 0.0729 = 564.8 um2
+#   SRAM area                 6 x 16.72 x 84 + 6 x 16.72 x 42 + 8.36 x 42
+#                             = 12,991.4 um2
+#   core at 56%               (7,987.4 + 12,991.4) / 0.56 = 37,462 um2
+#   core                      (W - 0.864) x (H - 1.080), W = H + 3
+#                             gives H = 193.3 um
+#   height on the row height  H = 716 x 0.27 = 193.320 um
+#   width on M5 and sites     W = 454 x 0.432 = 196.128 um
+#   core                      195.264 x 192.240 = 37,537.6 um2
+# With taps the floorplan measured 56.2%. TILE_WIDTH and TILE_HEIGHT in
+# config.mk hold the outline.
 
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]

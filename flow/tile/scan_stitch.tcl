@@ -108,10 +108,10 @@ proc serpentine { flops band } {
   return $order
 }
 
-# The first stage of a synchronizer must not end a chain, as its output may
-# be metastable in capture.
+# The first stage of a synchronizer (voc_sync2, register stage1) must not end
+# a chain, as its output may be metastable in capture.
 proc is_sync_first_stage { inst } {
-  return [regexp {(^|/)(u_)?sync\w*/stage1} [$inst getName]]
+  return [regexp {sync[^/]*/stage1} [$inst getName]]
 }
 
 set chains {}

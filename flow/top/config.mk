@@ -26,6 +26,8 @@ export VERILOG_FILES    = $(VOC_ROOT)/rtl/common/voc_pkg.sv $(TOP_COMMON) \
 # The flow's SDC is the sign-off SDC with scan pins free and the arbiter
 # loop reserve added.
 export SDC_FILE         = $(VOC_ROOT)/constraints/inanga_voc_flow.sdc
+
+# SDC_FILE is unset after the clock tree, so later hooks read this copy.
 export TOP_SDC_FILE     = $(SDC_FILE)
 
 # ---------------------------------------------------------------------------
@@ -80,13 +82,14 @@ export MAX_ROUTING_LAYER    = M7
 # ---------------------------------------------------------------------------
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
+export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW)/spares.tcl
 # The free area is only the margins, the spine and the channels, so a
 # low target density keeps the placer's fillers from crowding them.
 export PLACE_DENSITY                = 0.40
 
 # Timing-driven global placement stops in its rebuffering (RSZ-2008, wire
 # step options empty, on an input port buffer), so placement is driven by
-# wire length and the regions, and timing is repaired after it.
+# wire length and the regions. Setup repair waits for the clock tree.
 export GPL_TIMING_DRIVEN            = 0
 
 # With routability inflation the narrow regions of the spine diverged

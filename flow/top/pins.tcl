@@ -46,7 +46,7 @@ proc place_row { names edge centre spacing } {
       east  { set location [list 1e6 $along] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
-      -force_to_die_boundary -placed_status
+      -force_to_die_boundary
     incr track $spacing
   }
 }

@@ -79,7 +79,9 @@ foreach port [get_ports {feat_* pcm_*}] {
     }
   }
   foreach pin $pins {
-    set register [get_property $pin full_name]
+    if { [catch { get_full_name $pin } register] } {
+      set register $pin
+    }
     set inst [$block findInst [file dirname $register]]
     if { $inst == "NULL" } {
       continue
@@ -88,7 +90,7 @@ foreach port [get_ports {feat_* pcm_*}] {
     set distance [expr {abs($x / double($dbu) - $px) + abs($y / double($dbu) - $py)}]
     if { $distance > $farthest } {
       set farthest $distance
-      set worst "[get_name $port] to [get_name $register]"
+      set worst "[get_name $port] to $register"
     }
   }
 }

@@ -7,7 +7,7 @@ TOP_WORK    := $(TOP_ROOT)/build/flow/top
 TOP_VIEWS   := $(TOP_WORK)/views
 TOP_RESULTS := $(TOP_WORK)/results/asap7/inanga_voc/base
 TOP_CONFIG  := $(TOP_ROOT)/flow/top/config.mk
-TOP_PLACED_ODB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
+TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
 
 # the tile's placed database until its routed one exists
 TILE_ODB    ?= $(TOP_ROOT)/build/flow/tile/results/asap7/voc_tile/base/3_place.odb
@@ -26,7 +26,7 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   VOC_ROOT=$(TOP_ROOT) TOP_VIEWS=$(TOP_VIEWS) NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-synth top-place top top-early tile-early top-signoff top-clean
+.PHONY: top-views top-synth top-place top top-early tile-early top-signoff top-eco top-eco-signoff top-clean
 
 # ---------------------------------------------------------------------------
 # Tile views
@@ -53,8 +53,8 @@ top-synth: $(TOP_VIEW_FILES)
 	$(TOP_ORFS) synth > $(TOP_WORK)/synth.log 2>&1
 
 top-place: top-synth
-	$(TOP_ORFS) place place_repair_timing > $(TOP_WORK)/place.log 2>&1
-	cd $(TOP_ROOT) && VOC_BUMPS_FILE=$(TOP_WORK)/bumps.toml VOC_ROOT=$(TOP_ROOT) \
+	$(TOP_ORFS) place > $(TOP_WORK)/place.log 2>&1
+	cd $(TOP_ROOT) && VOC_BUMPS_FILE=$(TOP_ROOT)/signoff/inanga_voc.bumps.toml VOC_ROOT=$(TOP_ROOT) \
 	  $(TOP_PIN) openroad -no_init -exit -threads $(TOP_CORES) \
 	  -db $(TOP_PLACED_ODB) flow/top/bumps.tcl > $(TOP_WORK)/bumps.log 2>&1
 	cd $(TOP_ROOT) && TOP_ODB=$(TOP_PLACED_ODB) TOP_VIEWS=$(TOP_VIEWS) VOC_ROOT=$(TOP_ROOT) \
@@ -73,7 +73,7 @@ TOP_EARLY_NETLIST := $(TOP_WORK)/early/inanga_voc_blackbox.v
 
 $(TOP_EARLY_NETLIST): $(TOP_ROOT)/flow/top/early_synth.tcl $(wildcard $(TOP_ROOT)/rtl/*/*.sv)
 	mkdir -p $(dir $@)
-	cd $(TOP_ROOT) && VOC_ROOT=$(TOP_ROOT) EARLY_NETLIST=$@ \
+	cd $(TOP_ROOT) && VOC_ROOT=$(TOP_ROOT) FLOW_HOME=$(FLOW_HOME) EARLY_NETLIST=$@ \
 	  $(TOP_PIN) yosys -c flow/top/early_synth.tcl > $(TOP_WORK)/early/early_synth.log 2>&1
 
 ifneq ($(wildcard $(TOP_PLACED_ODB)),)
@@ -89,6 +89,11 @@ tile-early:
 
 top-signoff:
 	cd $(TOP_ROOT) && signoff run signoff/inanga_voc.toml
+
+# The ECO runs on the routed top, which does not exist yet.
+top-eco top-eco-signoff:
+	@echo "$@: no routed top yet, so the ECO script has nothing to run on" >&2
+	@exit 1
 
 top-clean:
 	rm -rf $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/results

@@ -275,8 +275,7 @@ module voc_tile
   logic [1:0]     done_bank;
   logic [3:0]     done_group;
   logic           done_beat;
-  logic [3:0][3:0] read_select;
-  logic [7:0][24:0] read_data;
+  logic [7:0][15:0][24:0] lane_rows;
   logic           gate_write;
   logic [1:0]     gate_bank;
   logic [1:0]     gate_row;
@@ -305,8 +304,7 @@ module voc_tile
     .done_bank     (done_bank),
     .done_group    (done_group),
     .done_beat     (done_beat),
-    .read_select   (read_select),
-    .read_data     (read_data),
+    .lane_rows     (lane_rows),
     .gate_write    (gate_write),
     .gate_bank     (gate_bank),
     .gate_row      (gate_row),
@@ -344,8 +342,7 @@ module voc_tile
     .done_bank    (done_bank),
     .done_group   (done_group),
     .done_beat    (done_beat),
-    .read_select  (read_select),
-    .read_data    (read_data),
+    .lane_rows    (lane_rows),
     .bank_release (bank_release),
     .gate_write   (gate_write),
     .gate_bank    (gate_bank),

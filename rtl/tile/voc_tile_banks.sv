@@ -24,9 +24,8 @@ module voc_tile_banks #(
   output logic [3:0]                    done_group,
   output logic                          done_beat,
 
-  // post-processor row read
-  input  logic [3:0][3:0]               read_select,
-  output logic [7:0][24:0]              read_data,
+  // every row of every bank, by subtensor, for the post-processor lanes
+  output logic [7:0][15:0][24:0]        lane_rows,
 
   // GRU gate values written back by the post-processor
   input  logic                          gate_write,
@@ -126,18 +125,11 @@ module voc_tile_banks #(
   assign done_group = product_group;
   assign done_beat  = product_beat;
 
-  logic [15:0][7:0][24:0] read_choice;
-
   for (genvar bank = 0; bank < 4; bank++) begin : g_read_bank
     for (genvar row = 0; row < 4; row++) begin : g_read_row
-      assign read_choice[4 * bank + row] = {200{read_select[bank][row]}} & held[bank][row];
-    end
-  end
-
-  always_comb begin
-    read_data = '0;
-    for (int index = 0; index < 16; index++) begin
-      read_data = read_data | read_choice[index];
+      for (genvar subtensor = 0; subtensor < 8; subtensor++) begin : g_read_subtensor
+        assign lane_rows[subtensor][4 * bank + row] = held[bank][row][subtensor / LANES][subtensor % LANES];
+      end
     end
   end
 

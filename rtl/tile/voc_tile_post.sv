@@ -22,9 +22,8 @@ module voc_tile_post
   input  logic [3:0]           done_group,
   input  logic                 done_beat,
 
-  // accumulator read
-  output logic [3:0][3:0]      read_select,
-  input  logic [7:0][24:0]     read_data,
+  // accumulator rows, read in the lanes
+  input  logic [7:0][15:0][24:0] lane_rows,
   output logic [3:0]           bank_release,
 
   // GRU gate values, kept in their banks
@@ -81,19 +80,6 @@ module voc_tile_post
       read_row <= read_row + 2'd1;
       if (read_row == 2'd3)
         read_active <= 1'b0;
-    end
-  end
-
-  // one-hot copy of bank and row for the accumulator read
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_select <= '0;
-    end else if (done) begin
-      read_select <= '0;
-      read_select[done_bank] <= 4'b0001;
-    end else begin
-      read_select <= {read_select[3][2:0], 1'b0, read_select[2][2:0], 1'b0,
-                      read_select[1][2:0], 1'b0, read_select[0][2:0], 1'b0};
     end
   end
 
@@ -255,7 +241,9 @@ module voc_tile_post
       .gru         (gru),
       .relu        (layer == LAYER_COND),
       .active      (lane_mask[lane]),
-      .accumulator (read_data[lane]),
+      .done        (done),
+      .done_bank   (done_bank),
+      .rows        (lane_rows[lane]),
       .gate_r      (gate_r[lane]),
       .input_part  (input_part[lane]),
       .previous    (hidden_prev[8 * lane +: 8]),

@@ -12,8 +12,12 @@ module voc_tile_post_lane (
   input  logic        relu,
   input  logic        active,
 
+  // run end and the accumulator rows of this subtensor
+  input  logic              done,
+  input  logic [1:0]        done_bank,
+  input  logic [15:0][24:0] rows,
+
   // stage inputs, gate values one stage ahead of their use
-  input  logic [24:0] accumulator,
   input  logic [7:0]  gate_r,
   input  logic [7:0]  input_part,
   input  logic [7:0]  previous,
@@ -25,13 +29,58 @@ module voc_tile_post_lane (
 );
 
   // ---------------------------------------------------------------------------
-  // Stage 1: scale
+  // Row select
   // ---------------------------------------------------------------------------
 
+  // Every lane keeps its own one-hot copy of the bank and row being read,
+  // so that each select flop drives one lane's 25 read gates and the read
+  // is an AND-OR of registered terms. The copies need no reset, because
+  // any state shifts out within four cycles of reset.
+  logic [3:0][3:0] select;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_select
+    always_ff @(posedge clk) begin
+      select[bank][0]   <= done & (done_bank == 2'(bank));
+      select[bank][3:1] <= done ? 3'd0 : select[bank][2:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: row read and scale
+  // ---------------------------------------------------------------------------
+
+  logic [24:0]       accumulator;
+  logic [28:0]       extended;
+  logic [3:0][28:0]  copy;
+  logic [28:0]       sum1;
+  logic [28:0]       carry1;
+  logic [28:0]       sum2;
+  logic [28:0]       carry2;
   logic signed [28:0] scaled;
 
+  always_comb begin
+    accumulator = '0;
+    for (int index = 0; index < 16; index++) begin
+      accumulator = accumulator | ({25{select[index / 4][index % 4]}} & rows[index]);
+    end
+  end
+
+  // The scale has four bits, so the product is the sum of at most four
+  // shifted copies. Two carry-save steps reduce them to two terms ahead of
+  // one carry-propagate add. The 29-bit sum cannot overflow.
+  assign extended = 29'($signed(accumulator));
+
+  for (genvar position = 0; position < 4; position++) begin : g_copy
+    assign copy[position] = {29{scale[position]}} & (extended << position);
+  end
+
+  assign sum1   = copy[0] ^ copy[1] ^ copy[2];
+  assign carry1 = ((copy[0] & copy[1]) | (copy[0] & copy[2]) | (copy[1] & copy[2])) << 1;
+  assign sum2   = sum1 ^ carry1 ^ copy[3];
+  assign carry2 = ((sum1 & carry1) | (sum1 & copy[3]) | (carry1 & copy[3])) << 1;
+
   always_ff @(posedge clk) begin
-    scaled <= $signed(accumulator) * $signed({1'b0, scale});
+    scaled <= sum2 + carry2;
   end
 
   // ---------------------------------------------------------------------------

@@ -341,7 +341,7 @@ module inanga_voc (
     .source_valid   (schedule_valid),
     .source_tag     (schedule_tag),
     .source_data    (schedule_data),
-    .source_taken   (source_taken),
+    .source_taken   (source_taken & schedule_valid),
     .busy_any       (busy_any),
     .head_slot      (head_slot),
     .slot_valid     (slot_valid),

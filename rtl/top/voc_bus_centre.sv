@@ -56,16 +56,26 @@ module voc_bus_centre (
 
   assign source_taken = top_slot & source_valid;
 
-  // top transmit register
+  // Top transmit register. The beat is loaded in every cycle and masked
+  // by its valid bit in front of the OR tree, so the take, which is known
+  // late in the cycle, drives one flop instead of every beat bit.
+  logic              top_valid;
+  logic [BEAT_W-2:0] top_beat;
   logic [BEAT_W-1:0] top_tx;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      top_tx <= '0;
+      top_valid <= 1'b0;
     end else begin
-      top_tx <= {BEAT_W{source_taken}} & {1'b1, source_tag, source_data};
+      top_valid <= source_taken;
     end
   end
+
+  always_ff @(posedge clk) begin
+    top_beat <= {source_tag, source_data};
+  end
+
+  assign top_tx = {top_valid, top_beat & {(BEAT_W - 1){top_valid}}};
 
   // OR tree along the spine: column pairs, then towards the centre
   logic [7:0][BEAT_W-1:0] tile_beat;

@@ -121,29 +121,60 @@ module voc_frame_buffer (
   // 16 features the slot turns its rows by one. After 80 features the
   // slots are back in place. A load shifts the rows the same way, so five
   // loads leave beat 0 in row 0.
+  //
+  // The take of a feature beat is decided at the bus centre, too far away
+  // to steer the rows in the same cycle. The rows therefore turn one cycle
+  // after the take, and in that cycle the slot shows its next byte instead.
+  logic       advance;
   logic [3:0] byte_index;
   logic       row_turn;
   logic [2:0] slot_used;
 
-  assign row_turn = feature_next & (byte_index == 4'd15);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= feature_next;
+    end
+  end
+
+  assign row_turn = advance & (byte_index == 4'd15);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       byte_index <= 4'd0;
-    end else if (feature_next) begin
+    end else if (advance) begin
       byte_index <= byte_index + 4'd1;
     end
+  end
+
+  // Lanes change slots only at the end of a step, long before the next
+  // feature read, so a copy of the lane state is registered beside the
+  // rows and the feature words need no round trip to the scheduler.
+  logic [7:0]      read_active;
+  logic [7:0][1:0] read_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_active <= 8'd0;
+    end else begin
+      read_active <= lane_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_slot <= lane_slot;
   end
 
   always_comb begin
     slot_used = 3'b000;
     for (int k = 0; k < 8; k++) begin
-      slot_used = slot_used | ({3{lane_active[k]}} & (3'b001 << lane_slot[k]));
+      slot_used = slot_used | ({3{read_active[k]}} & (3'b001 << read_slot[k]));
     end
   end
 
   // slot storage
-  logic [2:0][7:0] row0_byte;
+  logic [2:0][7:0] slot_byte;
 
   for (genvar s = 0; s < 3; s++) begin : g_slot
     logic              load;
@@ -162,7 +193,7 @@ module voc_frame_buffer (
 
     voc_clkgate u_gate_front (
       .clk     (clk),
-      .enable  (shift | (feature_next & slot_used[s])),
+      .enable  (shift | (advance & slot_used[s])),
       .reset   (reset),
       .scan_en (scan_en),
       .gclk    (front_clk)
@@ -187,13 +218,22 @@ module voc_frame_buffer (
       row[4] <= load ? in_data : front_turned;
     end
 
-    assign row0_byte[s] = front[7:0];
+    // current byte, or the one after it while a take is still to turn
+    always_comb begin
+      if (!advance) begin
+        slot_byte[s] = front[7:0];
+      end else if (byte_index == 4'd15) begin
+        slot_byte[s] = row[1][7:0];
+      end else begin
+        slot_byte[s] = front[15:8];
+      end
+    end
   end
 
   // per-lane feature bytes
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      feature_word[8*k +: 8] = lane_active[k] ? row0_byte[lane_slot[k]] : 8'd0;
+      feature_word[8*k +: 8] = read_active[k] ? slot_byte[read_slot[k]] : 8'd0;
     end
   end
 

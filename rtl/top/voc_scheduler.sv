@@ -240,7 +240,25 @@ module voc_scheduler
   assign step_end      = phase_end && (state == ST_SAMPLE);
   assign utterance_end = (state == ST_BETWEEN) && !ring_ready && steps_finished && (ahead == 9'd56);
   assign group_advance = phase_end && (state == ST_RING);
-  assign release_head  = step_end && lane_active[7] && (lane_phase[7] == 5'd29);
+
+  // The frame buffer lies at the far end of the spine, so the release of
+  // the head frame is registered. It is set in the cycle before the last
+  // landing cycle of the SAMPLE barrier, which always comes first.
+  logic release_next;
+
+  assign release_next = (state == ST_SAMPLE)
+                      && (substate == SUB_LAND)
+                      && (wait_count == LAND_LAST - 3'd1)
+                      && lane_active[7]
+                      && (lane_phase[7] == 5'd29);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_head <= 1'b0;
+    end else begin
+      release_head <= release_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

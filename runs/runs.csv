@@ -1,0 +1,4 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+tile_place_1,voc_tile,3_4_place_resized,-191,-122700,-9.9,,,20758
+tile_place_1,voc_tile,3_place,-109,-16680,-4.2,0,,20772
+top_place_1,inanga_voc,3_place,-305.5,-34240,,0.099,,2851
