@@ -62,9 +62,24 @@ the first such value at or above H + 3 um:
 The outline is set from the first synthesis's cell area by the same rule,
 with the height at the multiple of 8.64 um nearest the exact root. One
 step of 8.64 um moves utilization by about five points, so the starting
-utilization lands near 56% rather than on it. The cell area used and the
-resulting figure are given in the run record of the first synthesis, and
-the CI floorplan check holds the placed tile to them.
+utilization lands near 56% rather than on it. The CI floorplan check
+holds the placed tile to the outline.
+
+The first synthesis gave far more cell area than the plan: 7,423 um2, and
+7,987 um2 with scan flops (tile run 1). With that area the same rule gives
+the outline in use:
+
+.. code-block:: text
+
+   core area = (12,991 + 7,987) / 0.56          = 37,461 um2
+   H = 193.320 um   (716 rows)
+   W = 196.128 um   (454 x 0.432 um, H + 2.808 um)
+   utilization at the start = 56.2% (measured on the floorplan)
+
+The height here is the multiple of the row height nearest the root, and the
+width the multiple of 0.432 um nearest H + 3 um, because the 8.64 um step
+would have moved utilization too far. The plan's figures above are kept to
+show the derivation at the planned size.
 
 1.2 Macro placement
 -------------------
@@ -135,8 +150,10 @@ them and 11 um margins at the die edges. Its outline is
    width  = 4 W + 3 x 10 + 2 x 11 = 4 W + 52
    height = 2 H + 1 x 10 + 2 x 11 = 2 H + 32
 
-and a 2:1 outline needs 4 W + 52 = 4 H + 64, which is W = H + 3 um. With
-H = 172.8 um the top is 755.2 by 377.6 um (0.2852 mm2). The tile is
+and a 2:1 outline needs 4 W + 52 = 4 H + 64, which is W = H + 3 um. At the
+planned H = 172.8 um the top would be 755.2 by 377.6 um. With the tile in
+use (196.128 by 193.320 um) it is 836.424 by 418.592 um (0.3501 mm2,
+1.998:1), with channels of 9.984 um and a spine of 9.952 um (top run 1). The tile is
 0.024 um wider than H + 3 um, and the west and east margins take up the
 0.096 um that this adds over four tiles, so the top stays 2:1. Tile
 origins are snapped to the top's grids (section 1.3). Snapping moves an
@@ -286,8 +303,8 @@ in the channels and margins.
 --------------------
 
 The block is fed at bump pads 16 um wide. The pads of each rail (VDD and
-VSS) stand 50 um apart, so the 755.2 by 377.6 um outline holds about 105
-pads a rail (15 by 7). Every M9 strap that passes under a pad takes a
+VSS) stand 50 um apart, so the 836.4 by 418.6 um outline holds about 136
+pads a rail (17 by 8). Every M9 strap that passes under a pad takes a
 source point there. A single source point a pad would carry the pad's
 whole current through one via stack, and the thin M9 would then dominate
 the drop.
