@@ -24,7 +24,7 @@ CASES = {
     "basic": dict(seed=0x1005, sampler=0x5EED0005,
                   words=[97, 95, 99, 96, 94, 98, 96, 95], frames=[1, 7, 1, 2]),
     "uneven": dict(seed=0x1003, sampler=0x5EED0003,
-                   words=[88, 600, 152, 416, 104, 296, 212, 520], frames=[1]),
+                   words=[88, 300, 130, 250, 104, 200, 160, 280], frames=[2, 1]),
     "tiny": dict(seed=0x1004, sampler=0x5EED0004, words=[88] * 8, frames=[1]),
 }
 
