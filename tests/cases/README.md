@@ -16,7 +16,7 @@ The cases are given in the table below.
 | `workload` | 1536 in every tile           | 1                        | 86    |
 | `small`    | 96 to 104                    | 1, 2                     | 202   |
 | `basic`    | 94 to 99                     | 1, 7, 1, 2               | 554   |
-| `uneven`   | 88 to 600, different in each | 1                        | 86    |
+| `uneven`   | 88 to 300, different in each | 2, 1                     | 202   |
 | `tiny`     | 88 (one word a run)          | 1                        | 86    |
 
 `summary.txt` in each folder lists the register values, the words of each
