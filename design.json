@@ -66,9 +66,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=backtoback +seed=11",
-      "+test=stalls +seed=12",
+      "+test=workload +verilator+rand+reset+2",
+      "+test=backtoback +seed=11 +verilator+rand+reset+2",
+      "+test=stalls +seed=12 +verilator+rand+reset+2",
       "+test=registers +seed=13 +verilator+rand+reset+2"
     ]
   },

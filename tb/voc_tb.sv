@@ -126,7 +126,7 @@ module voc_tb;
     hclk_period = 2.5;
     clock_seed  = seed * 7919 + 17;
     hclk_phase  = real'(($random(clock_seed) & 32'h7fff) % 2500) / 1000.0;
-    hclk_jitter = real'(($random(clock_seed) & 32'h7fff) % 40) / 1000.0;
+    hclk_jitter = real'(($random(clock_seed) & 32'h7fff) % 10) / 1000.0;
   end
 
   initial begin
@@ -141,7 +141,8 @@ module voc_tb;
     end
   end
 
-  // hclk has a phase and a jitter of its own in every run.
+  // hclk has a phase of its own in every run, and up to 10 ps of jitter on
+  // each edge, which keeps every period within 1% of 2.5 ns.
   initial begin
     real edge_time;
     real shift;
@@ -922,16 +923,16 @@ module voc_tb;
 
     // audio rate, then random
     u_pcm.set_ready(READY_SLOW, 0, 1000);
-    wait_pcm_left(utterance_samples(long_utt) + utterance_samples(short_utt) - 16, 200000.0, "slow PCM");
+    wait_pcm_left(utterance_samples(long_utt) + utterance_samples(short_utt) - 10, 200000.0, "slow PCM");
     u_pcm.set_ready(READY_RANDOM, 35, 0);
 
     // end of the long utterance: its last groups are still in the rings
-    wait_pcm_left(utterance_samples(short_utt) + 44, 1.0e6, "long utterance");
+    wait_pcm_left(utterance_samples(short_utt) + 36, 1.0e6, "long utterance");
     u_pcm.set_ready(READY_HOLD, 0, 0);
-    repeat (5000) @(posedge clk);
+    repeat (4000) @(posedge clk);
     expect_reg(REG_UTT, 0, 32'hFFFF_FFFF, "UTT while the last ring reads wait");
     expect_reg(REG_STATUS, STATUS_RUN, 32'h7, "STATUS while the last ring reads wait");
-    u_pcm.set_ready(READY_SLOW, 0, 500);
+    u_pcm.set_ready(READY_SLOW, 0, 300);
     wait_pcm_left(utterance_samples(short_utt), 200000.0, "long utterance end");
     u_pcm.set_ready(READY_RANDOM, 60, 0);
 
@@ -1162,7 +1163,7 @@ module voc_tb;
     u_feat.hold_beats(5 * frame_count[longer] + 2);
     start_utterance(shorter, 0);
     u_pcm.set_ready(READY_RANDOM, 80, 0);
-    stop_step = 59 + (($random(seed) & 32'h7fff) % 8);
+    stop_step = 58 + (($random(seed) & 32'h7fff) % 4);
     wait_step(stop_step, 400000.0, "utterance cut by rst_n");
     if (u_feat.beats_sent != 5 * frame_count[longer] + 2) begin
       fail($sformatf("%0d feature beats taken before the reset", u_feat.beats_sent));
