@@ -42,6 +42,7 @@
       "rtl/top/voc_scheduler.sv",
       "rtl/top/voc_ahb_slave.sv",
       "rtl/top/voc_core_registers.sv",
+      "rtl/top/voc_reset_register.sv",
       "rtl/top/inanga_voc.sv",
       "tb/voc_ahb_master.sv",
       "tb/voc_feat_driver.sv",
@@ -55,7 +56,10 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +verilator+rand+reset+2",
+      "+test=backtoback +seed=11 +verilator+rand+reset+2",
+      "+test=stalls +seed=12 +verilator+rand+reset+2",
+      "+test=registers +seed=13 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

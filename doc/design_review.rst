@@ -55,7 +55,7 @@ The findings of the first review are given in the table below.
      - serious
      - Noise from seed, step, draw, lane and logit index, and ties go to
        the lower index (spec 2.6).
-     - Every run compares PCM with the model, ``test=uneven`` with
+     - Every run compares PCM with the model, ``test=stalls`` with
        uneven tile loads. The ECO revision's runs (planned).
    * - DR3
      - A 16-bit tag could not address weight word 1,535 of tile 5, high
@@ -71,15 +71,16 @@ The findings of the first review are given in the table below.
      - serious
      - Crossing reset by either reset through a handshake, and core-bound
        accesses end in ERROR while the core is in reset (spec 7.2, 7.3).
-     - ``test=resets``. ``test=sweep`` (two seeds) asserts each reset in
-       every cycle of a crossing transfer at its minimum length.
+     - ``test=stalls`` asserts each reset alone in mid-traffic.
+       ``test=registers`` asserts each reset and both together in every
+       cycle of a crossing transfer at the minimum length.
    * - DR5
      - The first AHB transfer after ``hresetn`` met registers still held
        by a synchronizer and was lost but answered OKAY.
      - serious
      - The ``hclk`` logic resets directly from ``hresetn``, which the
        fabric releases on an ``hclk`` edge (spec 7.2).
-     - ``test=sweep`` presents a register and a memory access in the
+     - ``test=registers`` presents a register and a memory access in the
        first cycle after each reset.
    * - DR6
      - SRAM contents survived reset, and lanes not yet started drifted
@@ -87,7 +88,7 @@ The findings of the first review are given in the table below.
      - serious
      - CLEAR after each core reset and before each utterance, and a
        lane-active mask in model and RTL (spec 2.3, 4.6, 6.4).
-     - ``test=backtoback``. ``test=resets`` repeats an utterance after
+     - ``test=backtoback``. ``test=stalls`` repeats an utterance after
        ``rst_n`` in mid-utterance. ``test=registers`` leaves data in the
        stores for the clear to remove.
    * - DR7
@@ -96,7 +97,7 @@ The findings of the first review are given in the table below.
      - serious
      - Every clock-gate wrapper opens its gate while its domain's reset
        is asserted (implementation 3.4).
-     - ``test=sweep`` from random register values, and sign-off's
+     - Every run from random register values, and sign-off's
        gate-level runs from random starts.
    * - DR8
      - Four chains of 1,000 flops could not hold a tile's 5,186 flops.
@@ -132,7 +133,7 @@ The findings of the first review are given in the table below.
      - The output FIFO could overflow with six rows in the post-processor.
      - lesser
      - The MAC array stalls first, counting those rows (spec 4.4).
-     - ``test=uneven`` and ``test=stalls`` with PCM held back at random,
+     - ``test=stalls`` with PCM held back at random,
        and an RTL assertion on FIFO overflow.
    * - L4
      - Memory accesses during a step, unmapped addresses and sub-word
@@ -164,7 +165,7 @@ The findings of the first review are given in the table below.
      - lesser
      - A group is requested only when the FIFO has room, and a ring word
        holds one sample (spec 4.2, 6.3).
-     - ``test=stalls``, ``test=uneven`` and ``test=backtoback`` with
+     - ``test=stalls`` and ``test=backtoback`` with
        random and held ``pcm_tready``.
    * - L9
      - The feature and PCM port registers stand 700 um apart and must
@@ -210,14 +211,15 @@ The findings of the review of the fixed plan are given in the table below.
      - serious
      - The ``hclk`` side closes the memory window and sends a fence
        before the scheduler leaves idle (spec 7.4, interface 5.1).
-     - ``test=registers`` writes memory as an utterance starts.
+     - ``test=backtoback`` posts memory writes right behind ``ENABLE``.
    * - R4
      - ``hresetn`` alone could clear the write pointer while the core
        read it, so the core ran an old command.
      - serious
      - Reset handshake that never clears a pointer while the far side
        can read it (spec 7.3).
-     - ``test=sweep`` and ``test=resets`` with ``hresetn`` alone.
+     - ``test=registers`` (reset at every cycle of a crossing transfer)
+       and ``test=stalls`` with ``hresetn`` alone.
    * - R5
      - The ECO slack reserve covered few request-to-grant pairs and none
        of the level-to-grant paths.
@@ -231,5 +233,5 @@ The findings of the review of the fixed plan are given in the table below.
      - serious
      - ``feat_tlast`` only on the fifth beat of the last frame. On any
        other beat it is ignored and sets ``TLAST_ERR`` (spec 6.1).
-     - ``test=registers`` (``feat_tlast`` on beat 2), and
-       ``test=backtoback``, which ends each utterance by ``feat_tlast``.
+     - ``test=backtoback`` (``feat_tlast`` on beats 2 and 4, and at the
+       end of each utterance).
