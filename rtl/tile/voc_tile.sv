@@ -73,27 +73,27 @@ module voc_tile
   // Receive decode
   // ---------------------------------------------------------------------------
 
-  logic        write_valid;
-  logic [2:0]  write_store;
-  logic [7:0]  write_addr;
-  logic [63:0] write_data;
-  logic        weight_valid;
-  logic        weight_half;
-  logic [10:0] weight_word;
-  logic        read_valid;
-  logic        read_ring;
-  logic        read_weight;
-  logic [11:0] read_addr;
-  logic        command;
-  logic        clear_start;
-  logic        layer_start;
-  logic        context_start;
-  logic [15:0] step;
-  logic [7:0]  lane_mask;
-  logic [1:0]  layer;
-  logic [4:0]  shift;
-  logic [3:0]  scale;
-  logic [15:0] ring_count;
+  logic            write_valid;
+  logic [2:0]      write_store;
+  logic [7:0]      write_addr;
+  logic [63:0]     write_data;
+  logic            weight_valid;
+  logic            weight_half;
+  logic [10:0]     weight_word;
+  logic            read_valid;
+  logic            read_ring;
+  logic            read_weight;
+  logic [11:0]     read_addr;
+  logic            command;
+  logic            clear_start;
+  logic            layer_start;
+  logic            context_start;
+  logic [15:0]     step;
+  logic [7:0]      lane_mask;
+  logic [1:0]      layer;
+  logic [7:0][4:0] shift;
+  logic [7:0][3:0] scale;
+  logic [15:0]     ring_count;
 
   voc_tile_rx u_rx (
     .clk           (clk),
@@ -147,9 +147,9 @@ module voc_tile
   logic              context_valid;
   logic [7:0]        context_addr;
   logic              context_grant;
-  logic [5:0][127:0] weight_out;
-  logic [5:0][63:0]  vector_out;
-  logic [31:0]       ring_out;
+  logic [5:0][127:0] weight_out_n;
+  logic [5:0][63:0]  vector_out_n;
+  logic [31:0]       ring_out_n;
 
   voc_tile_store u_store (
     .clk            (clk),
@@ -182,9 +182,9 @@ module voc_tile
     .context_valid  (context_valid),
     .context_addr   (context_addr),
     .context_grant  (context_grant),
-    .weight_out     (weight_out),
-    .vector_out     (vector_out),
-    .ring_out       (ring_out)
+    .weight_out_n   (weight_out_n),
+    .vector_out_n   (vector_out_n),
+    .ring_out_n     (ring_out_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -217,7 +217,7 @@ module voc_tile
     .fetch_valid   (fetch_valid),
     .fetch_word    (fetch_word),
     .fetch_grant   (fetch_grant),
-    .weight_out    (weight_out),
+    .weight_out_n  (weight_out_n),
     .operand_valid (operand_valid),
     .operand_store (operand_store),
     .operand_addr  (operand_addr),
@@ -242,7 +242,8 @@ module voc_tile
   logic                        product_valid;
   logic [3:0][LANES-1:0][15:0] products;
   logic [1:0]                  product_bank;
-  logic                        product_add;
+  logic [3:0]                  product_enable;
+  logic [3:0][LANES-1:0][3:0]  product_select;
   logic [3:0]                  product_group;
   logic                        product_last;
   logic                        product_beat;
@@ -250,71 +251,74 @@ module voc_tile
   voc_tile_mac #(
     .LANES (LANES)
   ) u_mac (
-    .clk           (clk),
-    .reset         (reset),
-    .issue         (issue),
-    .issue_store   (operand_store),
-    .issue_weights (issue_weights),
-    .issue_bank    (issue_bank),
-    .issue_group   (issue_group),
-    .issue_first   (issue_first),
-    .issue_last    (issue_last),
-    .issue_beat    (issue_beat),
-    .vector_out    (vector_out),
-    .product_valid (product_valid),
-    .products      (products),
-    .product_bank  (product_bank),
-    .product_add   (product_add),
-    .product_group (product_group),
-    .product_last  (product_last),
-    .product_beat  (product_beat),
-    .busy          (mac_busy)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .issue          (issue),
+    .issue_store    (operand_store),
+    .issue_weights  (issue_weights),
+    .issue_bank     (issue_bank),
+    .issue_group    (issue_group),
+    .issue_first    (issue_first),
+    .issue_last     (issue_last),
+    .issue_beat     (issue_beat),
+    .vector_out_n   (vector_out_n),
+    .product_valid  (product_valid),
+    .products       (products),
+    .product_bank   (product_bank),
+    .product_enable (product_enable),
+    .product_select (product_select),
+    .product_group  (product_group),
+    .product_last   (product_last),
+    .product_beat   (product_beat),
+    .busy           (mac_busy)
   );
 
-  logic           done;
-  logic [1:0]     done_bank;
-  logic [3:0]     done_group;
-  logic           done_beat;
+  logic                   done;
+  logic [1:0]             done_bank;
+  logic [3:0]             done_group;
+  logic                   done_beat;
   logic [7:0][15:0][24:0] lane_rows;
-  logic           gate_write;
-  logic [1:0]     gate_bank;
-  logic [1:0]     gate_row;
-  logic [7:0][7:0] gate_data;
-  logic [1:0]     r_row;
-  logic [1:0]     z_row;
-  logic [1:0]     n_row;
-  logic [7:0][7:0] gate_r;
-  logic [7:0][7:0] gate_z;
-  logic [7:0][7:0] input_part;
+  logic                   gru;
+  logic [3:0][3:0]        gate_select;
+  logic [7:0][7:0]        gate_data;
+  logic [1:0]             r_row;
+  logic [1:0]             z_row;
+  logic [1:0]             n_row;
+  logic [7:0][7:0]        gate_r;
+  logic [7:0][7:0]        gate_z;
+  logic [7:0][7:0]        input_part;
+
+  assign gru = (layer == LAYER_GRU);
 
   voc_tile_banks #(
     .LANES (LANES)
   ) u_banks (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .product_valid (product_valid),
-    .products      (products),
-    .product_bank  (product_bank),
-    .product_add   (product_add),
-    .product_group (product_group),
-    .product_last  (product_last),
-    .product_beat  (product_beat),
-    .done          (done),
-    .done_bank     (done_bank),
-    .done_group    (done_group),
-    .done_beat     (done_beat),
-    .lane_rows     (lane_rows),
-    .gate_write    (gate_write),
-    .gate_bank     (gate_bank),
-    .gate_row      (gate_row),
-    .gate_data     (gate_data),
-    .r_row         (r_row),
-    .z_row         (z_row),
-    .n_row         (n_row),
-    .gate_r        (gate_r),
-    .gate_z        (gate_z),
-    .input_part    (input_part)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .product_valid  (product_valid),
+    .products       (products),
+    .product_bank   (product_bank),
+    .product_enable (product_enable),
+    .product_select (product_select),
+    .product_group  (product_group),
+    .product_last   (product_last),
+    .product_beat   (product_beat),
+    .done           (done),
+    .done_bank      (done_bank),
+    .done_group     (done_group),
+    .done_beat      (done_beat),
+    .lane_rows      (lane_rows),
+    .gru            (gru),
+    .gate_select    (gate_select),
+    .gate_data      (gate_data),
+    .r_row          (r_row),
+    .z_row          (z_row),
+    .n_row          (n_row),
+    .gate_r         (gate_r),
+    .gate_z         (gate_z),
+    .input_part     (input_part)
   );
 
   // ---------------------------------------------------------------------------
@@ -344,9 +348,7 @@ module voc_tile
     .done_beat    (done_beat),
     .lane_rows    (lane_rows),
     .bank_release (bank_release),
-    .gate_write   (gate_write),
-    .gate_bank    (gate_bank),
-    .gate_row     (gate_row),
+    .gate_select  (gate_select),
     .gate_data    (gate_data),
     .r_row        (r_row),
     .z_row        (z_row),
@@ -357,7 +359,7 @@ module voc_tile
     .prev_valid   (prev_valid),
     .prev_store   (prev_store),
     .prev_addr    (prev_addr),
-    .vector_out   (vector_out[3:0]),
+    .vector_out_n (vector_out_n[3:0]),
     .stage4_beat  (stage4_beat),
     .stage5_beat  (stage5_beat),
     .beat_valid   (beat_valid),
@@ -400,9 +402,9 @@ module voc_tile
     .context_valid  (context_valid),
     .context_addr   (context_addr),
     .context_grant  (context_grant),
-    .weight_out     (weight_out),
-    .vector_out     (vector_out),
-    .ring_out       (ring_out),
+    .weight_out_n   (weight_out_n),
+    .vector_out_n   (vector_out_n),
+    .ring_out_n     (ring_out_n),
     .room           (room_one & ~sequencer_active),
     .commit         (commit_one),
     .side_valid     (side_valid),

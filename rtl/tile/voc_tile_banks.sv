@@ -13,7 +13,8 @@ module voc_tile_banks #(
   input  logic                          product_valid,
   input  logic [3:0][LANES-1:0][15:0]   products,
   input  logic [1:0]                    product_bank,
-  input  logic                          product_add,
+  input  logic [3:0]                    product_enable,
+  input  logic [3:0][LANES-1:0][3:0]    product_select,
   input  logic [3:0]                    product_group,
   input  logic                          product_last,
   input  logic                          product_beat,
@@ -28,9 +29,8 @@ module voc_tile_banks #(
   output logic [7:0][15:0][24:0]        lane_rows,
 
   // GRU gate values written back by the post-processor
-  input  logic                          gate_write,
-  input  logic [1:0]                    gate_bank,
-  input  logic [1:0]                    gate_row,
+  input  logic                          gru,
+  input  logic [3:0][3:0]               gate_select,
   input  logic [7:0][7:0]               gate_data,
   input  logic [1:0]                    r_row,
   input  logic [1:0]                    z_row,
@@ -57,20 +57,18 @@ module voc_tile_banks #(
 
   for (genvar row = 0; row < 4; row++) begin : g_adder_row
     for (genvar lane = 0; lane < LANES; lane++) begin : g_adder_lane
-      logic [24:0] previous;
-      logic [24:0] product;
+      logic [3:0][24:0] candidate;
+      logic [24:0]      previous;
+      logic [24:0]      product;
 
-      always_comb begin
-        case (product_bank)
-          2'd0:    previous = held[0][row][0][lane];
-          2'd1:    previous = held[1][row][0][lane];
-          2'd2:    previous = held[2][row][0][lane];
-          default: previous = held[3][row][0][lane];
-        endcase
+      for (genvar bank = 0; bank < 4; bank++) begin : g_candidate
+        assign candidate[bank] = {25{product_select[row][lane][bank]}} & held[bank][row][0][lane];
       end
 
+      assign previous = candidate[0] | candidate[1] | candidate[2] | candidate[3];
+
       assign product = 25'($signed(products[row][lane]));
-      assign sum[row][lane] = (previous & {25{product_add}}) + product;
+      assign sum[row][lane] = previous + product;
     end
   end
 
@@ -87,8 +85,8 @@ module voc_tile_banks #(
       logic [PARTS-1:0][LANES-1:0][24:0]   next;
       logic [PARTS-1:0][LANES-1:0][24:0]   cell_row;
 
-      assign accumulate = product_valid & (product_bank == 2'(bank));
-      assign write_back = gate_write & (gate_bank == 2'(bank)) & (gate_row == 2'(row));
+      assign accumulate = product_enable[bank];
+      assign write_back = gru & gate_select[bank][row];
 
       voc_clkgate u_gate (
         .clk     (clk),

@@ -7,6 +7,7 @@ module voc_tile_mac #(
 ) (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
 
   // issued block
   input  logic                          issue,
@@ -19,13 +20,14 @@ module voc_tile_mac #(
   input  logic                          issue_beat,
 
   // registered vector store outputs
-  input  logic [5:0][63:0]              vector_out,
+  input  logic [5:0][63:0]              vector_out_n,
 
   // products towards the accumulators
   output logic                          product_valid,
   output logic [3:0][LANES-1:0][15:0]   products,
   output logic [1:0]                    product_bank,
-  output logic                          product_add,
+  output logic [3:0]                    product_enable,
+  output logic [3:0][LANES-1:0][3:0]    product_select,
   output logic [3:0]                    product_group,
   output logic                          product_last,
   output logic                          product_beat,
@@ -107,12 +109,12 @@ module voc_tile_mac #(
 
   always_comb begin
     case (read2_store)
-      3'd0:    selected = vector_out[0];
-      3'd1:    selected = vector_out[1];
-      3'd2:    selected = vector_out[2];
-      3'd3:    selected = vector_out[3];
-      3'd4:    selected = vector_out[4];
-      default: selected = vector_out[5];
+      3'd0:    selected = ~vector_out_n[0];
+      3'd1:    selected = ~vector_out_n[1];
+      3'd2:    selected = ~vector_out_n[2];
+      3'd3:    selected = ~vector_out_n[3];
+      3'd4:    selected = ~vector_out_n[4];
+      default: selected = ~vector_out_n[5];
     endcase
   end
 
@@ -130,16 +132,24 @@ module voc_tile_mac #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read2_valid) begin
-      vector         <= selected;
-      vector_weights <= read2_weights;
-      vector_bank    <= read2_bank;
-      vector_group   <= read2_group;
-      vector_first   <= read2_first;
-      vector_last    <= read2_last;
-      vector_beat    <= read2_beat;
-    end
+  logic vector_gclk;
+
+  voc_clkgate u_vector_gate (
+    .clk     (clk),
+    .enable  (read2_valid),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (vector_gclk)
+  );
+
+  always_ff @(posedge vector_gclk) begin
+    vector         <= selected;
+    vector_weights <= read2_weights;
+    vector_bank    <= read2_bank;
+    vector_group   <= read2_group;
+    vector_first   <= read2_first;
+    vector_last    <= read2_last;
+    vector_beat    <= read2_beat;
   end
 
   // ---------------------------------------------------------------------------
@@ -176,13 +186,27 @@ module voc_tile_mac #(
   // Multiplies
   // ---------------------------------------------------------------------------
 
-  // The first block of a run clears product_add, so that its products are
-  // written without adding.
   always_ff @(posedge clk) begin
-    if (reset)
-      product_valid <= 1'b0;
-    else
-      product_valid <= operand_valid;
+    if (reset) begin
+      product_valid  <= 1'b0;
+      product_enable <= 4'd0;
+    end else begin
+      product_valid  <= operand_valid;
+      product_enable <= {4{operand_valid}} & (4'd1 << operand_bank);
+    end
+  end
+
+  // Every adder gets its own one-hot copy of the bank select, so that no
+  // select net needs buffering in front of the adders. keep stops synthesis
+  // from merging the copies. The first block of a run selects no bank, so
+  // that its products are written without adding.
+  for (genvar row = 0; row < 4; row++) begin : g_select_row
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_select_lane
+      (* keep *)
+      always_ff @(posedge clk) begin
+        product_select[row][lane] <= operand_first ? 4'd0 : (4'd1 << operand_bank);
+      end
+    end
   end
 
   logic [3:0][LANES-1:0][15:0] product_next;
@@ -196,7 +220,6 @@ module voc_tile_mac #(
   always_ff @(posedge clk) begin
     products      <= product_next;
     product_bank  <= operand_bank;
-    product_add   <= ~operand_first;
     product_group <= operand_group;
     product_last  <= operand_last;
     product_beat  <= operand_beat;

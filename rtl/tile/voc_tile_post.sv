@@ -5,59 +5,59 @@
 module voc_tile_post
   import voc_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 reset,
+  input  logic                   clk,
+  input  logic                   reset,
 
   // layer and step
-  input  logic [2:0]           id,
-  input  logic [1:0]           layer,
-  input  logic [4:0]           shift,
-  input  logic [3:0]           scale,
-  input  logic                 parity,
-  input  logic [7:0]           lane_mask,
+  input  logic [2:0]             id,
+  input  logic [1:0]             layer,
+  input  logic [7:0][4:0]        shift,
+  input  logic [7:0][3:0]        scale,
+  input  logic                   parity,
+  input  logic [7:0]             lane_mask,
 
   // run end from the accumulators
-  input  logic                 done,
-  input  logic [1:0]           done_bank,
-  input  logic [3:0]           done_group,
-  input  logic                 done_beat,
+  input  logic                   done,
+  input  logic [1:0]             done_bank,
+  input  logic [3:0]             done_group,
+  input  logic                   done_beat,
 
   // accumulator rows, read in the lanes
   input  logic [7:0][15:0][24:0] lane_rows,
-  output logic [3:0]           bank_release,
+  output logic [3:0]             bank_release,
 
   // GRU gate values, kept in their banks
-  output logic                 gate_write,
-  output logic [1:0]           gate_bank,
-  output logic [1:0]           gate_row,
-  output logic [7:0][7:0]      gate_data,
-  output logic [1:0]           r_row,
-  output logic [1:0]           z_row,
-  output logic [1:0]           n_row,
-  input  logic [7:0][7:0]      gate_r,
-  input  logic [7:0][7:0]      gate_z,
-  input  logic [7:0][7:0]      input_part,
+  output logic [3:0][3:0]        gate_select,
+  output logic [7:0][7:0]        gate_data,
+  output logic [1:0]             r_row,
+  output logic [1:0]             z_row,
+  output logic [1:0]             n_row,
+  input  logic [7:0][7:0]        gate_r,
+  input  logic [7:0][7:0]        gate_z,
+  input  logic [7:0][7:0]        input_part,
 
   // previous hidden state
-  output logic                 prev_valid,
-  output logic [1:0]           prev_store,
-  output logic [7:0]           prev_addr,
-  input  logic [3:0][63:0]     vector_out,
+  output logic                   prev_valid,
+  output logic [1:0]             prev_store,
+  output logic [7:0]             prev_addr,
+  input  logic [3:0][63:0]       vector_out_n,
 
   // beats
-  output logic                 stage4_beat,
-  output logic                 stage5_beat,
-  output logic                 beat_valid,
-  output logic [2:0]           beat_kind,
-  output logic [11:0]          beat_address,
-  output logic [63:0]          beat_data,
+  output logic                   stage4_beat,
+  output logic                   stage5_beat,
+  output logic                   beat_valid,
+  output logic [2:0]             beat_kind,
+  output logic [11:0]            beat_address,
+  output logic [63:0]            beat_data,
 
-  output logic                 busy
+  output logic                   busy
 );
 
   logic gru;
+  logic relu;
 
-  assign gru = (layer == LAYER_GRU);
+  assign gru  = (layer == LAYER_GRU);
+  assign relu = (layer == LAYER_COND);
 
   // ---------------------------------------------------------------------------
   // Row read, one row a cycle after the last accumulation
@@ -196,10 +196,20 @@ module voc_tile_post
     end
   end
 
-  assign gate_write = gru & stage2_valid & ~stage2_beat;
-  assign gate_bank  = stage2_bank;
-  assign gate_row   = stage2_row;
-  assign gate_data  = (stage2_bank == 2'd2) ? quantized : sigmoid;
+  // The write-back select is decoded a stage early, so that the bank
+  // clock gates see a registered enable. The banks add the GRU layer.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_gate_bank
+    for (genvar row = 0; row < 4; row++) begin : g_gate_row
+      always_ff @(posedge clk) begin
+        if (reset)
+          gate_select[bank][row] <= 1'b0;
+        else
+          gate_select[bank][row] <= stage1_valid & ~stage1_beat & (stage1_bank == 2'(bank)) & (stage1_row == 2'(row));
+      end
+    end
+  end
+
+  assign gate_data = (stage2_bank == 2'd2) ? quantized : sigmoid;
 
   assign r_row = stage1_row;
   assign n_row = stage2_row;
@@ -226,20 +236,20 @@ module voc_tile_post
 
   always_comb begin
     case (prev_store)
-      2'd0:    hidden_prev = vector_out[0];
-      2'd1:    hidden_prev = vector_out[1];
-      2'd2:    hidden_prev = vector_out[2];
-      default: hidden_prev = vector_out[3];
+      2'd0:    hidden_prev = ~vector_out_n[0];
+      2'd1:    hidden_prev = ~vector_out_n[1];
+      2'd2:    hidden_prev = ~vector_out_n[2];
+      default: hidden_prev = ~vector_out_n[3];
     endcase
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     voc_tile_post_lane u_lane (
       .clk         (clk),
-      .scale       (scale),
-      .shift       (shift),
+      .scale       (scale[lane]),
+      .shift       (shift[lane]),
       .gru         (gru),
-      .relu        (layer == LAYER_COND),
+      .relu        (relu),
       .active      (lane_mask[lane]),
       .done        (done),
       .done_bank   (done_bank),

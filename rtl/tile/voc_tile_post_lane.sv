@@ -3,14 +3,14 @@
 // ===========================================================================
 
 module voc_tile_post_lane (
-  input  logic        clk,
+  input  logic              clk,
 
   // layer settings
-  input  logic [3:0]  scale,
-  input  logic [4:0]  shift,
-  input  logic        gru,
-  input  logic        relu,
-  input  logic        active,
+  input  logic [3:0]        scale,
+  input  logic [4:0]        shift,
+  input  logic              gru,
+  input  logic              relu,
+  input  logic              active,
 
   // run end and the accumulator rows of this subtensor
   input  logic              done,
@@ -18,14 +18,14 @@ module voc_tile_post_lane (
   input  logic [15:0][24:0] rows,
 
   // stage inputs, gate values one stage ahead of their use
-  input  logic [7:0]  gate_r,
-  input  logic [7:0]  input_part,
-  input  logic [7:0]  previous,
-  input  logic [7:0]  gate_z,
+  input  logic [7:0]        gate_r,
+  input  logic [7:0]        input_part,
+  input  logic [7:0]        previous,
+  input  logic [7:0]        gate_z,
 
   // stage outputs
-  output logic [7:0]  quantized,
-  output logic [7:0]  result
+  output logic [7:0]        quantized,
+  output logic [7:0]        result
 );
 
   // ---------------------------------------------------------------------------
@@ -34,11 +34,13 @@ module voc_tile_post_lane (
 
   // Every lane keeps its own one-hot copy of the bank and row being read,
   // so that each select flop drives one lane's 25 read gates and the read
-  // is an AND-OR of registered terms. The copies need no reset, because
-  // any state shifts out within four cycles of reset.
+  // is an AND-OR of registered terms. keep stops synthesis from merging
+  // the copies. They need no reset, because any state shifts out within
+  // four cycles of reset.
   logic [3:0][3:0] select;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_select
+    (* keep *)
     always_ff @(posedge clk) begin
       select[bank][0]   <= done & (done_bank == 2'(bank));
       select[bank][3:1] <= done ? 3'd0 : select[bank][2:0];
@@ -49,19 +51,24 @@ module voc_tile_post_lane (
   // Stage 1: row read and scale
   // ---------------------------------------------------------------------------
 
-  logic [24:0]       accumulator;
-  logic [28:0]       extended;
-  logic [3:0][28:0]  copy;
-  logic [28:0]       sum1;
-  logic [28:0]       carry1;
-  logic [28:0]       sum2;
-  logic [28:0]       carry2;
+  logic [15:0][24:0]  candidate;
+  logic [24:0]        accumulator;
+  logic [28:0]        extended;
+  logic [3:0][28:0]   copy;
+  logic [28:0]        sum1;
+  logic [28:0]        carry1;
+  logic [28:0]        sum2;
+  logic [28:0]        carry2;
   logic signed [28:0] scaled;
+
+  for (genvar index = 0; index < 16; index++) begin : g_candidate
+    assign candidate[index] = {25{select[index / 4][index % 4]}} & rows[index];
+  end
 
   always_comb begin
     accumulator = '0;
     for (int index = 0; index < 16; index++) begin
-      accumulator = accumulator | ({25{select[index / 4][index % 4]}} & rows[index]);
+      accumulator = accumulator | candidate[index];
     end
   end
 
@@ -166,25 +173,32 @@ module voc_tile_post_lane (
   // Stage 5: z blend with the previous state
   // ---------------------------------------------------------------------------
 
+  // The blend also adds 256 times the state and the rounding constant, so
+  // that the rounded sum is its upper bits: floor((b + 128) / 256) + v
+  // equals floor((b + 256 v + 128) / 256).
+  logic signed [17:0] blend_product;
+  logic signed [17:0] blend_base;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [17:0] blend_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [7:0]  value5;
-  logic signed [16:0] blend5;
+  logic signed [9:0]  state_sum;
+
+  assign blend_product = $signed({1'b0, update_gate}) * difference4;
+  assign blend_base    = {{2{value4[7]}}, value4, 8'h80};
+  assign blend_sum     = blend_product + blend_base;
 
   always_ff @(posedge clk) begin
-    value5 <= value4;
-    blend5 <= $signed({1'b0, update_gate}) * difference4;
+    value5    <= value4;
+    state_sum <= blend_sum[17:8];
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 6: round, saturate, lane mask
+  // Stage 6: saturate, lane mask
   // ---------------------------------------------------------------------------
 
-  logic signed [9:0] blend_rounded;
-  logic signed [9:0] state_sum;
   logic signed [7:0] state;
   logic signed [7:0] output_value;
-
-  assign blend_rounded = 10'((blend5 + 17'sd128) >>> 8);
-  assign state_sum     = 10'(value5) + blend_rounded;
 
   always_comb begin
     if (state_sum > 10'sd127)

@@ -30,9 +30,9 @@ module voc_tile_reader
   output logic              context_valid,
   output logic [7:0]        context_addr,
   input  logic              context_grant,
-  input  logic [5:0][127:0] weight_out,
-  input  logic [5:0][63:0]  vector_out,
-  input  logic [31:0]       ring_out,
+  input  logic [5:0][127:0] weight_out_n,
+  input  logic [5:0][63:0]  vector_out_n,
+  input  logic [31:0]       ring_out_n,
 
   // beat
   input  logic              room,
@@ -236,24 +236,27 @@ module voc_tile_reader
 
   logic [127:0] weight_word;
   logic [63:0]  vector_word;
+  logic [31:0]  ring_word;
+
+  assign ring_word = ~ring_out_n;
 
   always_comb begin
     case (held_addr[11:9])
-      3'd0:    weight_word = weight_out[0];
-      3'd1:    weight_word = weight_out[1];
-      3'd2:    weight_word = weight_out[2];
-      3'd3:    weight_word = weight_out[3];
-      3'd4:    weight_word = weight_out[4];
-      default: weight_word = weight_out[5];
+      3'd0:    weight_word = ~weight_out_n[0];
+      3'd1:    weight_word = ~weight_out_n[1];
+      3'd2:    weight_word = ~weight_out_n[2];
+      3'd3:    weight_word = ~weight_out_n[3];
+      3'd4:    weight_word = ~weight_out_n[4];
+      default: weight_word = ~weight_out_n[5];
     endcase
 
     case (held_addr[10:8])
-      3'd0:    vector_word = vector_out[0];
-      3'd1:    vector_word = vector_out[1];
-      3'd2:    vector_word = vector_out[2];
-      3'd3:    vector_word = vector_out[3];
-      3'd4:    vector_word = vector_out[4];
-      default: vector_word = vector_out[5];
+      3'd0:    vector_word = ~vector_out_n[0];
+      3'd1:    vector_word = ~vector_out_n[1];
+      3'd2:    vector_word = ~vector_out_n[2];
+      3'd3:    vector_word = ~vector_out_n[3];
+      3'd4:    vector_word = ~vector_out_n[4];
+      default: vector_word = ~vector_out_n[5];
     endcase
   end
 
@@ -261,9 +264,9 @@ module voc_tile_reader
     if (held_weight)
       answer = held_addr[0] ? weight_word[127:64] : weight_word[63:0];
     else if (held_ring)
-      answer = {48'd0, ring_out[15:0]};
+      answer = {48'd0, ring_word[15:0]};
     else if (held_addr[10:9] == 2'b11)
-      answer = {32'd0, ring_out};
+      answer = {32'd0, ring_word};
     else
       answer = vector_word;
   end
@@ -274,7 +277,7 @@ module voc_tile_reader
     else if ((state == IDLE) & context_active)
       data_next = 64'd0;
     else
-      data_next = side_data | ({8{ring_out[15:8]}} & {
+      data_next = side_data | ({8{ring_word[15:8]}} & {
         {8{merge2_lanes[7]}}, {8{merge2_lanes[6]}}, {8{merge2_lanes[5]}}, {8{merge2_lanes[4]}},
         {8{merge2_lanes[3]}}, {8{merge2_lanes[2]}}, {8{merge2_lanes[1]}}, {8{merge2_lanes[0]}}});
   end

@@ -5,40 +5,40 @@
 module voc_tile_rx
   import voc_pkg::*;
 (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic [2:0]  id,
+  input  logic            clk,
+  input  logic            reset,
+  input  logic [2:0]      id,
 
-  input  logic        rx_valid,
-  input  logic [19:0] rx_tag,
-  input  logic [63:0] rx_data,
+  input  logic            rx_valid,
+  input  logic [19:0]     rx_tag,
+  input  logic [63:0]     rx_data,
 
   // store writes, in the cycle after the receive register
-  output logic        write_valid,
-  output logic [2:0]  write_store,
-  output logic [7:0]  write_addr,
-  output logic [63:0] write_data,
-  output logic        weight_valid,
-  output logic        weight_half,
-  output logic [10:0] weight_word,
+  output logic            write_valid,
+  output logic [2:0]      write_store,
+  output logic [7:0]      write_addr,
+  output logic [63:0]     write_data,
+  output logic            weight_valid,
+  output logic            weight_half,
+  output logic [10:0]     weight_word,
 
   // read requests and ring reads
-  output logic        read_valid,
-  output logic        read_ring,
-  output logic        read_weight,
-  output logic [11:0] read_addr,
+  output logic            read_valid,
+  output logic            read_ring,
+  output logic            read_weight,
+  output logic [11:0]     read_addr,
 
   // commands
-  output logic        command,
-  output logic        clear_start,
-  output logic        layer_start,
-  output logic        context_start,
-  output logic [15:0] step,
-  output logic [7:0]  lane_mask,
-  output logic [1:0]  layer,
-  output logic [4:0]  shift,
-  output logic [3:0]  scale,
-  output logic [15:0] ring_count
+  output logic            command,
+  output logic            clear_start,
+  output logic            layer_start,
+  output logic            context_start,
+  output logic [15:0]     step,
+  output logic [7:0]      lane_mask,
+  output logic [1:0]      layer,
+  output logic [7:0][4:0] shift,
+  output logic [7:0][3:0] scale,
+  output logic [15:0]     ring_count
 );
 
   // ---------------------------------------------------------------------------
@@ -131,8 +131,6 @@ module voc_tile_rx
       step          <= 16'd0;
       lane_mask     <= 8'd0;
       layer         <= LAYER_COND;
-      shift         <= 5'd0;
-      scale         <= 4'd0;
       ring_count    <= 16'd0;
       coarse        <= 8'd0;
     end else begin
@@ -145,11 +143,8 @@ module voc_tile_rx
         lane_mask <= rx_data[23:16];
       end
 
-      if (is_cmd & (opcode == CMD_LAYER)) begin
+      if (is_cmd & (opcode == CMD_LAYER))
         layer <= argument[1:0];
-        shift <= rx_data[4:0];
-        scale <= rx_data[11:8];
-      end
 
       // elements written to the own ring in this utterance
       if (is_cmd & (opcode == CMD_CLEAR))
@@ -159,6 +154,22 @@ module voc_tile_rx
 
       if (coarse_word)
         coarse <= rx_data[8 * id +: 8];
+    end
+  end
+
+  // Every post-processor lane gets its own copy of the layer's shift and
+  // scale, so that each copy drives one lane only. keep stops synthesis
+  // from merging the copies.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_setting
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        shift[lane] <= 5'd0;
+        scale[lane] <= 4'd0;
+      end else if (is_cmd & (opcode == CMD_LAYER)) begin
+        shift[lane] <= rx_data[4:0];
+        scale[lane] <= rx_data[11:8];
+      end
     end
   end
 

@@ -21,7 +21,7 @@ module voc_tile_seq
   output logic              fetch_valid,
   output logic [10:0]       fetch_word,
   input  logic              fetch_grant,
-  input  logic [5:0][127:0] weight_out,
+  input  logic [5:0][127:0] weight_out_n,
 
   // vector read of the block
   output logic              operand_valid,
@@ -63,12 +63,12 @@ module voc_tile_seq
 
   always_comb begin
     case (fetch_macro)
-      3'd0:    fetched = weight_out[0];
-      3'd1:    fetched = weight_out[1];
-      3'd2:    fetched = weight_out[2];
-      3'd3:    fetched = weight_out[3];
-      3'd4:    fetched = weight_out[4];
-      default: fetched = weight_out[5];
+      3'd0:    fetched = ~weight_out_n[0];
+      3'd1:    fetched = ~weight_out_n[1];
+      3'd2:    fetched = ~weight_out_n[2];
+      3'd3:    fetched = ~weight_out_n[3];
+      3'd4:    fetched = ~weight_out_n[4];
+      default: fetched = ~weight_out_n[5];
     endcase
   end
 
@@ -218,18 +218,26 @@ module voc_tile_seq
       issue_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      operand_store <= block_store;
-      operand_addr  <= column[7:0];
-      issue_weights <= block[31:0];
-      issue_bank    <= run_count[1:0];
-      issue_group   <= (layer == LAYER_GRU) ? run_count[5:2] : run_count[3:0];
-      issue_first   <= word_first & (block_index == 2'd0);
-      issue_last    <= word[126] & (block_index == 2'd2);
-      issue_end     <= word[127] & (block_index == 2'd2);
-      issue_beat    <= run_beat;
-    end
+  logic issue_gclk;
+
+  voc_clkgate u_issue_gate (
+    .clk     (clk),
+    .enable  (take),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (issue_gclk)
+  );
+
+  always_ff @(posedge issue_gclk) begin
+    operand_store <= block_store;
+    operand_addr  <= column[7:0];
+    issue_weights <= block[31:0];
+    issue_bank    <= run_count[1:0];
+    issue_group   <= (layer == LAYER_GRU) ? run_count[5:2] : run_count[3:0];
+    issue_first   <= word_first & (block_index == 2'd0);
+    issue_last    <= word[126] & (block_index == 2'd2);
+    issue_end     <= word[127] & (block_index == 2'd2);
+    issue_beat    <= run_beat;
   end
 
   // A run waits until the post-processor has released its bank, and the last

@@ -50,10 +50,10 @@ module voc_tile_store
   input  logic [7:0]            context_addr,
   output logic                  context_grant,
 
-  // registered read data
-  output logic [5:0][127:0]     weight_out,
-  output logic [5:0][63:0]      vector_out,
-  output logic [31:0]           ring_out
+  // registered read data, inverted
+  output logic [5:0][127:0]     weight_out_n,
+  output logic [5:0][63:0]      vector_out_n,
+  output logic [31:0]           ring_out_n
 );
 
   // ---------------------------------------------------------------------------
@@ -152,7 +152,11 @@ module voc_tile_store
       .rdata     (rdata)
     );
 
-    // output register, loaded only in the cycle after a read
+    // Output register, loaded only in the cycle after a read. It holds the
+    // complement of the read data, because the kit's scan flop has only an
+    // inverted output and a true copy of a macro output would need an
+    // inverter on every bit. The readers take the complement into their
+    // multiplexers instead.
     always_ff @(posedge clk) begin
       if (reset)
         read_done <= 1'b0;
@@ -169,10 +173,10 @@ module voc_tile_store
     );
 
     always_ff @(posedge gclk) begin
-      held <= rdata;
+      held <= ~rdata;
     end
 
-    assign vector_out[v] = held;
+    assign vector_out_n[v] = held;
   end
 
   // ---------------------------------------------------------------------------
@@ -236,7 +240,7 @@ module voc_tile_store
   );
 
   always_ff @(posedge ring_gclk) begin
-    ring_out <= ring_rdata;
+    ring_out_n <= ~ring_rdata;
   end
 
   // ---------------------------------------------------------------------------
@@ -325,10 +329,10 @@ module voc_tile_store
     );
 
     always_ff @(posedge gclk) begin
-      held <= rdata;
+      held <= ~rdata;
     end
 
-    assign weight_out[m] = held;
+    assign weight_out_n[m] = held;
   end
 
   // ---------------------------------------------------------------------------

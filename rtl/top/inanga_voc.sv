@@ -43,7 +43,6 @@ module inanga_voc (
   // ---------------------------------------------------------------------------
 
   logic       rst_n_seen;
-  logic       core_reset;
   logic       hclk_reset;
   logic [7:0] tile_rst_n;
 
@@ -54,17 +53,43 @@ module inanga_voc (
     .q     (rst_n_seen)
   );
 
-  assign core_reset = ~rst_n_seen & ~scan_mode;
   assign hclk_reset = ~hresetn & ~scan_mode;
 
-  // one reset register beside each tile
-  logic [7:0] tile_reset_n;
-
-  always_ff @(posedge clk) begin
-    tile_reset_n <= {8{rst_n_seen}};
+  // One reset register beside each tile and each top unit, so that no
+  // reset net spans the die in one cycle. The top units leave reset with
+  // the tiles.
+  for (genvar t = 0; t < 8; t++) begin : g_tile_reset
+    voc_reset_register u_reset (
+      .clk        (clk),
+      .rst_n_seen (rst_n_seen),
+      .scan_mode  (scan_mode),
+      .reset_n    (tile_rst_n[t])
+    );
   end
 
-  assign tile_rst_n = tile_reset_n | {8{scan_mode}};
+  logic [5:0] unit_reset_n;
+  logic       centre_reset;
+  logic       scheduler_reset;
+  logic       frames_reset;
+  logic       sampler_reset;
+  logic       pcm_reset;
+  logic       registers_reset;
+
+  for (genvar u = 0; u < 6; u++) begin : g_unit_reset
+    voc_reset_register u_reset (
+      .clk        (clk),
+      .rst_n_seen (rst_n_seen),
+      .scan_mode  (scan_mode),
+      .reset_n    (unit_reset_n[u])
+    );
+  end
+
+  assign centre_reset    = ~unit_reset_n[0];
+  assign scheduler_reset = ~unit_reset_n[1];
+  assign frames_reset    = ~unit_reset_n[2];
+  assign sampler_reset   = ~unit_reset_n[3];
+  assign pcm_reset       = ~unit_reset_n[4];
+  assign registers_reset = ~unit_reset_n[5];
 
   // ---------------------------------------------------------------------------
   // Tiles
@@ -252,14 +277,14 @@ module inanga_voc (
   logic        source_valid;
   logic [19:0] source_tag;
   logic [63:0] source_data;
-  logic        source_taken;
+  logic        source_slot;
   logic        busy_any;
   logic        hwm_clear;
   logic [31:0] hwm;
 
   voc_bus_centre u_bus_centre (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (centre_reset),
     .tile_request  (tile_request),
     .tile_grant    (tile_grant),
     .tile_level    (tile_level),
@@ -273,7 +298,7 @@ module inanga_voc (
     .source_valid  (source_valid),
     .source_tag    (source_tag),
     .source_data   (source_data),
-    .source_taken  (source_taken),
+    .source_slot   (source_slot),
     .busy_any      (busy_any),
     .hwm_clear     (hwm_clear),
     .hwm           (hwm)
@@ -325,7 +350,7 @@ module inanga_voc (
 
   voc_scheduler u_scheduler (
     .clk            (clk),
-    .reset          (core_reset),
+    .reset          (scheduler_reset),
     .enable         (enable),
     .requant        (requant),
     .idle           (scheduler_idle),
@@ -341,7 +366,7 @@ module inanga_voc (
     .source_valid   (schedule_valid),
     .source_tag     (schedule_tag),
     .source_data    (schedule_data),
-    .source_taken   (source_taken & schedule_valid),
+    .source_slot    (source_slot),
     .busy_any       (busy_any),
     .head_slot      (head_slot),
     .slot_valid     (slot_valid),
@@ -360,7 +385,7 @@ module inanga_voc (
 
   voc_frame_buffer u_frame_buffer (
     .clk          (clk),
-    .reset        (core_reset),
+    .reset        (frames_reset),
     .scan_en      (scan_en),
     .feat_tdata   (feat_tdata),
     .feat_tvalid  (feat_tvalid),
@@ -379,7 +404,7 @@ module inanga_voc (
 
   voc_sampler u_sampler (
     .clk      (clk),
-    .reset    (core_reset),
+    .reset    (sampler_reset),
     .rx_valid (rx_valid),
     .rx_tag   (rx_tag),
     .rx_data  (rx_data),
@@ -392,7 +417,7 @@ module inanga_voc (
 
   voc_pcm_unfolder u_pcm_unfolder (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (pcm_reset),
     .rx_valid      (rx_valid),
     .rx_tag        (rx_tag),
     .rx_data       (rx_data),
@@ -445,7 +470,7 @@ module inanga_voc (
 
   voc_core_registers u_core_registers (
     .clk                (clk),
-    .reset              (core_reset),
+    .reset              (registers_reset),
     .scan_en            (scan_en),
     .fifo_entry         (fifo_entry),
     .write_pointer      (write_pointer),
@@ -474,7 +499,7 @@ module inanga_voc (
     .source_valid       (load_valid),
     .source_tag         (load_tag),
     .source_data        (load_data),
-    .source_taken       (source_taken & ~schedule_valid),
+    .source_taken       (source_slot & ~schedule_valid),
     .rx_valid           (rx_valid),
     .rx_tag             (rx_tag),
     .rx_data            (rx_data)

@@ -24,7 +24,7 @@ module voc_bus_centre (
   input  logic             source_valid,
   input  logic [19:0]      source_tag,
   input  logic [63:0]      source_data,
-  output logic             source_taken,
+  output logic             source_slot,
 
   // status
   output logic             busy_any,
@@ -54,7 +54,7 @@ module voc_bus_centre (
     end
   end
 
-  assign source_taken = top_slot & source_valid;
+  assign source_slot = top_slot;
 
   // Top transmit register. The beat is loaded in every cycle and masked
   // by its valid bit in front of the OR tree, so the take, which is known
@@ -67,7 +67,7 @@ module voc_bus_centre (
     if (reset) begin
       top_valid <= 1'b0;
     end else begin
-      top_valid <= source_taken;
+      top_valid <= top_slot & source_valid;
     end
   end
 

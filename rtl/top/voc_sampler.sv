@@ -107,6 +107,18 @@ module voc_sampler
     return x[31:26];
   endfunction
 
+  // The seed and the step change long before the logits of a step
+  // arrive, so their share of the noise index is registered, away from
+  // the path of the beat.
+  logic [31:0] step_word;
+  logic [5:0]  step_noise;
+
+  assign step_word = xorshift(xorshift(seed ^ {step, 16'd0}));
+
+  always_ff @(posedge clk) begin
+    step_noise <= step_word[31:26];
+  end
+
   // stage 1: noise index
   logic            logit_beat;
   logic [31:0]     noise_word;
@@ -118,7 +130,7 @@ module voc_sampler
   assign logit_beat = rx_valid
                     & (rx_tag[KIND_HI:KIND_LO] == KIND_LOGIT)
                     & (rx_tag[DEST_HI:DEST_LO] == DEST_TOP);
-  assign noise_word = xorshift(xorshift(seed ^ {step, rx_tag[8:1], 4'b0000, rx_tag[9], 3'b000}));
+  assign noise_word = xorshift(xorshift({16'd0, rx_tag[8:1], 4'b0000, rx_tag[9], 3'b000}));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -132,7 +144,7 @@ module voc_sampler
     stage1_logit <= rx_data;
     stage1_index <= rx_tag[8:1];
     for (int k = 0; k < 8; k++) begin
-      stage1_noise[k] <= noise_word[31:26] ^ lane_offset(k);
+      stage1_noise[k] <= noise_word[31:26] ^ step_noise ^ lane_offset(k);
     end
   end
 

@@ -28,7 +28,7 @@ module voc_scheduler
   output logic            source_valid,
   output logic [19:0]     source_tag,
   output logic [63:0]     source_data,
-  input  logic            source_taken,
+  input  logic            source_slot,
   input  logic            busy_any,
 
   // frame buffer
@@ -101,9 +101,18 @@ module voc_scheduler
 
   logic       last_beat;
   logic       phase_end;
+  logic [1:0] next_layer;
   logic [8:0] layer_requant;
 
-  assign layer_requant = requant[layer];
+  // The requantization word of a layer is taken from the registers when
+  // the phase before it ends, so the LAYER command does not wait on them.
+  assign next_layer = (state == ST_CONTEXT) ? LAYER_COND : layer + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (phase_end && (state == ST_CONTEXT || state == ST_LAYER)) begin
+      layer_requant <= requant[next_layer];
+    end
+  end
 
   function automatic logic [19:0] command_tag(input logic [3:0] opcode, input logic [7:0] argument);
     return {KIND_CMD, DEST_ALL, opcode, argument, 1'b0};
@@ -169,8 +178,14 @@ module voc_scheduler
   end
 
   assign phase_end    = (substate == SUB_LAND) && (wait_count == LAND_LAST);
-  assign feature_next = source_taken && (state == ST_CONTEXT) && (beat_index != 7'd0);
-  assign draw_start   = source_taken && (state == ST_LAYER) && (beat_index == 7'd0) && layer[1];
+
+  // The feature and draw takes are decoded from the state directly, not
+  // through the valid logic, because they travel on to distant units.
+  logic source_taken;
+
+  assign source_taken = source_slot && source_valid;
+  assign feature_next = source_slot && (substate == SUB_ISSUE) && (state == ST_CONTEXT) && (beat_index != 7'd0);
+  assign draw_start   = source_slot && (substate == SUB_ISSUE) && (state == ST_LAYER) && (beat_index == 7'd0) && layer[1];
 
   // ---------------------------------------------------------------------------
   // Barrier
