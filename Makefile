@@ -52,11 +52,13 @@ tile-place:
 tile:
 	$(TILE_ORFS) finish
 
-# Slack, paths and Vt mix of one stage (STAGE=3_place by default)
+# Slack, paths, Vt mix and congestion of one stage (STAGE=3_place by default)
 STAGE ?= 3_place
 tile-report:
 	$(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/timing_report.tcl \
-	  TIMING_STAGE=$(STAGE) TIMING_CONGESTION=1 RUN_LOG_NAME_STEM=report_$(STAGE)
+	  TIMING_STAGE=$(STAGE) RUN_LOG_NAME_STEM=report_$(STAGE)
+	$(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/congestion.tcl \
+	  TIMING_STAGE=$(STAGE) RUN_LOG_NAME_STEM=congestion_$(STAGE)
 
 # Placement picture for the README
 tile-image:
@@ -87,7 +89,7 @@ endif
 # Function
 # ---------------------------------------------------------------------------
 
-.PHONY: cases bench function
+.PHONY: cases bench model-tests function
 
 cases:
 	python3 -m model.gen_cases
@@ -95,8 +97,12 @@ cases:
 bench:
 	tb/run_bench.sh
 
-# Mutants join once the bench passes at the landing.
-FUNCTION_CHECKS ?= lock,design,bench
+# Unit tests of the reference model
+model-tests:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+
+# Mutants joined with the first landing whose bench passed.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 function:
 	signoff run signoff/inanga_voc.toml --only $(FUNCTION_CHECKS)
@@ -122,7 +128,7 @@ check-floorplan-tile:
 # Each fault is planted in a copy of the placed tile or of its settings, and
 # the check must fail on it with the expected message.
 check-floorplan-selftest:
-	scripts/check_floorplan_selftest.sh $(TILE_PLACED)
+	scripts/check_floorplan_selftest.sh $(TILE_PLACED) $(TOP_PLACED_ODB)
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -155,5 +161,5 @@ signoff:
 .PHONY: ci
 
 ci:
-	scripts/run_ci.sh function tile-gp early-tile top-early check-floorplan-tile \
+	scripts/run_ci.sh model-tests function tile-gp early-tile top-early check-floorplan-tile \
 	  check-floorplan-selftest

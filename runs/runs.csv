@@ -2,3 +2,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 tile_place_1,voc_tile,3_4_place_resized,-191,-122700,-9.9,,,20758
 tile_place_1,voc_tile,3_place,-109,-16680,-4.2,0,,20772
 top_place_1,inanga_voc,3_place,-305.5,-34240,,0.099,,2851
+tile_cts_1,voc_tile,4_cts,-141.5,-227012,-112.0,,,21983
+tile_place_2,voc_tile,3_4_place_resized,-7.3,-370,,,,
+tile_place_2,voc_tile,3_place,-4.3,-153,3.9,0,,20652
+tile_cts_2,voc_tile,4_cts,-139.3,,-121.0,,,

@@ -95,8 +95,8 @@ scan chains hold 880 or 881 flops each, all on ``clk``. The floorplan check
 (``make check-floorplan``) and ``signoff run signoff/voc_tile.toml --early``
 on ``3_place.odb`` pass.
 
-The placement picture is ``runs/voc_tile_placed.png``, written by
-``make tile-image`` (instances coloured by unit, SRAMs grey).
+``make tile-image`` draws the placement picture; the committed one shows
+run 3 (``tile_place_2.rst``).
 
 4. Not checked
 ==============

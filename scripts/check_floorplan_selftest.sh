@@ -5,12 +5,14 @@
 
 # The floorplan check must pass on the placed tile and fail on each copy
 # below with the message given: an SRAM turned R90, and settings that let
-# the tile route on M7.
+# the tile route on M7. Given the placed top as well, it must pass on it
+# and fail on a copy with tile t2 unmirrored.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 placed=$(realpath "$1")
+top_placed=${2:-}
 work=build/check_floorplan_selftest
 rm -rf "$work"
 mkdir -p "$work"
@@ -20,9 +22,9 @@ openroad_cmd=(openroad -no_init -threads 8 -exit)
 failures=0
 
 run_check() {
-  local label=$1 odb=$2 tile_config=$3 expect=$4
+  local label=$1 odb=$2 tile_config=$3 expect=$4 level=${5:-tile}
   local log="$work/$label.log"
-  LEVEL=tile PLACED_ODB=$odb TILE_CONFIG=$tile_config \
+  LEVEL=$level PLACED_ODB=$odb TILE_CONFIG=$tile_config \
     "${openroad_cmd[@]}" scripts/check_floorplan.tcl > "$log" 2>&1
   local status=$?
   if [ "$expect" = pass ]; then
@@ -63,6 +65,27 @@ run_check rotated_sram "$work/rotated.odb" "$config" "orientation R90"
 # settings that route on M7
 sed -e 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER    = M7/' "$config" > "$work/config_m7.mk"
 run_check routing_m7 "$work/clean.odb" "$work/config_m7.mk" "MAX_ROUTING_LAYER is M7"
+
+# tile t2 in R0 at the top
+if [ -n "$top_placed" ] && [ -f "$top_placed" ]; then
+  cp "$top_placed" "$work/top_clean.odb"
+  run_check top_clean "$work/top_clean.odb" "$config" pass top
+  cat > "$work/unmirror.tcl" <<TCL
+read_db $work/top_clean.odb
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[\$inst getMaster] getName] == "voc_tile" && [string match *2 [\$inst getName]] } {
+    \$inst setPlacementStatus PLACED
+    \$inst setOrient R0
+    \$inst setPlacementStatus FIRM
+  }
+}
+write_db $work/top_unmirrored.odb
+TCL
+  "${openroad_cmd[@]}" "$work/unmirror.tcl" > "$work/unmirror.log" 2>&1
+  run_check top_unmirrored_tile "$work/top_unmirrored.odb" "$config" "tile 2 is R0" top
+else
+  echo "top: not tested, no placed top database"
+fi
 
 echo "check_floorplan selftest: $failures failures"
 [ "$failures" -eq 0 ]

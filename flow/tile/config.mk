@@ -2,7 +2,7 @@
 # config.mk  ORFS settings for the voc_tile hard block
 # ===========================================================================
 
-export TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export TILE_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
 
 # ---------------------------------------------------------------------------

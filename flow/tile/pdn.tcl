@@ -17,8 +17,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 
 # The M6 straps are the tile's supply pins, which the top joins from M7.
-# Strap figures (width, spacing, pitch, offset) are shared with pins.tcl,
-# which keeps the south-edge M5 pins off the M5 straps.
+# Strap figures (width, spacing, pitch, offset) come from config.mk and
+# also place the south-edge M5 pins clear of the M5 straps.
 lassign $::env(TILE_M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
 lassign $::env(TILE_M6_STRAPS) m6_width m6_spacing m6_pitch m6_offset
 

@@ -42,14 +42,3 @@ dict for {vt count} $counts {
 }
 puts "standard cells without taps: $total"
 
-# ---------------------------------------------------------------------------
-# Congestion
-# ---------------------------------------------------------------------------
-
-# A trial global route on M2 to M6, not saved, gives the overflow of the
-# placement.
-if { [info exists ::env(TIMING_CONGESTION)] && $::env(TIMING_CONGESTION) } {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/$::env(TIMING_STAGE)_congestion.rpt
-}
