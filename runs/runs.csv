@@ -6,3 +6,6 @@ tile_cts_1,voc_tile,4_cts,-141.5,-227012,-112.0,,,21983
 tile_place_2,voc_tile,3_4_place_resized,-7.3,-370,,,,
 tile_place_2,voc_tile,3_place,-4.3,-153,3.9,0,,20652
 tile_cts_2,voc_tile,4_cts,-139.3,,-121.0,,,
+tile_place_3,voc_tile,3_place,-40.3,-53,4.0,,,20275
+top_place_2,inanga_voc,3_place,-89.9,-513,,,,2872
+top_place_2,inanga_voc,3_6_place_repair_timing,-2.5,-2.6,3.8,,,2874

@@ -89,7 +89,8 @@ export PLACE_DENSITY                = 0.40
 
 # Timing-driven global placement stops in its rebuffering (RSZ-2008, wire
 # step options empty, on an input port buffer), so placement is driven by
-# wire length and the regions. Setup repair waits for the clock tree.
+# wire length and the regions. Setup is repaired after detailed placement
+# (place_repair_timing), which the top's make target runs.
 export GPL_TIMING_DRIVEN            = 0
 
 # With routability inflation the narrow regions of the spine diverged

@@ -7,7 +7,7 @@ TOP_WORK    := $(TOP_ROOT)/build/flow/top
 TOP_VIEWS   := $(TOP_WORK)/views
 TOP_RESULTS := $(TOP_WORK)/results/asap7/inanga_voc/base
 TOP_CONFIG  := $(TOP_ROOT)/flow/top/config.mk
-TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
+TOP_PLACED_ODB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 
 # the tile's placed database until its routed one exists
 TILE_ODB    ?= $(TOP_ROOT)/build/flow/tile/results/asap7/voc_tile/base/3_place.odb
@@ -54,6 +54,7 @@ top-synth: $(TOP_VIEW_FILES)
 
 top-place: top-synth
 	$(TOP_ORFS) place > $(TOP_WORK)/place.log 2>&1
+	$(TOP_ORFS) place_repair_timing > $(TOP_WORK)/repair_timing.log 2>&1
 	cd $(TOP_ROOT) && VOC_BUMPS_FILE=$(TOP_ROOT)/signoff/inanga_voc.bumps.toml VOC_ROOT=$(TOP_ROOT) \
 	  $(TOP_PIN) openroad -no_init -exit -threads $(TOP_CORES) \
 	  -db $(TOP_PLACED_ODB) flow/top/bumps.tcl > $(TOP_WORK)/bumps.log 2>&1
