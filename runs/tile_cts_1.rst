@@ -61,6 +61,6 @@ tree, not in the logic.
 The next round builds the tree with the clock wire set to M5
 (``set_wire_rc -clock -layer M5``) and large buffers, hangs the SRAM clock
 pins on the register tree after the tree is built, and balances the port
-registers to the mean arrival. The ICG enable and ``scan_en`` paths have
-gone to the RTL and constraint owners. Routing, GDS and the tree's clock
+registers to the mean arrival. The ICG enable paths need an RTL change and the ``scan_en`` paths a
+constraint change. Routing, GDS and the tree's clock
 slew were not checked.

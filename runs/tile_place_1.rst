@@ -31,8 +31,7 @@ By unit, the bank registers (19,800 cells) and the eight post-processor lanes
 (19,200) are most of it, and about 6,500 ``INVx1`` stand between flop
 outputs and hold multiplexers. Flops are mapped with the inversion on the D
 side (``flow/tile/dff_map.v``), which took 2,000 cells off the first map.
-The locked cell ceiling of 46,000 is missed, and the RTL owners have the
-breakdown. At 56% the tile is 196.128 by 193.320 um (derivation in
+The locked cell ceiling of 46,000 is missed. At 56% the tile is 196.128 by 193.320 um (derivation in
 ``flow/tile/floorplan.tcl``), not the planned 176 by 173 um.
 
 2. Failures on the way

@@ -97,7 +97,7 @@ The worst paths start in the scheduler and end in the frame buffer::
 
 About 700 ps of scheduler control is followed by 400 um of wire from the
 centre to the frame buffer at the feature pins, so the control needs a
-register on its way west. The RTL owner has the path.
+register on its way west (done in top run 2).
 
 The request to grant loop keeps its reserve. The top's share of the worst
 of the 64 pairs (tile 0 to tile 3) is 513.0 ps against 717.25 ps less the
