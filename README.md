@@ -52,7 +52,8 @@ workload step takes 19,789 cycles, above the 12,000-cycle goal.
 The figures above come from runs on the RTL of commit 0eadb68, which
 the later commits of this landing leave unchanged. Nothing is signed off. Closed: the specification, the
 reference model (33 unit tests), the full RTL at full size, the testbench
-(four runs pass against the model, mutants pass), the constraints by mode,
+(four runs pass against the model, the mutants check passes, and its five
+survivors are listed in `tb/pending` for better tests), the constraints by mode,
 both levels through detailed placement within -51 ps, early sign-off at
 both levels (SIGNOFF PARTIAL with nothing failing) and the floorplan check.
 Open, each with its reason in `tb/pending`: the clock trees, routing, GDS,
