@@ -105,9 +105,12 @@ for {set chain 0} {$chain < 71} {incr chain} {
 set hclk_scan_inputs  [get_ports {scan_in[71]}]
 set hclk_scan_outputs [get_ports {scan_out[71]}]
 
-if {$sdc_mode eq "flow"} {
-  lappend core_scan_inputs [get_ports scan_en] [get_ports scan_mode]
-}
+# In the flow both test pins are left free, so that shift paths get hold
+# repair. Sign-off holds them constant in each mode, so no sign-off mode
+# times a path from them; the flow gives them no outside delay, which keeps
+# them timed within one period without charging the scan budget to every
+# clock-gate SE and reset path.
+set test_inputs [get_ports {scan_en scan_mode}]
 
 set core_edge [at_mean_arrival core_clk]
 set hclk_edge [at_mean_arrival hclk]
@@ -143,6 +146,11 @@ set_input_delay  {*}$core_edge -max $scan_budget $core_scan_inputs
 set_input_delay  {*}$core_edge -min 0            $core_scan_inputs
 set_output_delay {*}$core_edge -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_edge -min 0            $core_scan_outputs
+
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$core_edge -max 0 $test_inputs
+  set_input_delay {*}$core_edge -min 0 $test_inputs
+}
 
 # ---------------------------------------------------------------------------
 # hclk interfaces

@@ -96,9 +96,12 @@ set bus_outputs [get_ports {rb_req rb_level[*] rb_tx_valid rb_tx_tag[*] rb_tx_da
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-if {$sdc_mode eq "flow"} {
-  lappend scan_inputs [get_ports scan_en] [get_ports scan_mode]
-}
+# In the flow both test pins are left free, so that shift paths get hold
+# repair. Sign-off holds them constant in each mode (case analysis above),
+# so no sign-off mode times a path from them; the flow gives them no
+# outside delay, which keeps them timed within one period without charging
+# the func scan budget to every clock-gate SE and reset path.
+set test_inputs [get_ports {scan_en scan_mode}]
 
 if {$sdc_mode eq "shift"} {
   # 5 ns at the top's ports and 1 ns for the top's wires
@@ -127,3 +130,8 @@ set_input_delay  {*}$core_edge -max $scan_budget $scan_inputs
 set_input_delay  {*}$core_edge -min 0            $scan_inputs
 set_output_delay {*}$core_edge -max $scan_budget $scan_outputs
 set_output_delay {*}$core_edge -min 0            $scan_outputs
+
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$core_edge -max 0 $test_inputs
+  set_input_delay {*}$core_edge -min 0 $test_inputs
+}
