@@ -98,7 +98,12 @@ export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/detail_place_post.tcl
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 
+export PRE_CTS_TCL            = $(TILE_FLOW)/cts_pre.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS          = 1
+export TILE_SRAM_CLOCK_AHEAD_PS = 40
+export TILE_INPUT_CLOCK_AHEAD_PS ?= 30
 export POST_CTS_TCL           = $(TILE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 0
