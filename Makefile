@@ -101,8 +101,9 @@ bench:
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 
-# Mutants joined with the first landing whose bench passed.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants joined with the first landing whose bench passed, coverage at the
+# first full pass.
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function:
 	signoff run signoff/inanga_voc.toml --only $(FUNCTION_CHECKS)
@@ -131,6 +132,101 @@ check-floorplan-selftest:
 	scripts/check_floorplan_selftest.sh $(TILE_PLACED) $(TOP_PLACED_ODB)
 
 # ---------------------------------------------------------------------------
+# Scan shift, four-state and SLVT checks
+# ---------------------------------------------------------------------------
+
+# Each check runs on the latest stage of each level's results (a later
+# stage older than an earlier one is skipped), and each self-test plants a
+# fault in a copy and passes only when the check fails on it.
+.PHONY: scan-shift-tile scan-shift-top scan-shift-selftest four-state four-state-selftest \
+        slvt-share slvt-share-selftest
+
+CHECKS          := $(BUILD)/checks
+TILE_STITCH_LOG := $(TILE_WORK)/logs/asap7/voc_tile/base/3_3_place_gp.log
+TOP_STITCH_LOG  := $(TOP_WORK)/logs/asap7/inanga_voc/base/3_3_place_gp.log
+SCAN_SHIFT      := python3 scripts/scan_shift/scan_shift.py
+SCAN_TILE        = $(SCAN_SHIFT) --level tile --results $(TILE_RESULTS) \
+                   --stitch-log $(TILE_STITCH_LOG) --clocks clk
+SCAN_TOP         = $(SCAN_SHIFT) --level top --results $(TOP_RESULTS) \
+                   --stitch-log $(TOP_STITCH_LOG) --clocks clk hclk
+CELL_MIX         = CELL_MIX_TILE=$(TILE_RESULTS) CELL_MIX_TOP=$(TOP_RESULTS)
+
+scan-shift-tile:
+	$(SCAN_TILE) --work $(CHECKS)/scan_shift_tile
+
+scan-shift-top:
+	$(SCAN_TOP) --work $(CHECKS)/scan_shift_top
+
+scan-shift-selftest:
+	$(SCAN_TILE) --work $(CHECKS)/scan_shift_selftest_tile_cut --fault cut
+	$(SCAN_TILE) --work $(CHECKS)/scan_shift_selftest_tile_swap --fault swap
+	$(SCAN_TOP) --work $(CHECKS)/scan_shift_selftest_top_cut --fault cut
+	$(SCAN_TOP) --work $(CHECKS)/scan_shift_selftest_top_swap --fault swap
+
+four-state:
+	scripts/four_state/four_state.sh tile
+	scripts/four_state/four_state.sh top
+
+four-state-selftest:
+	scripts/four_state/four_state.sh tile selftest
+	scripts/four_state/four_state.sh top selftest
+
+slvt-share:
+	$(CELL_MIX) openroad -no_init -threads 1 -exit scripts/cell_mix.tcl
+
+slvt-share-selftest:
+	$(CELL_MIX) CELL_MIX_SELFTEST=1 openroad -no_init -threads 1 -exit scripts/cell_mix.tcl
+
+# ---------------------------------------------------------------------------
+# Flat timing and clock skew across both levels
+# ---------------------------------------------------------------------------
+
+# Each level's newest database: routed, else with its clock tree, else placed.
+# make signoff gives the routed ones.
+FLAT_DIR      := $(BUILD)/flat
+FLAT_TILE_ODB ?= $(firstword $(wildcard $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/4_cts.odb) $(TILE_ODB))
+FLAT_TOP_ODB  ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/4_cts.odb) $(TOP_PLACED_ODB))
+FLAT_THREADS  ?= $(THREADS)
+FLAT_STA      := sta -no_init -exit -threads $(FLAT_THREADS)
+FLAT_INPUTS   := FLAT_DIR=$(FLAT_DIR) \
+                 FLAT_TOP_NETLIST=$(FLAT_DIR)/views/inanga_voc.v FLAT_TOP_SPEF=$(FLAT_DIR)/views/inanga_voc.spef \
+                 FLAT_TILE_NETLIST=$(FLAT_DIR)/views/voc_tile.v FLAT_TILE_SPEF=$(FLAT_DIR)/views/voc_tile.spef
+
+.PHONY: flat-views flat-timing clock-skew flat-selftest
+
+# Netlist and SPEF of each level: extracted where routed, estimated from
+# placement before that
+flat-views:
+	mkdir -p $(FLAT_DIR)/views
+	FLAT_ODB=$(FLAT_TILE_ODB) FLAT_NETLIST=$(FLAT_DIR)/views/voc_tile.v FLAT_SPEF=$(FLAT_DIR)/views/voc_tile.spef \
+	  $(OPENROAD) scripts/flat_views.tcl > $(FLAT_DIR)/views/voc_tile.log 2>&1
+	FLAT_ODB=$(FLAT_TOP_ODB) FLAT_NETLIST=$(FLAT_DIR)/views/inanga_voc.v FLAT_SPEF=$(FLAT_DIR)/views/inanga_voc.spef \
+	  FLAT_BLOCK_LIBS="$(wildcard $(TOP_VIEWS)/voc_tile_slow.lib)" \
+	  $(OPENROAD) scripts/flat_views.tcl > $(FLAT_DIR)/views/inanga_voc.log 2>&1
+	@tail -qn1 $(FLAT_DIR)/views/voc_tile.log $(FLAT_DIR)/views/inanga_voc.log
+
+# Setup and hold at SS and FF, one corner a session
+flat-timing: flat-views
+	@status=0; for corner in SS FF; do \
+	  FLAT_CORNER=$$corner $(FLAT_INPUTS) $(FLAT_STA) scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/flat_timing_$$corner.log 2>&1 || status=1; \
+	  cat $(FLAT_DIR)/flat_timing_$$corner.txt 2> /dev/null || grep "FLAT FAIL" $(FLAT_DIR)/flat_timing_$$corner.log; \
+	done; exit $$status
+
+# Core clock arrival at every register of the eight tiles and the top
+clock-skew: flat-views
+	@status=0; for corner in SS FF; do \
+	  FLAT_CORNER=$$corner $(FLAT_INPUTS) $(FLAT_STA) scripts/clock_skew.tcl \
+	    > $(FLAT_DIR)/clock_skew_$$corner.log 2>&1 || status=1; \
+	  cat $(FLAT_DIR)/clock_skew_$$corner.txt 2> /dev/null || grep "SKEW FAIL" $(FLAT_DIR)/clock_skew_$$corner.log; \
+	done; exit $$status
+
+# Planted faults: a missing file, a net without parasitics, a constraint
+# that matches nothing and a tile whose clock arrives late
+flat-selftest: flat-views
+	FLAT_VIEWS=$(FLAT_DIR)/views FLAT_THREADS=$(FLAT_THREADS) scripts/flat_selftest.sh
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
@@ -142,7 +238,9 @@ early-tile:
 	signoff run signoff/voc_tile.toml --early $(TILE_PLACED)
 
 # The project's own checks beside the sign-off command
-OWN_CHECKS ?= check-floorplan check-floorplan-selftest
+OWN_CHECKS ?= check-floorplan check-floorplan-selftest scan-shift-tile scan-shift-top \
+              scan-shift-selftest four-state four-state-selftest slvt-share slvt-share-selftest \
+              flat-timing clock-skew flat-selftest
 
 # Rebuilds both levels and the ECO from a clean build folder, then runs the
 # sign-off command at every level and the project's own checks.
@@ -161,5 +259,5 @@ signoff:
 .PHONY: ci
 
 ci:
-	scripts/run_ci.sh model-tests function tile-gp early-tile top-early check-floorplan-tile \
-	  check-floorplan-selftest
+	scripts/run_ci.sh model-tests four-state four-state-selftest function tile-gp early-tile \
+	  top-early check-floorplan-tile check-floorplan-selftest
