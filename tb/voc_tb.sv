@@ -1101,11 +1101,16 @@ module voc_tb;
     post_read(vector_address(2, 4, 3, 1), OKAY, 32'h0, 32'hFFFF_FFFF);
     u_ahb.wait_all();
 
+    scan_mode_stores();
+
     // resets at their minimum lengths
     for (int round = 0; round < 6; round++) begin
       first_access(round % 3, round);
     end
     reset_sweep();
+    long_core_reset();
+    write_case_registers();
+    handshake_sweep();
     for (int t = 0; t < 8; t++) begin
       post_read(weight_address(t, 0, 0), OKAY, store_values[t][0], 32'hFFFF_FFFF);
       post_read(weight_address(t, WORDS - 1, 3), OKAY, sweep_word[t][3], 32'hFFFF_FFFF);
@@ -1567,6 +1572,191 @@ module voc_tb;
       points++;
     end
     note($sformatf("%0d reset points", points));
+  endtask
+
+  // ===========================================================================
+  // Long core reset
+  // ===========================================================================
+
+  // Accesses while rst_n is held: every core-bound one ends in ERROR and
+  // has no effect, and ID is still served. They start 24 cycles into the
+  // reset, well after the hclk side has seen it through its synchronizers.
+  task automatic long_core_reset();
+    fork
+      core_reset_at_random(160);
+      begin
+        repeat (24) @(posedge clk);
+        post_read(REG_SEED, ERROR, '0, '0);
+        post_write(REG_SEED, random_word(), ERROR);
+        post_read(REG_ID, OKAY, ID_VALUE, 32'hFFFF_FFFF);
+        post_write(REG_CTRL, 32'h1, ERROR);
+        post_read(REG_STATUS, ERROR, '0, '0);
+        post_write(weight_address(2, 5, 0), random_word(), ERROR);
+        post_read(ring_address(6, 1), ERROR, '0, '0);
+        post_read(REG_STEP_MAX, ERROR, '0, '0);
+        u_ahb.wait_all();
+        if (rst_n !== 1'b0) begin
+          fatal("the accesses outlasted the long reset");
+        end
+      end
+    join
+    wait_core_ready(20000.0);
+    expect_core_reset_values();
+  endtask
+
+  // ===========================================================================
+  // Resets during the crossing reset handshake
+  // ===========================================================================
+
+  // A first reset at its minimum length, then a second one `offset` hclk
+  // cycles after its release, which meets the handshake in each of its
+  // steps. A SEED read in the first cycle after the second release is
+  // retried while it ends in ERROR. It must be answered within the
+  // handshake's 20 hclk cycles, one read and the last ERROR (3 cycles).
+  localparam int HANDSHAKE_HCLK = 20;
+
+  int handshake_longest;
+
+  task automatic handshake_point(input int first, input int second, input int offset, input int read_cycles);
+    logic [31:0] old_seed;
+    logic [31:0] value;
+    logic [31:0] expected;
+    real         released;
+    int          resp;
+    int          cycles;
+    int          tile;
+    string       where;
+
+    where    = $sformatf("%s then %s at %0d", first == SWEEP_CORE ? "rst_n" : "hresetn",
+                         second == SWEEP_CORE ? "rst_n" : "hresetn", offset);
+    tile     = offset % 8;
+    old_seed = random_word();
+    write_reg(REG_SEED, old_seed);
+    expect_reg(REG_SEED, old_seed, 32'hFFFF_FFFF, "SEED before the handshake point");
+
+    if (first == SWEEP_CORE) begin
+      core_reset_at_random(4);
+    end else begin
+      u_ahb.reset_pulse(2);
+    end
+    repeat (offset) @(posedge hclk);
+    if (second == SWEEP_CORE) begin
+      #(hclk_period * (0.1 + real'(($random(seed) & 32'hff) % 80) / 100.0));
+      core_reset(4);
+    end else begin
+      u_ahb.reset_pulse(2);
+    end
+    released = $realtime;
+
+    forever begin
+      try_access(1'b0, REG_SEED, '0, resp, value);
+      if (resp == OKAY) begin
+        break;
+      end
+      if ($realtime - released > 2000.0) begin
+        fatal($sformatf("%s: SEED read still ends in ERROR 2000 ns after the release", where));
+      end
+    end
+    cycles   = int'(($realtime - released) / hclk_period);
+    expected = (first == SWEEP_CORE || second == SWEEP_CORE) ? 32'h0 : old_seed;
+    if (value != expected) begin
+      fail($sformatf("%s: SEED 0x%08h, expected 0x%08h", where, value, expected));
+    end
+    if (cycles > HANDSHAKE_HCLK + read_cycles + 3) begin
+      fail($sformatf("%s: first register read answered %0d hclk cycles after the release", where, cycles));
+    end
+    handshake_longest = (cycles > handshake_longest) ? cycles : handshake_longest;
+
+    wait_core_ready(20000.0);
+    post_read(weight_address(tile, WORDS - 1, 3), OKAY, sweep_word[tile][3], 32'hFFFF_FFFF);
+    u_ahb.wait_all();
+  endtask
+
+  task automatic handshake_sweep();
+    logic [31:0] value;
+    int          resp;
+    int          read_cycles;
+    real         start;
+
+    // one SEED read without a reset
+    @(negedge hclk);
+    start = $realtime;
+    try_access(1'b0, REG_SEED, '0, resp, value);
+    read_cycles = int'(($realtime - start) / hclk_period);
+
+    handshake_longest = 0;
+    for (int first = SWEEP_CORE; first <= SWEEP_AHB; first++) begin
+      for (int second = SWEEP_CORE; second <= SWEEP_AHB; second++) begin
+        for (int offset = 0; offset < HANDSHAKE_HCLK; offset++) begin
+          handshake_point(first, second, offset, read_cycles);
+        end
+      end
+    end
+    note($sformatf("register read takes %0d hclk cycles; after a second reset up to %0d", read_cycles,
+                   handshake_longest));
+  endtask
+
+  // ===========================================================================
+  // Scan mode
+  // ===========================================================================
+
+  // With scan_mode high the SRAM wrappers hold every store disabled, so
+  // writes that reach the tiles in test mode leave all 104 macros
+  // unchanged. scan_en stays low, so the logic keeps its functional state.
+  logic [31:0] kept_weight [8][6][4];
+  logic [31:0] kept_vector [8][6][2];
+  logic [31:0] kept_ring [8];
+
+  task automatic write_every_store(input logic invert, input int expect_resp);
+    logic [31:0] flip;
+    flip = invert ? 32'hFFFF_FFFF : 32'h0;
+    for (int t = 0; t < 8; t++) begin
+      for (int m = 0; m < 6; m++) begin
+        for (int q = 0; q < 4; q++) begin
+          post_write(weight_address(t, 256 * m + 20 + t, q), kept_weight[t][m][q] ^ flip, expect_resp);
+        end
+        post_write(vector_address(t, m, 40 + t, 0), kept_vector[t][m][0] ^ flip, expect_resp);
+        post_write(vector_address(t, m, 40 + t, 1), kept_vector[t][m][1] ^ flip, expect_resp);
+      end
+      post_write(ring_address(t, 60 + t), kept_ring[t] ^ flip, expect_resp);
+    end
+
+    // a register read returns only after every write before it has gone
+    post_read(REG_SEED, expect_resp, '0, '0);
+    u_ahb.wait_all();
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic scan_mode_stores();
+    for (int t = 0; t < 8; t++) begin
+      for (int m = 0; m < 6; m++) begin
+        for (int q = 0; q < 4; q++) kept_weight[t][m][q] = random_word();
+        kept_vector[t][m][0] = random_word();
+        kept_vector[t][m][1] = random_word();
+      end
+      kept_ring[t] = random_word();
+    end
+    write_every_store(1'b0, OKAY);
+
+    @(negedge clk);
+    scan_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    write_every_store(1'b1, ANY);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    repeat (4) @(posedge clk);
+
+    for (int t = 0; t < 8; t++) begin
+      for (int m = 0; m < 6; m++) begin
+        for (int q = 0; q < 4; q++) begin
+          post_read(weight_address(t, 256 * m + 20 + t, q), OKAY, kept_weight[t][m][q], 32'hFFFF_FFFF);
+        end
+        post_read(vector_address(t, m, 40 + t, 0), OKAY, kept_vector[t][m][0], 32'hFFFF_FFFF);
+        post_read(vector_address(t, m, 40 + t, 1), OKAY, kept_vector[t][m][1], 32'hFFFF_FFFF);
+      end
+      post_read(ring_address(t, 60 + t), OKAY, kept_ring[t], 32'hFFFF_FFFF);
+    end
+    u_ahb.wait_all();
   endtask
 
 endmodule
