@@ -34,3 +34,15 @@ set loop_share    [expr {$core_period - 30.0 - 150.0 - 120.0}]
 set wire_leg      [expr {($loop_share - $reserve - $arbiter_delay) / 2.0}]
 set_max_delay [expr {150.0 + $wire_leg + 30.0}] \
   -through [get_pins {u_tile*/rb_level[*]}]
+
+# ---------------------------------------------------------------------------
+# Test pins
+# ---------------------------------------------------------------------------
+
+# Flow only: scan_en and scan_mode are constant in both sign-off modes.
+# scan_en changes only between shift cycles, when the tester gives it the
+# scan budget of 5 ns, and scan_mode only between modes. scan_en reaches
+# every scan flop of the top, across the die, and scan_mode the hclk side's
+# reset, which the core clock's mean arrival would otherwise start 700 ps
+# late. Their paths keep the shift mode's inside budget, not the period.
+set_max_delay [expr {10000.0 - 5000.0 - 30.0}] -from [get_ports {scan_en scan_mode}]

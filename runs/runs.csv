@@ -9,3 +9,5 @@ tile_cts_2,voc_tile,4_cts,-139.3,,-121.0,,,
 tile_place_3,voc_tile,3_place,-40.3,-53,4.0,,,20275
 top_place_2,inanga_voc,3_place,-89.9,-513,,,,2872
 top_place_2,inanga_voc,3_6_place_repair_timing,-2.5,-2.6,3.8,,,2874
+top_place_3,inanga_voc,3_6_place_repair_timing,-2.5,-2.5,,,,3235
+top_cts_1,inanga_voc,4_cts,0.8,0,2.2,,,3525

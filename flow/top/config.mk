@@ -69,6 +69,7 @@ export FOOTPRINT_TCL        = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/tiles.tcl
 export TAPCELL_TCL          = $(TOP_FLOW)/taps.tcl
 export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/scan_swap.tcl
 # Rows stop 1.08 um (20 sites) and 0.54 um (2 rows) short of each tile.
 export TOP_TILE_HALO        = 1.08 0.54
 export MACRO_ROWS_HALO_X    = $(word 1,$(TOP_TILE_HALO))
@@ -82,7 +83,7 @@ export MAX_ROUTING_LAYER    = M7
 # ---------------------------------------------------------------------------
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
-export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW)/spares.tcl
+export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW)/global_place_post.tcl
 # The free area is only the margins, the spine and the channels, so a
 # low target density keeps the placer's fillers from crowding them.
 export PLACE_DENSITY                = 0.40
@@ -102,3 +103,30 @@ export GPL_ROUTABILITY_DRIVEN       = 0
 # nearest channel, which can be further than the default window.
 export DETAIL_PLACEMENT_ARGS        = -max_displacement {200 100}
 export SKIP_REPORT_METRICS          = 1
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+
+# cts_pre.tcl takes the tiles off the clock net, the builder makes the
+# register tree, and post_cts.tcl drives the tiles from a trunk of its own,
+# aligns the two, reads the SDC again and repairs.
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# Mean clock arrival at the tile's registers from its clk pin, in ps at the
+# slow and fast corners, measured on the tile's clock tree. The top's
+# registers are clocked this much after the tile pins.
+export TOP_TILE_INSERTION_PS  = 290 185
+
+# ---------------------------------------------------------------------------
+# Routing and GDS
+# ---------------------------------------------------------------------------
+
+# The tiles' layout comes from the tile flow.
+export ADDITIONAL_GDS       = $(VOC_ROOT)/build/flow/tile/results/asap7/voc_tile/base/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl

@@ -42,7 +42,7 @@ foreach {cell number} $spares {
   for {set k 0} {$k < $number} {incr k} {
     # one tie cell for every eight spares
     if { $count % 8 == 0 } {
-      set tie_net [odb::dbNet_create $block "spare_tie_[expr {$count / 8}]"]
+      set tie_net [odb::dbNet_create $block "spare_tie_net_[expr {$count / 8}]"]
       set tie_inst [odb::dbInst_create $block $tie "spare_tie_[expr {$count / 8}]"]
       [$tie_inst findITerm L] connect $tie_net
       $tie_inst setLocation $x $y

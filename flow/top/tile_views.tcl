@@ -25,10 +25,20 @@ foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
 # no driving cell, which write_timing_model would count into every arc.
 set ::env(VOC_SDC_MODE)  flow
 set ::env(VOC_SDC_VIEWS) 1
+
+# A routed tile brings its tree and its extracted parasitics, so its views
+# carry the clock's insertion delay. A placed tile is timed on ideal clocks
+# and placement estimates, for early top runs only.
+set spef [file rootname $::env(TILE_ODB)].spef
+set ::clock_tree_built [file exists $spef]
 read_sdc $::env(VOC_ROOT)/constraints/voc_tile.sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $::clock_tree_built } {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name voc_tile_$corner -cell_name voc_tile \
   $::env(VIEW_DIR)/voc_tile_$corner.lib

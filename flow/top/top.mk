@@ -18,15 +18,16 @@ TOP_CPUS    ?= 0-3
 TOP_PIN     := taskset -c $(TOP_CPUS)
 
 # DFFHQx4 has no scan twin, so it joins the platform's list here: the
-# platform would overwrite a setting in config.mk.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# platform would overwrite a setting in config.mk. The scan flops stay
+# usable, so that repair can size the flops that scan_swap.tcl puts in.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
   VOC_ROOT=$(TOP_ROOT) TOP_VIEWS=$(TOP_VIEWS) NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-views top-synth top-place top top-early tile-early top-signoff top-eco top-eco-signoff top-clean
+.PHONY: top-views top-synth top-place top-cts top top-early tile-early top-signoff top-eco top-eco-signoff top-clean
 
 # ---------------------------------------------------------------------------
 # Tile views
@@ -52,9 +53,12 @@ $(TOP_VIEWS)/voc_tile.lef: $(TOP_VIEWS)/voc_tile_slow.lib
 top-synth: $(TOP_VIEW_FILES)
 	$(TOP_ORFS) synth > $(TOP_WORK)/synth.log 2>&1
 
+# The clock tree starts from 3_place.odb, so the repaired placement takes
+# its place.
 top-place: top-synth
 	$(TOP_ORFS) place > $(TOP_WORK)/place.log 2>&1
 	$(TOP_ORFS) place_repair_timing > $(TOP_WORK)/repair_timing.log 2>&1
+	cp $(TOP_PLACED_ODB) $(TOP_RESULTS)/3_place.odb
 	cd $(TOP_ROOT) && VOC_BUMPS_FILE=$(TOP_ROOT)/signoff/inanga_voc.bumps.toml VOC_ROOT=$(TOP_ROOT) \
 	  $(TOP_PIN) openroad -no_init -exit -threads $(TOP_CORES) \
 	  -db $(TOP_PLACED_ODB) flow/top/bumps.tcl > $(TOP_WORK)/bumps.log 2>&1
@@ -62,7 +66,23 @@ top-place: top-synth
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(TOP_PIN) openroad -no_init -exit \
 	  -threads $(TOP_CORES) flow/top/report_place.tcl > $(TOP_WORK)/report_place.log 2>&1
 
-top: top-place
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+TOP_CTS_ODB := $(TOP_RESULTS)/4_cts.odb
+
+# One report a mode and corner, each in a session of its own
+top-cts: top-place
+	$(TOP_ORFS) do-cts > $(TOP_WORK)/cts.log 2>&1
+	for mode in func shift; do for corner in slow fast; do \
+	  cd $(TOP_ROOT) && REPORT_MODE=$$mode REPORT_CORNER=$$corner TOP_ODB=$(TOP_CTS_ODB) \
+	    TOP_VIEWS=$(TOP_VIEWS) VOC_ROOT=$(TOP_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(TOP_PIN) openroad -no_init -exit -threads $(TOP_CORES) flow/top/report_cts.tcl \
+	    > $(TOP_WORK)/report_cts_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+
+top: top-cts
 
 # ---------------------------------------------------------------------------
 # Early sign-off
