@@ -104,8 +104,9 @@ The findings of the first review are given in the table below.
      - serious
      - Eight chains of at most 1,000 flops a tile (implementation 6.1,
        interface 1.1).
-     - Scan shift simulation through every chain (planned), and the CI
-       floorplan and scan check of chain count and length.
+     - Scan shift simulation through every chain (``make scan-shift-tile``,
+       ``make scan-shift-top``), and the CI floorplan and scan check of
+       chain count and length.
    * - DR9
      - Scan flops alone took 1,892 um2 of 3,100 um2 of cells, so a
        171 by 168 um tile started at 58 to 60.5%.
@@ -146,7 +147,9 @@ The findings of the first review are given in the table below.
      - lesser
      - The SRAM wrappers hold ``ce_in`` low in scan mode
        (implementation 6.2).
-     - Scan shift simulation (planned).
+     - ``test=registers`` writes all 104 macros in scan mode and reads
+       them back unchanged; the scan shift simulation fails on any SRAM
+       clock edge with ``ce_in`` high.
    * - L6
      - The ECO rule did not say how several full tiles share, nor how old
        the level is.

@@ -286,6 +286,39 @@ enable is ``scan_en``, so every gate is open during shift. The wrapper
 also opens the gate while its domain's reset is asserted, so that a
 synchronous reset reaches every register behind it from any start state.
 
+3.5 Tile tree
+-------------
+
+The tile's tree is built by the flow's tree builder with BUFx12f (LVT)
+buffers and clock wires estimated on M5, around three steps of the
+project's own (``flow/tile/cts_pre.tcl``, ``flow/tile/post_cts.tcl``).
+The 42 clock gates are swapped from RVT to LVT first, because an RVT gate
+slows by 2.4 times from FF to SS against 1.8 times for the tree, which
+would move the gated registers against the ungated ones between corners.
+The 13 SRAM clock pins are taken off the net, and the builder makes the
+register tree. Afterwards each SRAM, and each group of at most 20 port
+registers gathered by location, gets a branch of its own from the tree pin
+whose arrival suits it. Every input of the tile has a minimum delay of 0
+from the mean register arrival, so the input registers hang on short
+chains of RVT buffers, which scale more than the tree does: they sit about
+30 ps ahead of the mean at SS and about 20 ps ahead at FF. Output
+registers sit at the mean, SRAMs about 40 ps ahead of it. The branches
+are measured at both corners after each move, and the figures are written
+to ``4_clock_branches.txt`` among the tile's reports.
+
+3.6 Top tree
+------------
+
+At the top the eight tile clock pins are taken off the net and driven by a
+symmetric trunk from the middle channel, a buffer for each half and one
+for each tile column, so that they arrive within about 1 ps of each
+other. The top's registers hang on a second trunk with taps along the
+spine, below which the builder grows local trees. The root of that trunk
+is delayed until the top's registers sit the tile's insertion delay (the
+mean arrival at the tile's registers from its clock pin, set in the top's
+flow settings at each corner) after the tile pins. ``hclk`` has a tree of
+its own.
+
 4. Power
 ========
 

@@ -11,3 +11,4 @@ top_place_2,inanga_voc,3_place,-89.9,-513,,,,2872
 top_place_2,inanga_voc,3_6_place_repair_timing,-2.5,-2.6,3.8,,,2874
 top_place_3,inanga_voc,3_6_place_repair_timing,-2.5,-2.5,,,,3235
 top_cts_1,inanga_voc,4_cts,0.8,0,2.2,,,3525
+tile_cts_2,voc_tile,4_cts,-29.6,-693,-35.0,,,
