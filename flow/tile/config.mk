@@ -59,9 +59,9 @@ export DFF_MAP_FILE            = $(TILE_FLOW)/dff_map.v
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Outline from the first synthesis, derived in flow/tile/floorplan.tcl
-export TILE_WIDTH       = 196.128
-export TILE_HEIGHT      = 193.320
+# Outline of the frozen RTL, derived in flow/tile/floorplan.tcl
+export TILE_WIDTH       = 192.240
+export TILE_HEIGHT      = 189.000
 export TILE_MARGIN_X    = 0.432
 export TILE_MARGIN_Y    = 0.540
 export DIE_AREA         = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)

@@ -2,19 +2,21 @@
 # floorplan.tcl  SRAM columns, keep-outs and channels of the tile
 # ===========================================================================
 
-# Outline, set once from the first synthesis of the tile:
-#   cell area                 7,422.6 um2 (59,926 cells)
-#   scan swap                 + 7,747 flops x 0.0729 = 564.8 um2
+# Outline, set at RTL freeze from the frozen RTL's synthesis:
+#   cells and SRAMs           19,366.1 um2 (50,726 cells, 13 SRAMs)
 #   SRAM area                 6 x 16.72 x 84 + 6 x 16.72 x 42 + 8.36 x 42
 #                             = 12,991.4 um2
-#   core at 56%               (7,987.4 + 12,991.4) / 0.56 = 37,462 um2
+#   scan swap                 + 7,509 flops x 0.0729 = 547.4 um2
+#   core at 56%               (19,366.1 + 547.4) / 0.56 = 35,560 um2
 #   core                      (W - 0.864) x (H - 1.080), W = H + 3
-#                             gives H = 193.3 um
-#   height on the row height  H = 716 x 0.27 = 193.320 um
-#   width on M5 and sites     W = 454 x 0.432 = 196.128 um
-#   core                      195.264 x 192.240 = 37,537.6 um2
-# With taps the floorplan measured 56.2%. TILE_WIDTH and TILE_HEIGHT in
-# config.mk hold the outline.
+#                             gives H = 188.05 um
+#   height on the row height  H = 700 x 0.27 = 189.000 um
+#   width on M5 and sites     W = 445 x 0.432 = 192.240 um
+#   core                      191.376 x 187.920 = 35,963.4 um2
+# The floorplan measured 56% before taps (20,178 um2). The first outline,
+# 196.128 x 193.320 um from the first synthesis (59,926 cells), started the
+# landed RTL at 54.1%. TILE_WIDTH and TILE_HEIGHT in config.mk hold the
+# outline.
 
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
