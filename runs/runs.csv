@@ -11,4 +11,7 @@ top_place_2,inanga_voc,3_place,-89.9,-513,,,,2872
 top_place_2,inanga_voc,3_6_place_repair_timing,-2.5,-2.6,3.8,,,2874
 top_place_3,inanga_voc,3_6_place_repair_timing,-2.5,-2.5,,,,3235
 top_cts_1,inanga_voc,4_cts,0.8,0,2.2,,,3525
-tile_cts_2,voc_tile,4_cts,-29.6,-693,-35.0,,,
+tile_cts_3,voc_tile,4_cts,-29.6,-693,-35.0,,,
+tile_route_1,voc_tile,6_final (sign-off),-16.1,-226,-53.6,0,7,7933
+top_route_1,inanga_voc,5_1_grt,,,,62962,,
+top_route_1,inanga_voc,5_2_route (first pass),,,,,420696,

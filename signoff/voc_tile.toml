@@ -5,6 +5,10 @@
 include = "signoff/voc_tile.limits.toml"
 design = "designs/voc_tile.json"
 
+# Gate-level runs of the workload through eight tile netlists take more than
+# the default 20 minutes (tile run 7).
+patience = 4
+
 [files]
 synth = "build/flow/tile/results/asap7/voc_tile/base/1_2_yosys.v"
 odb   = "build/flow/tile/results/asap7/voc_tile/base/6_final.odb"
@@ -76,3 +80,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and the eight chains stitched after placement; the RTL's scan ports are placeholders until then"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["rb_tx_tag[0]"]
+reason = "tag bit 0 is the spare bit, set only in the top's read requests; every beat that a tile sends (LOGIT, RDATA, RING) carries it at 0 (specification 5.1)"

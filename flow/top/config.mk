@@ -131,11 +131,14 @@ export TOP_TILE_INSERTION_PS  = 290 185
 export ADDITIONAL_GDS       = $(VOC_ROOT)/build/flow/tile/results/asap7/voc_tile/base/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl
 
-# The spine cannot hold the result bus on M2, M4 and M6 alone: global
-# routing keeps an overflow of about 17,000 gcell edges after 20 rounds
-# (top run 5). TOP_ROUTE_DIRTY=1 lets the run go on to a routed database
-# and a GDS with its violations, to be counted by sign-off.
+# Global routing of the top keeps an overflow of 62,962 gcell edges
+# (39,531 on M2) after 10 rounds, where the unit regions pack the top's
+# cells around the spine centre (top run 5). TOP_ROUTE_DIRTY=1 lets the run
+# go on to a routed database and a GDS with its violations, to be counted by
+# sign-off, without the repair rounds at global route.
 ifeq ($(TOP_ROUTE_DIRTY),1)
-export GLOBAL_ROUTE_ARGS           = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 10
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 3 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR      = 1
+export GENERATE_ARTIFACTS_ON_FAILURE = 1
+export DETAILED_ROUTE_END_ITERATION = 1
 endif

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. tile_cts_2.rst  The tile's own clock tree and its port branches
+.. tile_cts_3.rst  The tile's own clock tree and its port branches
 .. ===========================================================================
 
 =================================================

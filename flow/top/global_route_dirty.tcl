@@ -1,0 +1,22 @@
+# ===========================================================================
+# global_route_dirty.tcl  Global route of the top through its overflow
+# ===========================================================================
+
+# The stock step stops on overflow in its incremental rounds, which take no
+# -allow_congestion. This one routes once, keeps the overflow and writes
+# the guides, so that detailed routing, the GDS and sign-off can count what
+# the congestion costs (top run 5).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  -congestion_iterations 3 -allow_congestion -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -9,59 +9,86 @@ identical hardened tiles (`voc_tile`, 13 SRAMs each) placed in a top
 (`inanga_voc`) that holds the result bus, the sampler, the wavefront
 scheduler, the AXI4-Stream feature and PCM ports and an AHB-Lite port.
 
-![Placed tile](runs/voc_tile_placed.png)
+![Routed tile](runs/voc_tile_routed.png)
 
-The picture shows the tile after detailed placement (tile run 5): the weight
-SRAMs in three columns on the west, the vector SRAMs and the fold ring in two
-columns on the east, the MAC array and post-processor in the central channel
-and the bus interface at the south-east corner beside the pins.
+The picture shows the routed tile (tile run 7), cells coloured by unit: the
+weight SRAMs in three columns on the west, the vector SRAMs and the fold
+ring in two columns on the east, the bank accumulators (blue), MAC array
+(red) and post-processor (green) in the central channel, and the bus
+interface (pink) at the south-east corner beside the pins. The flow's own
+picture of the routed layout is `runs/voc_tile_routed_layout.png`.
 
 ## Targets and results
 
 The table below sets the specification's targets against the measured
 figures. Each figure names the run that made it (records in `runs/`,
-table in `runs/runs.csv`). Timing is at the slow corner (SS, 0.63 V,
-100 C) for setup and the fast corner for hold, with 5% OCV, the
-specification's uncertainty, scan flops and clock gates, after placement
-with ideal clocks; no clock tree has been built for these figures yet.
-Figures through a tile at the top rest on views of the placed tile and are
-estimates.
+table in `runs/runs.csv`). Timing is at SS (0.63 V, 100 C) for setup and
+FF for hold, with 5% OCV and the specification's uncertainty. Sign-off
+figures come from `signoff run` on the routed tile (SIGNOFF FAIL, tile run 7) and
+the routed top (not run yet), with parasitics extracted by sign-off;
+top figures through a tile rest on the routed tile's Liberty views.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, tile | 983.04 MHz (1017.25 ps) | func WNS -40.3 ps, TNS -0.05 ns; hold +4.0 ps; shift WNS +3616 ps | tile run 5 | placed within -51 ps, not signed off |
-| Core clock, top | 983.04 MHz (1017.25 ps) | func WNS -2.5 ps, TNS -0.003 ns; hold +3.8 ps; shift WNS +478 ps | top run 2 | placed within -51 ps, not signed off |
+| Core clock, tile | 983.04 MHz (1017.25 ps) | func setup WNS -16.1 ps at SS (69 endpoints), hold -39.4 ps at SS and -53.6 ps at FF (about 100 endpoints); shift setup +3,657 ps | tile run 7, sign-off | missed on input port registers |
+| Core clock, top | 983.04 MHz (1017.25 ps) | after the tree +0.8 ps setup, hold +10.3 ps (SS) and +2.2 ps (FF), placement parasitics, views of the tile's tree; the routed top has had no sign-off run | top run 4 | not signed off |
+| Core skew, tiles and top | at most 100 ps | 187 ps at SS, 176 ps at FF (flat, trees of tile run 6 and top run 4, placement parasitics); the routed tile alone 138.6 ps | `make clock-skew`; tile run 7, sign-off | missed |
+| Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 351 ps, 253 of 7,509 pins over | tile run 7, sign-off | missed |
+| Port registers | within sign-off's window of the mean | tile: inputs 21 to 34 ps ahead, outputs within 19 ps; top: `feat_`/`pcm_` within 12.4 ps | tile run 6, top run 4 | met at the tile's sign-off (port skew 38.9 ps) |
 | Step length, every weight word in use | at most 12,000 cycles | 10,102 cycles (`FIGURE step_cycles`) | testbench run `test=workload` | met in simulation |
-| Tile size | about 23,000 cells | 59,926 at first synthesis, 50,726 now (49,214 placed) | tile runs 1 and 5 | over plan and over the 46,000 ceiling |
-| Top size, own cells | about 16,500 cells | 11,742 generic, 19,166 placed | top run 2 | under plan |
-| Tile outline | 56% starting utilization, W = H + 3 um | 196.128 x 193.320 um; 56.2% with the first synthesis, 54.1% with the current RTL | tile runs 1 and 5 | outline to be re-derived at RTL freeze |
-| Top outline | 2:1, channels at most 10 um | 836.424 x 418.592 um (1.998:1), channels 9.984 um | top run 2 | met |
-| Request-to-grant reserve | ECO arbiter delay + 30 ps | 98 + 30 = 128 ps held in the flow; 850 ps of slack placed | top run 2 | held |
-| SLVT share | at most 32% | tile 25.9%, top 28.8%, all 26.0% | tile run 5, top run 2 | met after placement |
-| Port registers | within 30 um of `feat_` and `pcm_` pins | farthest 13.1 um | top run 2 | met |
-| Core skew, IR drop, DRC, LVS, power | see the specification | not measured | | open |
+| Coverage | 90% of lines and branches | 100% of lines, 99.54% of branches | bench, sign-off coverage | met |
+| Tile size | about 23,000 cells; sign-off plans 46,000 and allows 1.5 times that | 50,713 at synthesis, 46,444 logic cells (buffers and ties aside), 55,303 placed | tile run 7, sign-off | size check passes; over the 23,000 estimate |
+| Top size, own cells | about 16,500 cells | 22,485 after the tree | top run 4 | over plan |
+| Tile outline | 56% starting utilization | frozen RTL: 192.240 x 189.000 um, 56% (floorplan check); routed runs used 196.128 x 193.320 um at 54.1% | RTL freeze | set for the next full run |
+| Top outline | 2:1, channels at most 10 um | 836.424 x 418.592 um (1.998:1) routed; 820.872 x 409.888 um (2.003:1) with the frozen tile; channels 9.984 um | top run 4 | met |
+| Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; 157 ps of setup slack flat at SS | flat run | held |
+| SLVT share | at most 32% | tile 23.79%, top 24.94%, 8 tiles and top 23.85% | `make slvt-share` | met |
+| Routing | M1 to M6 (tile), to M7 (top) | tile: 7 spacing violations left by the router; top: global route overflow 62,962 gcell edges, 420,696 violations after the router's first pass | tile run 7, top run 5 | open |
+| IR drop | 1% tile, 2% top a rail | tile not computed (the workload on the final netlists had no verdict within 40 minutes); top not run | sign-off | open |
+| DRC, LVS | kit deck | tile DRC clean in 80 of 400 windows (24,588 markers of classes that stock blocks break too), LVS passes (metal and vias traced, no device deck); top not run | sign-off | open |
 
 The tile is over its planned size because the function as specified needs
 40 multipliers, 3,200 accumulator flops and about 1,200 SRAM output
-registers, so the block holds about 413,000 placed cells against the
+registers, so the block holds about 465,000 placed cells against the
 planned 200,000. `LANES` is 4: at 2 the tile still has 49,003 cells and a
 workload step takes 19,789 cycles, above the 12,000-cycle goal.
 
 ## State
 
-The figures above come from runs on the RTL of commit 0eadb68, which
-the later commits of this landing leave unchanged. Nothing is signed off. Closed: the specification, the
-reference model (33 unit tests), the full RTL at full size, the testbench
-(four runs pass against the model, the mutants check passes, and its five
-survivors are listed in `tb/pending` for better tests), the constraints by mode,
-both levels through detailed placement within -51 ps, early sign-off at
-both levels (SIGNOFF PARTIAL with nothing failing) and the floorplan check.
-Open, each with its reason in `tb/pending`: the clock trees, routing, GDS,
-power and IR drop, coverage, the project's scan shift and four-state
-simulations, flat timing, the ECO revision, and the whole sign-off run.
+RTL freeze: the RTL of commit 0eadb68 is frozen. The tile outline that
+it fixes is 192.240 x 189.000 um (36,333 um2, 56% at the floorplan) and
+the top's is 820.872 x 409.888 um (336,466 um2). The routed runs of this
+landing were made on the earlier outline (196.128 x 193.320 um, top
+836.424 x 418.592 um) at commit 11da64f; the next full run uses the
+frozen one. Nothing is signed off.
+
+Closed: the specification, the reference model, the full RTL, the
+testbench (four runs, coverage 100% of lines and 99.54% of branches, the
+mutants check passing with four survivors that no port can reach), the
+constraints by mode, scan at both levels (tile 8 chains of 938 to 939
+flops, top chains 64 to 71 of 500 to 509 flops), the clock trees of both
+levels, the tile routed and streamed to GDS, the project's own checks
+(scan shift simulation of every chain, four-state reset simulation of
+both levels, SLVT share, floorplan check, flat timing and flat skew, each
+with a self-test that plants a fault).
+
+Open, each listed in `tb/pending` with its figure and cause:
+
+- The tile's input port registers miss hold and setup by tens of ps: the
+  port budget (0 to 867.25 ps from the mean arrival) with 5% derates on a
+  tree that shares little with the reference register leaves a window
+  that the branches do not yet hit (`runs/tile_cts_3.rst`).
+- Core skew across tiles and top is 187 ps against 100 ps; the tile's own
+  tree already spreads 114 ps.
+- The top's global route overflows in the spine and channels (62,962
+  gcell edges, 39,531 on M2), where the unit regions pack the top's cells;
+  the top was routed through the overflow to get a database and a GDS.
+- The top has had no sign-off run on its layout; its first routed database is not clean (`runs/top_route_1.rst`).
+- The ECO revision is not built; `make signoff` stops at its targets.
+
 `signoff` accepts one list of open items, so `tb/pending` also holds the
-sign-off rows. The testbench runs take 55 s together under sign-off, above
-the 40 s that sign-off asks for, which it notes without failing.
+sign-off rows. The testbench runs take about 43 s together, above the 40 s
+that sign-off asks for, which it notes without failing.
 
 ## Layout of the repository
 
@@ -77,14 +104,14 @@ the 40 s that sign-off asks for, which it notes without failing.
 | `signoff/` | sign-off configurations and the specification's limits |
 | `eco/` | the functional ECO's RTL patch |
 | `scripts/` | the project's own checks |
-| `runs/` | table of runs and run records |
+| `runs/` | table of runs, run records, layout pictures |
 
 ## Tools
 
 The project needs the `signoff` command (the sign-off; only SIGNOFF PASS
 counts), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
-Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout and
-Python 3 with NumPy and pytest.
+Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog,
+KLayout and Python 3 with NumPy and pytest.
 
 ## Use
 
@@ -92,12 +119,18 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | Result |
 |---|---|
-| `make ci` | model unit tests, lock, design, bench and mutants, the tile through global placement, early sign-off at both levels, the floorplan check and its self-test (24 minutes) |
+| `make ci` | model unit tests, four-state simulation and its self-test, lock, design, bench, mutants and coverage, the tile through global placement, early sign-off at both levels, the floorplan check and its self-test (about 25 minutes) |
 | `make cases` | regenerates `tests/cases/` |
 | `make bench` | builds the testbench and runs every run |
 | `make tile-place`, `make tile` | the tile through placement, or to GDS |
-| `make top-place`, `make top` | the top through placement, or to GDS |
+| `make top-views TILE_ODB=...` | the tile's LEF and one Liberty view a corner, each in a session of its own |
+| `make top-place`, `make top-cts`, `make top` | the top through placement, its tree, or to GDS |
+| `make scan-shift-tile`, `make scan-shift-top` | scan shift simulation through every chain |
+| `make four-state`, `make slvt-share` | four-state reset simulation, SLVT share |
+| `make flat-timing`, `make clock-skew` | flat timing and clock arrival across both netlists at SS and FF |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
-| `make signoff` | rebuilds every level from a clean build folder and runs sign-off |
+| `make signoff` | rebuilds every level from a clean build folder and runs sign-off and the own checks |
 
-`build/` holds every built file and is never committed.
+Each own check has a `-selftest` target that plants a fault and passes
+only when the check fails on it. `build/` holds every built file and is
+never committed.
