@@ -59,7 +59,7 @@ RTL freeze: the RTL of commit 0eadb68 is frozen. The tile outline that
 it fixes is 192.240 x 189.000 um (36,333 um2, 56% at the floorplan) and
 the top's is 820.872 x 409.888 um (336,466 um2). The routed runs of this
 landing were made on the earlier outline (196.128 x 193.320 um, top
-836.424 x 418.592 um) at commit 11da64f; the next full run uses the
+836.424 x 418.592 um) with the flow of commit 11da64f (the top's routing script came with 8c8e0ea); the next full run uses the
 frozen one. Nothing is signed off.
 
 Closed: the specification, the reference model, the full RTL, the
