@@ -645,6 +645,31 @@ module voc_tb;
     u_ahb.wait_all();
   endtask
 
+  // Reads back, after an utterance, the ring words that its last steps reach
+  // past word 255 and the words at its end. A lane that has ended writes
+  // nothing, so they still hold the utterance's own samples.
+  task automatic check_ring_wrap(input int u);
+    int elements;
+    int last;
+    int element;
+    elements = 30 * frame_count[u];
+    for (int t = 0; t < 8; t++) begin
+      last = elements + 55 - 8 * t - 256;
+      for (int n = 0; n < 256; n++) begin
+        if (n > last && n != (elements - 1) % 256 && n != elements % 256 && n != 255) begin
+          continue;
+        end
+        if (n < elements) begin
+          element = n + 256 * ((elements - 1 - n) / 256);
+          post_read(ring_address(t, n), OKAY, {16'h0, expected_sample(u, 8 * element + t)}, 32'hFFFF_FFFF);
+        end else begin
+          post_read(ring_address(t, n), OKAY, 32'h0, 32'hFFFF_FFFF);
+        end
+      end
+    end
+    u_ahb.wait_all();
+  endtask
+
   task automatic check_after_utterance(input int completed);
     logic [31:0] value;
     expect_reg(REG_UTT, completed, 32'hFFFF_FFFF, "UTT");
@@ -872,7 +897,9 @@ module voc_tb;
   // ===========================================================================
 
   // The long utterance runs into the ring limit while PCM is held, then the
-  // second waits for the first one's last ring reads while PCM is slow.
+  // second waits for the first one's last ring reads while PCM is held
+  // again. ENABLE is then cleared, so that the first one ends alone and its
+  // rings can be read back before the second one's clear.
   task automatic run_back_to_back();
     logic [31:0] value;
     logic [31:0] stalled;
@@ -932,10 +959,15 @@ module voc_tb;
     repeat (4000) @(posedge clk);
     expect_reg(REG_UTT, 0, 32'hFFFF_FFFF, "UTT while the last ring reads wait");
     expect_reg(REG_STATUS, STATUS_RUN, 32'h7, "STATUS while the last ring reads wait");
+    write_reg(REG_CTRL, 32'h0);
     u_pcm.set_ready(READY_SLOW, 0, 300);
     wait_pcm_left(utterance_samples(short_utt), 200000.0, "long utterance end");
-    u_pcm.set_ready(READY_RANDOM, 60, 0);
+    wait_status(32'h7, STATUS_IDLE, 100000.0, "idle after the long utterance");
+    expect_reg(REG_UTT, 1, 32'hFFFF_FFFF, "UTT after the long utterance");
+    check_ring_wrap(long_utt);
 
+    write_reg(REG_CTRL, 32'h1);
+    u_pcm.set_ready(READY_RANDOM, 60, 0);
     wait_pcm_done(600000.0, "short utterance");
     wait_status(32'h7, STATUS_IDLE, 100000.0, "idle after two utterances");
     expect_reg(REG_STATUS, STATUS_IDLE | STATUS_TLAST, 32'hFFFF_FFFF, "STATUS after tlast on beat 4");
@@ -1116,6 +1148,7 @@ module voc_tb;
       post_read(weight_address(t, WORDS - 1, 3), OKAY, sweep_word[t][3], 32'hFFFF_FFFF);
     end
     u_ahb.wait_all();
+    commit_sweep();
   endtask
 
   // ===========================================================================
@@ -1694,6 +1727,82 @@ module voc_tb;
     end
     note($sformatf("register read takes %0d hclk cycles; after a second reset up to %0d", read_cycles,
                    handshake_longest));
+  endtask
+
+  // ===========================================================================
+  // Core reset in each cycle of a weight commit
+  // ===========================================================================
+
+  // A weight word reaches its tile as two beats, the held half and then the
+  // writing half. rst_n falls in steps of a quarter clk cycle from two to
+  // four cycles after part 2 is answered, which cuts the commit of a word in
+  // each weight macro between its two beats at one step or more. The word
+  // must read back whole, old or new, and every macro's sweep must see both.
+  localparam int  COMMIT_STEPS = 9;
+  localparam real COMMIT_FIRST = 2.0;
+
+  task automatic commit_point(input int tile, input int word, input real delay_ns, output logic committed);
+    logic [31:0] old_word [4];
+    logic [31:0] new_word [4];
+    logic [31:0] value [4];
+    logic        is_old;
+    logic        is_new;
+    int          ids [4];
+    int          resp;
+
+    for (int q = 0; q < 4; q++) begin
+      old_word[q] = random_word();
+      new_word[q] = random_word();
+      post_write(weight_address(tile, word, q), old_word[q], OKAY);
+    end
+    u_ahb.wait_all();
+
+    for (int q = 0; q < 4; q++) begin
+      u_ahb.post(1'b1, decorate(weight_address(tile, word, q)), new_word[q], OKAY, 1'b0, '0, '0, 3'd2,
+                 q == 0 ? NONSEQ : SEQ, ids[q]);
+    end
+    u_ahb.wait_id(ids[2]);
+    #(delay_ns);
+    core_reset(4);
+    wait_core_ready(20000.0);
+
+    is_old = 1'b1;
+    is_new = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      try_access(1'b0, weight_address(tile, word, q), '0, resp, value[q]);
+      if (resp != OKAY) begin
+        fail($sformatf("commit cut %0.3f ns after part 2: weight read-back answered %0d", delay_ns, resp));
+      end
+      is_old &= value[q] == old_word[q];
+      is_new &= value[q] == new_word[q];
+    end
+    if (!is_old && !is_new) begin
+      fail($sformatf("commit cut %0.3f ns after part 2: tile %0d word %0d reads %08h %08h %08h %08h, %s",
+                     delay_ns, tile, word, value[3], value[2], value[1], value[0], "neither old nor new"));
+    end
+    committed = is_new;
+  endtask
+
+  task automatic commit_sweep();
+    logic committed;
+    int   tile;
+    int   word;
+    int   news;
+    real  delay_ns;
+
+    for (int macro = 0; macro < 6; macro++) begin
+      tile = (3 * macro + 1) % 8;
+      word = 256 * macro + 100 + macro;
+      news = 0;
+      for (int i = 0; i < COMMIT_STEPS; i++) begin
+        delay_ns = clk_period * (COMMIT_FIRST + 0.25 * real'(i));
+        commit_point(tile, word, delay_ns, committed);
+        news += committed ? 1 : 0;
+      end
+      if (news == 0 || news == COMMIT_STEPS) begin
+        fail($sformatf("commit sweep of macro %0d saw only %s words", macro, news == 0 ? "old" : "new"));
+      end
+    end
   endtask
 
   // ===========================================================================
