@@ -87,12 +87,26 @@ set_load 10 [all_outputs]
 # Result bus and scheduler ports
 # ---------------------------------------------------------------------------
 
-# Every port is registered in the tile. A path runs from a tile register
-# through the top to a register of the same or another tile: 150 ps from
-# the clock to an output pin, 120 ps from an input pin to its register,
-# and the top keeps the rest of the period less 30 ps of uncertainty.
-set bus_inputs  [get_ports {rst_n rb_gnt rb_rx_valid rb_rx_tag[*] rb_rx_data[*] ctl_id[*]}]
-set bus_outputs [get_ports {rb_req rb_level[*] rb_tx_valid rb_tx_tag[*] rb_tx_data[*] sts_busy}]
+# Every port is registered in the tile, and each share below is net of
+# the 30 ps of setup uncertainty. The request to grant loop runs from a
+# tile register through the arbiter back to the same tile in one period,
+# so rb_req gets 120 ps from the clock to its pin and rb_gnt 150 ps from
+# its pin to its register, 270 ps in all as before. The other outputs get
+# 150 ps. The other inputs leave the top's centre, reset and id registers
+# at most about 200 ps of the top's time away, so the tile gets 220 ps.
+#
+# Every bus input is launched by a register of the top or of a tile on the
+# same clock edge and reaches the tile through the spine, so it cannot
+# change earlier than 25 ps after the mean arrival (clock to output of a
+# flop at FF and the shortest spine wire). With a minimum of 0, the 5%
+# derates on about 330 ps of tree that an input register shares with no
+# reference register left no window between hold at FF and setup at SS
+# (tile runs 6 to 8). The top's own timing of the tile views and flat
+# timing check the 25 ps.
+set bus_inputs  [get_ports {rst_n rb_rx_valid rb_rx_tag[*] rb_rx_data[*] ctl_id[*]}]
+set bus_outputs [get_ports {rb_level[*] rb_tx_valid rb_tx_tag[*] rb_tx_data[*] sts_busy}]
+set loop_input  [get_ports rb_gnt]
+set loop_output [get_ports rb_req]
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
@@ -103,14 +117,20 @@ set scan_outputs [get_ports {scan_out[*]}]
 # the func scan budget to every clock-gate SE and reset path.
 set test_inputs [get_ports {scan_en scan_mode}]
 
+set input_min 25
+
 if {$sdc_mode eq "shift"} {
   # 5 ns at the top's ports and 1 ns for the top's wires
   set input_budget  6000
   set output_budget 6000
+  set loop_input_budget  6000
+  set loop_output_budget 6000
   set scan_budget   6000
 } else {
-  set input_budget  867.25
+  set input_budget  767.25
   set output_budget 837.25
+  set loop_input_budget  837.25
+  set loop_output_budget 867.25
   # 200 ps at the top's ports and 400 ps for the top's wires
   set scan_budget   600
 }
@@ -118,9 +138,14 @@ if {$sdc_mode eq "shift"} {
 set core_edge [at_mean_arrival core_clk]
 
 set_input_delay  {*}$core_edge -max $input_budget  $bus_inputs
-set_input_delay  {*}$core_edge -min 0              $bus_inputs
+set_input_delay  {*}$core_edge -min $input_min     $bus_inputs
 set_output_delay {*}$core_edge -max $output_budget $bus_outputs
 set_output_delay {*}$core_edge -min 0              $bus_outputs
+
+set_input_delay  {*}$core_edge -max $loop_input_budget  $loop_input
+set_input_delay  {*}$core_edge -min $input_min          $loop_input
+set_output_delay {*}$core_edge -max $loop_output_budget $loop_output
+set_output_delay {*}$core_edge -min 0                   $loop_output
 
 # ---------------------------------------------------------------------------
 # Scan ports

@@ -64,33 +64,45 @@ Ports               Clock       func      shift     Source
 
 Every tile port is registered inside the tile, so each bus path runs from a
 register of one tile through the top to a register of the same or another
-tile in one period. The period less 30 ps of uncertainty is shared out as
-the table below gives. The tile's interface registers sit at its interface
-corner, next to its pins.
+tile in one period. The period less 30 ps of uncertainty is shared out by
+port group, as the table below gives. The tile's interface registers sit
+at its interface corner, next to its pins.
 
-=======================  =======  ============================================
-Share                    ps       Content
-=======================  =======  ============================================
-sending tile             150      clock to Q and the output buffer
-top                      717.25   wires, OR tree or arbiter, centre register
-receiving tile           120      input buffer and setup
-uncertainty              30
-period                   1017.25
-=======================  =======  ============================================
+======================  ======  ======  ========
+Path                    Sender  Top     Receiver
+======================  ======  ======  ========
+``rb_req`` to           120     717.25  150
+``rb_gnt``
+``rb_tx_*`` to centre   150     837.25  top
+centre to ``rb_rx_*``   top     767.25  220
+======================  ======  ======  ========
 
-The tile's own SDC therefore sets an output delay of 1017.25 - 30 - 150 =
-837.25 ps on every output and an input delay of 1017.25 - 30 - 120 =
-867.25 ps on every input. The scan ports get 600 ps in func, which is the
-top's 200 ps at its ports and 400 ps for the top's wires to the tile
-(up to about 550 um), and leaves 387 ps inside the tile for the wire to the
-head or from the tail of a chain. In shift every tile port gets 6 ns, the
-top's 5 ns and 1 ns for its wires. These budgets stand as the tile's own
-port limits in ``signoff/voc_tile.toml``.
+The tile's own SDC sets an output delay of 1017.25 - 30 - 120 = 867.25 ps
+on ``rb_req`` and 1017.25 - 30 - 150 = 837.25 ps on the other outputs, and
+an input delay of 1017.25 - 30 - 150 = 837.25 ps on ``rb_gnt`` and
+1017.25 - 30 - 220 = 767.25 ps on the other inputs. The inputs that come
+from the top's registers get more of the period than the loop, because
+the top needs at most about 200 ps to reach any tile from its centre
+register. With 120 ps on every input, the 5% derates on about 330 ps of
+tile clock tree that an input register shares with no reference register
+left no delay that met hold at FF and setup at SS (tile runs 6 to 8).
+
+Every bus input has a minimum delay of 25 ps from the mean arrival, since
+it is launched by a register on the same clock edge (clock to Q at FF) and
+crosses the spine. Outputs have a minimum of 0. The top's timing of the
+tile views and flat timing check both minimums.
+
+The scan ports get 600 ps in func, which is the top's 200 ps at its ports
+and 400 ps for the top's wires to the tile (up to about 550 um), and
+leaves 387 ps inside the tile for the wire to the head or from the tail of
+a chain. In shift every tile port gets 6 ns, the top's 5 ns and 1 ns for
+its wires. These budgets stand as the tile's own port limits in
+``signoff/voc_tile.toml``.
 
 4. Top paths through the tiles
 ==============================
 
-The top's share of 717.25 ps covers the paths in the table below.
+The top's shares cover the paths in the table below.
 
 ==========================  ==================================================
 Path                        Content of the top's share

@@ -30,11 +30,19 @@ sdc  = ["constraints/voc_tile.sdc"]
 # Port budgets
 # ---------------------------------------------------------------------------
 
-# Derived from the result bus timing through the top (tile register to
-# tile register in one period): 150 ps from the clock to an output pin and
-# 120 ps from an input pin to its register. Scan ports keep 387 ps inside
-# the tile in func, and 5 ns at the top's ports plus 1 ns of the top's
-# wires in shift.
+# Derived from the top's paths through each port group, net of 30 ps of
+# setup uncertainty. The request to grant loop (rb_req out, arbiter,
+# rb_gnt in, in one period) leaves the tile 120 ps from the clock to
+# rb_req and 150 ps from rb_gnt to its register. The other outputs get
+# 150 ps. The other inputs come from the top's centre register or its
+# reset and id registers, about 200 ps of the top's time away at most, so
+# the tile gets 220 ps for them; with
+# less, the 5% derates on a tree that an input register shares with no
+# reference register leave no window between hold at FF and setup at SS
+# (tile runs 7 and 8). Bus inputs change no earlier than 25 ps after the
+# mean arrival, since each is launched by a register on the same edge and
+# crosses the spine. Scan ports keep 387 ps inside the tile in func, and
+# 5 ns at the top's ports plus 1 ns of the top's wires in shift.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -42,15 +50,25 @@ input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]
+name      = "rb_gnt"
+modes     = ["func"]
+input_ns  = [0.025, 0.83725]
+
+[[timing.port]]
+name      = "rb_req"
+modes     = ["func"]
+output_ns = [0.0, 0.86725]
+
+[[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.86725]
+input_ns  = [0.025, 0.76725]
 output_ns = [0.0, 0.83725]
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 6.0]
+input_ns  = [0.025, 6.0]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]

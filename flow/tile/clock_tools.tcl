@@ -146,6 +146,9 @@ proc voc_hang_group { block sinks target_ps name taps arrivals {bias 0.0} {avoid
   } else {
     [$buffer findITerm A] disconnect
   }
+  # At the tap the branch buffer drives the whole wire to its group. Put
+  # halfway, it loaded the tap with the other half and every group landed
+  # 11 to 38 ps late at SS (tile run 8).
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [$block findNet $net_name]

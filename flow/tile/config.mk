@@ -103,8 +103,17 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS          = 1
 export TILE_SRAM_CLOCK_AHEAD_PS = 40
-export TILE_INPUT_CLOCK_AHEAD_PS ?= 30
+export TILE_INPUT_CLOCK_AHEAD_PS ?= 0
 export POST_CTS_TCL           = $(TILE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_REPORT_METRICS    = 1
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Tile run 7 came down to 10 violations in five passes and then spent 59
+# passes (about 50 minutes) on the last 7. The router stops after 15 and
+# leaves what remains to the routed-database repair.
+export DETAILED_ROUTE_END_ITERATION = 15

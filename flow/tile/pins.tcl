@@ -54,12 +54,14 @@ foreach bterm [$block getBTerms] {
 # Tracks
 # ---------------------------------------------------------------------------
 
-# M5 tracks lie at 0.012 + 0.048 k. Pins take every second track, from
+# M5 tracks lie at 0.012 + 0.048 k. Pins take every fifth track, from
 # 2 um west of the corner, and skip the M5 supply straps with a track of
-# space on each side.
+# space on each side. On every second track the 200 pins filled 21 um, and
+# the two tiles that face each other across the spine put 400 pins into one
+# 21 by 10 um box, which the top's global route could not enter (top run 5).
 set m5_pitch   0.048
 set m5_offset  0.012
-set pin_pitch  [expr {2 * $m5_pitch}]
+set pin_step   5
 set pin_size   {0.024 0.192}
 lassign $::env(TILE_M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
 set core_lx    [expr {[[$block getCoreArea] xMin] / double($dbu)}]
@@ -81,8 +83,8 @@ foreach name $ordered {
     set x [expr {$m5_offset + $track * $m5_pitch}]
   }
   place_pin -pin_name $name -layer M5 -location [list $x 0.096] -pin_size $pin_size
-  incr track -2
+  incr track -$pin_step
 }
 
 utl::info FLW 913 [format "%d tile pins on M5 along the south edge, x %.3f to %.3f um" \
-  [llength $ordered] [expr {$m5_offset + ($track + 2) * $m5_pitch}] [expr {$die_ux - 2.0}]]
+  [llength $ordered] [expr {$m5_offset + ($track + $pin_step) * $m5_pitch}] [expr {$die_ux - 2.0}]]

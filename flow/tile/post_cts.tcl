@@ -26,12 +26,11 @@ estimate_parasitics -placement
 # Targets
 # ---------------------------------------------------------------------------
 
-# Port budgets count from the mean register arrival, and every input has a
-# minimum delay of 0 from there. Input registers are clocked a little early,
-# so that their hold check (uncertainty, the early and late derates on
-# about 220 ps of tree at FF) needs little delay, which their 120 ps of
-# setup budget at SS could not pay for. Output registers are clocked at the
-# mean. SRAM clock pins are clocked ahead of the registers that drive them,
+# Port budgets count from the mean register arrival. Port registers are
+# clocked at the mean, since sign-off holds them within 30 ps of it at
+# every corner. With TILE_INPUT_CLOCK_AHEAD_PS above 0, input registers
+# hang on RVT buffer chains that clock them early at FF (tile runs 6 and 7).
+# SRAM clock pins are clocked ahead of the registers that drive them,
 # which gives the macros' inputs hold margin (they ask for about 50 ps) and
 # their registered outputs more time.
 set mean_ps       [voc_mean_register_arrival slow]
@@ -93,7 +92,7 @@ set chains {}
 set chosen {}
 foreach group $groups {
   lassign $group name target sinks
-  if { $target == $input_target } {
+  if { $::env(TILE_INPUT_CLOCK_AHEAD_PS) > 0 && $target == $input_target } {
     dict set chains $name [voc_hang_chain $block $sinks $target $name $taps $arrivals]
     continue
   }

@@ -197,7 +197,17 @@ foreach item $chains {
     utl::error FLW 945 "chain $index has $length flops"
   }
 
-  set previous [port_net $block "scan_in\[$index\]"]
+  # Each chain starts at a buffer beside its port, since the port buffers
+  # of the flow are placed before the chains exist and some scan_in ports
+  # then reached the chain head unbuffered (tile run 7).
+  set in_net [port_net $block "scan_in\[$index\]"]
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  [$in_buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block "scan_in_${index}_net"]
+  [$in_buffer findITerm Y] connect $previous
+  set in_box [[lindex [$in_net getBTerms] 0] getBBox]
+  $in_buffer setLocation [$in_box xMin] [$in_box yMin]
+  $in_buffer setPlacementStatus PLACED
   foreach inst $chain {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
