@@ -127,8 +127,10 @@ block M1 to M4.
 --------
 
 All of the tile's ports (about 200) sit on M5 along the south edge, from
-2 um west of the south-east corner, on every second M5 track and clear of
-the M5 supply straps. In the top these corners face the die centre
+2 um west of the south-east corner, on every fifth M5 track and clear of
+the M5 supply straps, which spreads them over 51 um. Two tiles face each
+other across the spine with their pins at the same x, so on every second
+track (21 um) the top had 400 pins to reach in a 21 by 10 um box. In the top these corners face the die centre
 (section 2.2). The kit's M5 tracks lie at 0.012 um plus a whole number of
 pitches, and the width is a whole number of M5 pitches, so a copy
 mirrored about the y axis (MY or R180) has its pins on the top's tracks
@@ -196,7 +198,12 @@ crosses it. The free rows beside the arbiter hold spare cells and room for
 at least the 150 cells that the ECO may add (section 7).
 
 The beats of the two tiles of a column pair are ORed in the spine at their
-column, and the pairs are ORed towards the centre. West of the centre the
+column, and the pairs are ORed towards the centre. Synthesis keeps the
+column and half beats as nets (``flow/top/synth.tcl``), because ABC
+otherwise merges the tree into OR4 and OR5 gates that mix tiles from both
+ends of the die. ``flow/top/regions.tcl`` finds each column's OR2 gates
+as those that read the transmit pins of that column's two tiles alone,
+and places them in a region between the two pin rows. West of the centre the
 spine carries the combined beat towards the centre and the broadcast beat
 back (85 wires each: valid, 20-bit tag, 64-bit data), the request, grant,
 level and busy lines of the four western tiles (28), the feature words

@@ -15,3 +15,10 @@ tile_cts_3,voc_tile,4_cts,-29.6,-693,-35.0,,,
 tile_route_1,voc_tile,6_final (sign-off),-16.1,-226,-53.6,0,7,7933
 top_route_1,inanga_voc,5_1_grt,,,,62962,,
 top_route_1,inanga_voc,5_2_route (first pass),,,,,420696,
+tile_cts_4,voc_tile,4_cts,-8.4,,-25.9,,,
+tile_cts_4,voc_tile,5_1_grt,,,,0,,
+tile_cts_4,voc_tile,5_2_route,,,,,7,
+top_place_4 (run 6),inanga_voc,3_place probe grt,,,,88220,,
+top_place_4 (run 7),inanga_voc,3_place probe grt,,,,51762,,
+top_place_4 (run 8),inanga_voc,3_place probe grt,,,,41800,,
+top_place_4 (run 9),inanga_voc,3_place probe grt,,,,36693,,

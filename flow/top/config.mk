@@ -58,6 +58,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 1017.25
+export SYNTH_SCRIPT            = $(TOP_FLOW)/synth.tcl
 
 # ---------------------------------------------------------------------------
 # Floorplan

@@ -74,6 +74,71 @@ proc unit_region { block name prefix boxes } {
 unit_region $block centre u_bus_centre [list \
   [list [expr {$middle_x - 120.0}] $spine_ly [expr {$middle_x + 120.0}] $spine_uy]]
 
+# Each column's OR stage (tile c with tile c + 4) stands between the two
+# tiles' transmit pins, which face each other across the spine, so that
+# one beat instead of two runs from an outer column to the centre. A gate
+# of the stage reads transmit pins of those two tiles and of no other.
+set tiles_read {}
+foreach tile {0 1 2 3 4 5 6 7} {
+  foreach iterm [[$block findInst u_tile$tile] getITerms] {
+    if { ![string match rb_tx_* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      set name [[$sink getInst] getName]
+      if { [$sink isInputSignal] && [string match u_bus_centre/* $name] } {
+        dict set tiles_read $name $tile 1
+      }
+    }
+  }
+}
+
+proc tile_tx_span { block tile } {
+  set xs {}
+  foreach iterm [[$block findInst $tile] getITerms] {
+    if { [string match rb_tx_* [[$iterm getMTerm] getName]] } {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+foreach column {0 1 2 3} {
+  set pair [list $column [expr {$column + 4}]]
+  set stage {}
+  dict for {name tiles} $tiles_read {
+    if { [lsort -integer [dict keys $tiles]] == $pair } {
+      lappend stage [$block findInst $name]
+    }
+  }
+  if { [llength $stage] == 0 } {
+    utl::error FLW 844 "column $column: no gate reads the transmit pins of tiles $pair alone"
+  }
+  lassign [tile_tx_span $block u_tile$column] lx ux
+  set lx [expr {$lx / double($dbu) - 4.0}]
+  set ux [expr {$ux / double($dbu) + 4.0}]
+
+  # The legalizer gives a site to one region only, so a column inside the
+  # centre's region keeps its gates there.
+  if { $ux > $middle_x - 120.0 && $lx < $middle_x + 120.0 } {
+    utl::info FLW 846 "column $column OR stage: [llength $stage] gates stay in the centre region"
+    continue
+  }
+  set region [odb::dbRegion_create $block column_or_$column]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[on_sites [list $lx $spine_ly $ux $spine_uy]]
+  set group [odb::dbGroup_create $region column_or_$column]
+  foreach inst $stage {
+    if { [$inst getGroup] != "NULL" } {
+      [$inst getGroup] removeInst $inst
+    }
+    $group addInst $inst
+  }
+  utl::info FLW 845 [format "column %d OR stage: %d gates in x %.1f to %.1f um" \
+    $column [llength $stage] $lx $ux]
+}
+
 # The ECO's arbiter cells go in the middle channel just south of the
 # spine, so the room stays free of cells until then. It leaves out the
 # taps at both ends of the channel's rows, which the ECO's cells need.
@@ -93,6 +158,23 @@ utl::info FLW 843 [format "ECO room %.2f x %.2f um at (%.2f, %.2f)" \
 # north margin above the middle channel, under the AHB pins
 unit_region $block ahb u_ahb_slave [list \
   [list [expr {$middle_x - 60.0}] $north_ly [expr {$middle_x + 60.0}] $core_uy]]
+
+# ---------------------------------------------------------------------------
+# Core registers, scheduler and sampler
+# ---------------------------------------------------------------------------
+
+# Left to the placer, these units filled the spine and the middle channel,
+# where 852 nets crossed one cut beside the centre (top run 6). They sit
+# in the north margin instead: the core registers east of the AHB slave,
+# with which they share 464 nets, the scheduler west of it, and the
+# sampler west of the scheduler, above the channel that brings the
+# broadcast beat up from the spine.
+unit_region $block core_registers u_core_registers [list \
+  [list [expr {$middle_x + 60.0}] $north_ly [expr {$middle_x + 220.0}] $core_uy]]
+unit_region $block scheduler u_scheduler [list \
+  [list [expr {$middle_x - 220.0}] $north_ly [expr {$middle_x - 60.0}] $core_uy]]
+unit_region $block sampler u_sampler [list \
+  [list [expr {$middle_x - 400.0}] $north_ly [expr {$middle_x - 220.0}] $core_uy]]
 
 # ---------------------------------------------------------------------------
 # Frame buffer and PCM unfolder

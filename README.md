@@ -55,12 +55,19 @@ workload step takes 19,789 cycles, above the 12,000-cycle goal.
 
 ## State
 
-RTL freeze: the RTL of commit 0eadb68 is frozen. The tile outline that
-it fixes is 192.240 x 189.000 um (36,333 um2, 56% at the floorplan) and
-the top's is 820.872 x 409.888 um (336,466 um2). The routed runs of this
-landing were made on the earlier outline (196.128 x 193.320 um, top
-836.424 x 418.592 um) with the flow of commit 11da64f (the top's routing script came with 8c8e0ea); the next full run uses the
-frozen one. Nothing is signed off.
+RTL freeze: the RTL of commit 0eadb68 is frozen; the tile outline it fixes
+is 192.240 x 189.000 um (36,333 um2, 56% at the floorplan). The top
+outline follows the floorplan, not the RTL: with the top's units in a 40 um
+north margin it is 877.896 x 438.920 um (385,327 um2, 2.0001:1), chosen
+for routability (`runs/top_place_4.rst`). Nothing is signed off.
+
+Latest runs (flow of commit 5924576 and its successor): tile run 8 was
+routed to GDS on the frozen outline with 7 router violations left
+(`runs/tile_cts_4.rst`), but had no sign-off run before this landing; the
+figures in the table above from tile run 7 are the last sign-off figures.
+Top runs 6 to 9 judged the top floorplan at global routing: overflow fell
+from 88,220 to 41,800 gcell edges, and its cause now lies at the top of
+the middle channel; the top was not routed in this landing.
 
 Closed: the specification, the reference model, the full RTL, the
 testbench (four runs, coverage 100% of lines and 99.54% of branches, the
@@ -80,9 +87,11 @@ Open, each listed in `tb/pending` with its figure and cause:
   that the branches do not yet hit (`runs/tile_cts_3.rst`).
 - Core skew across tiles and top is 187 ps against 100 ps; the tile's own
   tree already spreads 114 ps.
-- The top's global route overflows in the spine and channels (62,962
-  gcell edges, 39,531 on M2), where the unit regions pack the top's cells;
-  the top was routed through the overflow to get a database and a GDS.
+- The top's global route overflows (41,800 gcell edges, top run 8) at the
+  top of the middle channel, where port and repair buffers fill the
+  channel below the AHB pins (`runs/top_place_4.rst`).
+- The tile's rtl check fails on flop polarity pairing; the flop names are
+  fixed in `flow/tile/dff_map.v` but not yet in a routed tile.
 - The top has had no sign-off run on its layout; its first routed database is not clean (`runs/top_route_1.rst`).
 - The ECO revision is not built; `make signoff` stops at its targets.
 
