@@ -202,6 +202,11 @@ proc check_tile { block die } {
   # Pins
   # -------------------------------------------------------------------------
 
+  # The pin script puts the 200 interface pins on every fifth M5 track from
+  # 2 um west of the south-east corner, skipping the supply straps, which
+  # spans about 54 um (flow/tile/pins.tcl); 60 um bounds that with room for
+  # a few more skipped tracks, and a pin placed anywhere else on the edge is
+  # caught.
   set pins 0
   foreach bterm [$block getBTerms] {
     if { [$bterm getSigType] in {POWER GROUND} } {
@@ -221,15 +226,15 @@ proc check_tile { block die } {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         if { $layer != "M5" || [$box yMin] != [$die yMin] } {
           finding "pin [$bterm getName] is on $layer at [um $x] [um [$box yMin]], not on M5 at the south edge"
-        } elseif { [$die xMax] - $x > 40000 } {
-          finding "pin [$bterm getName] at x [um $x] is more than 40 um from the south-east corner"
+        } elseif { [$die xMax] - $x > 60000 } {
+          finding "pin [$bterm getName] at x [um $x] is more than 60 um from the south-east corner"
         } elseif { ($x - 12) % 48 != 0 } {
           finding "pin [$bterm getName] at x [um $x] is off the M5 track grid"
         }
       }
     }
   }
-  lappend passed "$pins signal pins on M5 within 40 um of the south-east corner, supply pins on M6"
+  lappend passed "$pins signal pins on M5 within 60 um of the south-east corner, supply pins on M6"
 
   # -------------------------------------------------------------------------
   # Routing layers
