@@ -49,7 +49,24 @@ tile-gp:
 tile-place:
 	$(TILE_ORFS) place
 
-tile:
+# Detailed routing, then the repair on the routed database
+# (flow/tile/route_eco.tcl), then fill, final report and GDS. The router's
+# own result is kept as 5_2_route_pre_eco.odb, and the repair reruns when
+# the route or the script changes.
+TILE_ROUTED   := $(TILE_RESULTS)/5_2_route.odb
+TILE_ECO_DONE := $(TILE_RESULTS)/5_2_route_eco.done
+
+$(TILE_ECO_DONE): $(TILE_RESULTS)/5_1_grt.odb $(ROOT)/flow/tile/route_eco.tcl
+	$(TILE_ORFS) $(TILE_ROUTED)
+	if [ ! -f $@ ] || [ $(TILE_ROUTED) -nt $@ ] || [ ! -f $(TILE_RESULTS)/5_2_route_pre_eco.odb ]; then \
+	  cp $(TILE_ROUTED) $(TILE_RESULTS)/5_2_route_pre_eco.odb; fi
+	$(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	touch $@
+
+$(TILE_RESULTS)/5_1_grt.odb:
+	$(TILE_ORFS) $@
+
+tile: $(TILE_ECO_DONE)
 	$(TILE_ORFS) finish
 
 # Slack, paths, Vt mix and congestion of one stage (STAGE=3_place by default)

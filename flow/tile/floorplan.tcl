@@ -98,9 +98,19 @@ set weight_slots [list \
   [list $x_a 1 MY] [list $x_a 2 MY] \
   [list $x_b 1 R0] [list $x_b 2 R0] \
   [list $x_c 1 MY] [list $x_c 2 MY]]
+# Stacked SRAMs stand sram_gap apart. Abutted, the pin rd_out[0], 0.048 um
+# above a macro's bottom edge, broke the M4 spacing to the obstruction of
+# the macro below it, in all seven stacks, and no routing pass could mend
+# it (tile runs 7 and 8). The gap is a whole number of M4 pitches, so the
+# pins stay on M4 tracks.
+set sram_gap 0.48
+proc slot_y { top height level gap } {
+  return [expr {$top - $level * $height - ($level - 1) * $gap}]
+}
+
 foreach name $weights slot $weight_slots {
   lassign $slot x level orient
-  place_sram $block $name $x [expr {$column_top - 84.0 * $level}] $orient
+  place_sram $block $name $x [slot_y $column_top 84.0 $level $sram_gap] $orient
 }
 
 # Hidden buffers in column D; scratch stores and the ring in column E, the
@@ -112,10 +122,12 @@ set vector_slots [list \
   [list $x_e 1] [list $x_e 2]]
 foreach name $vectors slot $vector_slots {
   lassign $slot x level
-  place_sram $block $name $x [expr {$column_top - 42.0 * $level}] R0
+  place_sram $block $name $x [slot_y $column_top 42.0 $level $sram_gap] R0
 }
 set ring_width [expr {[[[$block findInst [lindex $rings 0]] getMaster] getWidth] / double($dbu)}]
-place_sram $block [lindex $rings 0] [expr {$core_ux - $ring_width}] [expr {$column_top - 126.0}] R0
+set ring_top [expr {[slot_y $column_top 42.0 2 $sram_gap] - $sram_gap}]
+set ring_height [expr {[[[$block findInst [lindex $rings 0]] getMaster] getHeight] / double($dbu)}]
+place_sram $block [lindex $rings 0] [expr {$core_ux - $ring_width}] [expr {$ring_top - $ring_height}] R0
 
 # ---------------------------------------------------------------------------
 # Keep-outs
@@ -124,19 +136,19 @@ place_sram $block [lindex $rings 0] [expr {$core_ux - $ring_width}] [expr {$colu
 # Hold buffers for the SRAM inputs (about five an input) need free sites
 # at the pin edges, so the placer may fill only part of a 4 um strip there.
 set pin_strip 4.0
-set weight_bottom [expr {$column_top - 168.0}]
+set weight_bottom [slot_y $column_top 84.0 2 $sram_gap]
 create_blockage -region [list [expr {$x_a + $column_width}] $weight_bottom \
   [expr {$x_a + $column_width + $pin_strip}] $column_top] -max_density 40
 create_blockage -region [list [expr {$x_b - $pin_strip}] $weight_bottom \
   $x_b $column_top] -max_density 40
 create_blockage -region [list [expr {$x_c + $column_width}] $weight_bottom \
   [expr {$x_c + $column_width + $pin_strip}] $column_top] -max_density 40
-create_blockage -region [list [expr {$x_d - $pin_strip}] $weight_bottom \
+create_blockage -region [list [expr {$x_d - $pin_strip}] [slot_y $column_top 42.0 4 $sram_gap] \
   $x_d $column_top] -max_density 40
-create_blockage -region [list [expr {$x_e - $pin_strip}] [expr {$column_top - 84.0}] \
+create_blockage -region [list [expr {$x_e - $pin_strip}] $ring_top \
   $x_e $column_top] -max_density 40
-create_blockage -region [list [expr {$core_ux - $ring_width - $pin_strip}] [expr {$column_top - 126.0}] \
-  [expr {$core_ux - $ring_width}] [expr {$column_top - 84.0}]] -max_density 40
+create_blockage -region [list [expr {$core_ux - $ring_width - $pin_strip}] [expr {$ring_top - $ring_height}] \
+  [expr {$core_ux - $ring_width}] $ring_top] -max_density 40
 
 # The rows under the west columns are the only M1-M4 path between channel W
 # and the central channel, so they stay free for wires.

@@ -103,6 +103,10 @@ export GPL_ROUTABILITY_DRIVEN       = 0
 # Cells that global placement leaves on a tile are legalized into the
 # nearest channel, which can be further than the default window.
 export DETAIL_PLACEMENT_ARGS        = -max_displacement {200 100}
+
+# Cells out of the vertical channels, and blockages over them, before the
+# first legalization (flow/top/channels.tcl)
+export PRE_DETAIL_PLACE_TCL         = $(TOP_FLOW)/channels.tcl
 export SKIP_REPORT_METRICS          = 1
 
 # ---------------------------------------------------------------------------
