@@ -3,8 +3,8 @@
 # ===========================================================================
 
 # Runs through the flow's 'run' target between detailed routing and fill:
-# it reads 5_2_route.odb, extracts the routed wires, repairs the hold and
-# setup misses that remain at the slow and fast corners against the port
+# it reads 5_2_route.odb, extracts the routed wires, repairs the slew, hold
+# and setup misses that remain at the slow and fast corners against the port
 # budgets of the routed tree, legalizes only the new and resized cells,
 # reroutes the nets whose pins changed or moved, and writes 5_2_route.odb
 # again (the Makefile keeps the router's own result as 5_2_route_pre_eco.odb).
@@ -66,6 +66,48 @@ global_route -start_incremental
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# Clock slew: sign-off of tile run 9 found 94 register clock pins over
+# 60 ps at TT (worst 126 ps at the port registers, 141 ps at SRAM clock
+# pins at SS), each behind a branch buffer that drives a long wire. The
+# buffer that drives such a pin is sized up to the strongest buffer, which
+# lowers both the slew and the branch's delay a little; the tree is not
+# otherwise changed. The bar is 65 ps at SS, a little above TT's 60.
+set strongest BUFx24_ASAP7_75t_L
+set clock_pins [get_pins -quiet [all_registers -clock_pins]]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend clock_pins [get_pins -quiet [$inst getName]/clk]
+  }
+}
+set upsized {}
+foreach pin $clock_pins {
+  if { [get_property $pin slew_max] <= 65.0 } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net == {} } {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if { [string match BUF* $master] && $master != $strongest } {
+      dict set upsized [get_full_name $cell] $master
+    }
+  }
+}
+dict for {name master} $upsized {
+  replace_cell [get_cells $name] $strongest
+}
+utl::info FLW 988 "[dict size $upsized] clock buffers sized up to $strongest for clock pin slew"
+
+# Data slew: sign-off of tile run 9 found 80 data pins over the 320 ps
+# limit at SS (u_mac and u_reader inputs behind long routed wires), which
+# the repairs before routing had judged on estimated wires. The flow's own
+# extraction found only 9 of them there, so the repair aims 25% under the
+# limit.
+repair_design -slew_margin 25 -cap_margin 10 -verbose
+
 repair_timing_helper -hold
 
 # The repair leaves a few hold endpoints in every round (RSZ-0064), such

@@ -124,9 +124,10 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # Mean clock arrival at the tile's registers from its clk pin, in ps at the
-# slow and fast corners, measured on the tile's clock tree. The top's
+# slow and fast corners, measured on the routed tile of tile run 9 with its
+# extracted parasitics (302.0 and 182.9 ps). The top's
 # registers are clocked this much after the tile pins.
-export TOP_TILE_INSERTION_PS  = 290 185
+export TOP_TILE_INSERTION_PS  = 302 183
 
 # ---------------------------------------------------------------------------
 # Routing and GDS

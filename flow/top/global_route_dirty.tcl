@@ -9,9 +9,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
+# Three rounds left 66,016 gcell edges of overflow on the placement of
+# top run 10, where 20 left 9,808.
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -congestion_iterations 3 -allow_congestion -verbose
+  -congestion_iterations 20 -allow_congestion -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
