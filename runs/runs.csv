@@ -22,3 +22,12 @@ top_place_4 (run 6),inanga_voc,3_place probe grt,,,,88220,,
 top_place_4 (run 7),inanga_voc,3_place probe grt,,,,51762,,
 top_place_4 (run 8),inanga_voc,3_place probe grt,,,,41800,,
 top_place_4 (run 9),inanga_voc,3_place probe grt,,,,36693,,
+tile_route_2 (run 9),voc_tile,5_1_grt,,,,0,,
+tile_route_2 (run 9),voc_tile,5_2_route,,,,,7,
+tile_route_2 (run 9),voc_tile,6_final (sign-off),-19.0,-166,,,7,
+tile_route_2 (run 10),voc_tile,4_cts,-0.8,-1.5,-9.2,,,
+tile_route_2 (run 10),voc_tile,5_1_grt,,,,0,,
+tile_route_2 (run 10),voc_tile,5_2_route,,,,,0,
+top_place_5 (run 10),inanga_voc,3_place probe grt,,,,9808,,
+top_place_5 (run 10),inanga_voc,4_cts,-36.7,-984,9.8,,,
+top_place_5 (run 10),inanga_voc,5_1_grt,,,,18574,,

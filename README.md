@@ -16,7 +16,9 @@ weight SRAMs in three columns on the west, the vector SRAMs and the fold
 ring in two columns on the east, the bank accumulators (blue), MAC array
 (red) and post-processor (green) in the central channel, and the bus
 interface (pink) at the south-east corner beside the pins. The flow's own
-picture of the routed layout is `runs/voc_tile_routed_layout.png`.
+picture of the routed layout is `runs/voc_tile_routed_layout.png`; that of
+tile run 9, the frozen outline with its 7 router faults marked between
+stacked SRAMs, is `runs/voc_tile_run9_layout.png`.
 
 ## Targets and results
 
@@ -24,28 +26,29 @@ The table below sets the specification's targets against the measured
 figures. Each figure names the run that made it (records in `runs/`,
 table in `runs/runs.csv`). Timing is at SS (0.63 V, 100 C) for setup and
 FF for hold, with 5% OCV and the specification's uncertainty. Sign-off
-figures come from `signoff run` on the routed tile (SIGNOFF FAIL, tile run 7) and
-the routed top (not run yet), with parasitics extracted by sign-off;
+figures come from `signoff run` on the routed tile of tile run 9 (flow of
+commit 5924576 on the frozen outline; the run had not ended at the
+landing, see State) and the routed top (not run yet), with parasitics extracted by sign-off;
 top figures through a tile rest on the routed tile's Liberty views.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, tile | 983.04 MHz (1017.25 ps) | func setup WNS -16.1 ps at SS (69 endpoints), hold -39.4 ps at SS and -53.6 ps at FF (about 100 endpoints); shift setup +3,657 ps | tile run 7, sign-off | missed on input port registers |
-| Core clock, top | 983.04 MHz (1017.25 ps) | after the tree +0.8 ps setup, hold +10.3 ps (SS) and +2.2 ps (FF), placement parasitics, views of the tile's tree; the routed top has had no sign-off run | top run 4 | not signed off |
-| Core skew, tiles and top | at most 100 ps | 187 ps at SS, 176 ps at FF (flat, trees of tile run 6 and top run 4, placement parasitics); the routed tile alone 138.6 ps | `make clock-skew`; tile run 7, sign-off | missed |
-| Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 351 ps, 253 of 7,509 pins over | tile run 7, sign-off | missed |
-| Port registers | within sign-off's window of the mean | tile: inputs 21 to 34 ps ahead, outputs within 19 ps; top: `feat_`/`pcm_` within 12.4 ps | tile run 6, top run 4 | met at the tile's sign-off (port skew 38.9 ps) |
+| Core clock, tile | 983.04 MHz (1017.25 ps) | func setup WNS -19.0 ps at SS (19 of 16,350 endpoints, rb_rx_tag to rx_tag); hold met at every corner in both modes | tile run 9, sign-off | missed by 19 ps; repair stage in tile run 10 |
+| Core clock, top | 983.04 MHz (1017.25 ps) | after the tree, views of the routed tile: setup -36.7 ps at SS (u_bus_centre/top_beat), hold +19.1 ps (SS) and +9.8 ps (FF), placement parasitics; not routed | top run 10 | not signed off |
+| Core skew, tiles and top | at most 100 ps | 303.4 ps at SS, 280.4 ps at FF (flat; routed tile run 9, top run 10 after its tree); tile 87.8 ps, top's own registers 210.6 ps | `make clock-skew` | missed |
+| Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 126 ps, 94 of 7,509 pins over | tile run 9, sign-off | missed |
+| Port registers | within sign-off's window of the mean | tile: the port-skew item of sign-off's clocks check passes on the routed tile; top: `feat_`/`pcm_` 15 to 70 ps ahead of the top's own mean (flat, top run 10 after its tree) | tile run 9, sign-off; `make clock-skew` | tile met; top open |
 | Step length, every weight word in use | at most 12,000 cycles | 10,102 cycles (`FIGURE step_cycles`) | testbench run `test=workload` | met in simulation |
 | Coverage | 90% of lines and branches | 100% of lines, 99.54% of branches | bench, sign-off coverage | met |
 | Tile size | about 23,000 cells; sign-off plans 46,000 and allows 1.5 times that | 50,713 at synthesis, 46,444 logic cells (buffers and ties aside), 55,303 placed | tile run 7, sign-off | size check passes; over the 23,000 estimate |
 | Top size, own cells | about 16,500 cells | 22,485 after the tree | top run 4 | over plan |
-| Tile outline | 56% starting utilization | frozen RTL: 192.240 x 189.000 um, 56% (floorplan check); routed runs used 196.128 x 193.320 um at 54.1% | RTL freeze | set for the next full run |
-| Top outline | 2:1, channels at most 10 um | 836.424 x 418.592 um (1.998:1) routed; 820.872 x 409.888 um (2.003:1) with the frozen tile; channels 9.984 um | top run 4 | met |
+| Tile outline | 56% starting utilization | 192.240 x 189.000 um, 56.5% at the floorplan (floorplan check) | RTL freeze, tile run 9 | met |
+| Top outline | 2:1, channels at most 10 um | 877.896 x 438.920 um (2.0001:1), channels 9.984 um, spine 9.952 um | top runs 8 to 10 | met |
 | Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; 157 ps of setup slack flat at SS | flat run | held |
 | SLVT share | at most 32% | tile 23.79%, top 24.94%, 8 tiles and top 23.85% | `make slvt-share` | met |
-| Routing | M1 to M6 (tile), to M7 (top) | tile: 7 spacing violations left by the router; top: global route overflow 62,962 gcell edges, 420,696 violations after the router's first pass | tile run 7, top run 5 | open |
+| Routing | M1 to M6 (tile), to M7 (top) | tile: 7 M4 spacing faults between stacked SRAMs (runs 7 to 9), gap added in run 10; top: global-route overflow 18,574 gcell edges after the tree (9,808 on the placement, from 41,800) | tile run 9 sign-off, top run 10 | open |
 | IR drop | 1% tile, 2% top a rail | tile not computed (the workload on the final netlists had no verdict within 40 minutes); top not run | sign-off | open |
-| DRC, LVS | kit deck | tile DRC clean in 80 of 400 windows (24,588 markers of classes that stock blocks break too), LVS passes (metal and vias traced, no device deck); top not run | sign-off | open |
+| DRC, LVS | kit deck | tile DRC passes in 76 of 380 windows (22,156 markers in 13 rules that stock blocks break too), LVS passes (metal and vias traced, no device deck); top not run | tile run 9, sign-off | tile met; top open |
 
 The tile is over its planned size because the function as specified needs
 40 multipliers, 3,200 accumulator flops and about 1,200 SRAM output
@@ -61,38 +64,55 @@ outline follows the floorplan, not the RTL: with the top's units in a 40 um
 north margin it is 877.896 x 438.920 um (385,327 um2, 2.0001:1), chosen
 for routability (`runs/top_place_4.rst`). Nothing is signed off.
 
-Latest runs (flow of commit 5924576 and its successor): tile run 8 was
-routed to GDS on the frozen outline with 7 router violations left
-(`runs/tile_cts_4.rst`), but had no sign-off run before this landing; the
-figures in the table above from tile run 7 are the last sign-off figures.
-Top runs 6 to 9 judged the top floorplan at global routing: overflow fell
-from 88,220 to 41,800 gcell edges, and its cause now lies at the top of
-the middle channel; the top was not routed in this landing.
+Latest runs (records `runs/tile_route_2.rst` and `runs/top_place_5.rst`):
+
+- Tile run 9 (flow of commit 5924576, the frozen outline) was routed to
+  GDS with the same 7 router faults as runs 7 and 8, and `signoff run
+  signoff/voc_tile.toml` was run on it. Passed: lock, placement, size,
+  structure, grid, design, crossings, equiv, lvs, coverage, parasitics,
+  corners, macros, exceptions, constrained, sdc, bench, drc, mutants, and
+  gatesim and rtl (which failed only on their stale open rows, now
+  removed). Open: slack (setup -19.0 ps at SS), electrical (80 slew pins),
+  clocks (94 clock pins over 60 ps at TT), routing (the 7 faults). Power,
+  static IR drop and the record had not ended when this landing was
+  made, and that run ends with the session: they stay open.
+- Tile run 10 (flow of this landing: 0.48 um between stacked SRAMs, the
+  repair stage on the routed database) routed with no violation after 7
+  passes (17,339 to 0); at the landing its repair stage was running, so
+  its database and GDS are not part of this landing's figures, and it has
+  had no sign-off run. The repair stage has run in full only as a dry run
+  without its final detailed routing (on runs 8 and 9).
+- Top run 10 (flow of commit e9c6660) keeps every cell out of the vertical channels and off the
+  tiles before legalization (`flow/top/channels.tcl`): global-route
+  overflow of the placement fell from 41,800 to 9,808 gcell edges, and
+  legalization from over 50 minutes to 4 s. After the clock tree (views
+  of the routed tile run 9) the overflow is 18,574, at the crossing of
+  the spine and the middle channel where four tiles' pins meet. Its
+  detailed routing was stopped for time, so the top has no routed
+  database in this landing.
 
 Closed: the specification, the reference model, the full RTL, the
 testbench (four runs, coverage 100% of lines and 99.54% of branches, the
-mutants check passing with four survivors that no port can reach), the
-constraints by mode, scan at both levels (tile 8 chains of 938 to 939
-flops, top chains 64 to 71 of 500 to 509 flops), the clock trees of both
-levels, the tile routed and streamed to GDS, the project's own checks
-(scan shift simulation of every chain, four-state reset simulation of
-both levels, SLVT share, floorplan check, flat timing and flat skew, each
-with a self-test that plants a fault).
+mutants check passing), the constraints by mode, scan at both levels
+(tile 8 chains of 938 to 939 flops, top chains 64 to 71 of 500 to 509
+flops), the clock trees of both levels, the tile routed and streamed to
+GDS, the project's own checks (scan shift simulation of every chain,
+four-state reset simulation of both levels, SLVT share, floorplan check,
+flat timing and flat skew, each with a self-test that plants a fault).
 
 Open, each listed in `tb/pending` with its figure and cause:
 
-- The tile's input port registers miss hold and setup by tens of ps: the
-  port budget (0 to 867.25 ps from the mean arrival) with 5% derates on a
-  tree that shares little with the reference register leaves a window
-  that the branches do not yet hit (`runs/tile_cts_3.rst`).
-- Core skew across tiles and top is 187 ps against 100 ps; the tile's own
-  tree already spreads 114 ps.
-- The top's global route overflows (41,800 gcell edges, top run 8) at the
-  top of the middle channel, where port and repair buffers fill the
-  channel below the AHB pins (`runs/top_place_4.rst`).
-- The tile's rtl check fails on flop polarity pairing; the flop names are
-  fixed in `flow/tile/dff_map.v` but not yet in a routed tile.
-- The top has had no sign-off run on its layout; its first routed database is not clean (`runs/top_route_1.rst`).
+- Tile: setup -19.0 ps on the rx_tag input registers, 80 slew pins, 94
+  clock pins over 60 ps at TT (sign-off of run 9); the repair stage of run
+  10 is written for them but not yet signed off. Power and IR drop have
+  no sign-off figure yet.
+- Core skew across tiles and top is 303 ps against 100 ps: the tile
+  spreads 88 ps, the top's own registers 211 ps, and the top's mean lies
+  108 ps after the tiles' (flat, SS). Flat timing misses at the top's
+  registers (SS setup -165 ps, FF hold -184 ps), not inside the tiles.
+- The top's global route overflows (18,574 gcell edges after the tree)
+  where the interface pins of tiles 1, 2, 5 and 6 meet the centre; the
+  top has no routed database and no sign-off run.
 - The ECO revision is not built; `make signoff` stops at its targets.
 
 `signoff` accepts one list of open items, so `tb/pending` also holds the
