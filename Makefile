@@ -49,10 +49,14 @@ tile-gp:
 tile-place:
 	$(TILE_ORFS) place
 
-# Detailed routing, then the repair on the routed database
-# (flow/tile/route_eco.tcl), then fill, final report and GDS. The router's
-# own result is kept as 5_2_route_pre_eco.odb, and the repair reruns when
-# the route or the script changes.
+# Detailed routing, then (with TILE_ROUTE_ECO=1) the repair on the routed
+# database (flow/tile/route_eco.tcl), then fill, final report and GDS. The
+# router's own result is kept as 5_2_route_pre_eco.odb, and the repair
+# reruns when the route or the script changes. The repair is off by
+# default: on tile run 10 its rerouting reported 1,220,917 violations at
+# 60% of its first pass and was stopped, so it does not yet give a
+# routable database (tb/pending, route_eco).
+TILE_ROUTE_ECO ?= 0
 TILE_ROUTED   := $(TILE_RESULTS)/5_2_route.odb
 TILE_ECO_DONE := $(TILE_RESULTS)/5_2_route_eco.done
 
@@ -66,8 +70,13 @@ $(TILE_ECO_DONE): $(TILE_RESULTS)/5_1_grt.odb $(ROOT)/flow/tile/route_eco.tcl
 $(TILE_RESULTS)/5_1_grt.odb:
 	$(TILE_ORFS) $@
 
+ifeq ($(TILE_ROUTE_ECO),1)
 tile: $(TILE_ECO_DONE)
 	$(TILE_ORFS) finish
+else
+tile:
+	$(TILE_ORFS) finish
+endif
 
 # Slack, paths, Vt mix and congestion of one stage (STAGE=3_place by default)
 STAGE ?= 3_place

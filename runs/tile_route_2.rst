@@ -81,8 +81,8 @@ failed on flop polarity in run 7, passes with the flops named
 sign-off log; the bench took 115 s in all, over the 40 s that sign-off
 asks for).
 
-The repair stage of run 10 answers each of these on the routed database:
-the buffers that drive clock pins over 65 ps at SS are sized up to
+The repair stage written for run 10 aims at each of these on the routed
+database: the buffers that drive clock pins over 65 ps at SS are sized up to
 BUFx24, ``repair_design`` aims 25% under the slew limit (the flow's
 extraction saw only 9 of sign-off's 80 pins), then hold and setup are
 repaired, and an endpoint that the hold repair leaves gets a delay buffer
@@ -103,5 +103,17 @@ routing (violations after each pass)::
 
    17339  2212  1639  35  12  12  0
 
-The gap between stacked SRAMs removed the 7 faults. The repair stage was
-running when this record was written; run 10 has had no sign-off run.
+The gap between stacked SRAMs removed the 7 faults.
+
+The repair stage on run 10's routed database, with the flow's extraction,
+started from setup +0.09 ps and hold -23.4 ps. It sized 24 clock buffers
+up, repaired 129 slew and 2 capacitance violations (86 buffers, 41 cells
+resized), inserted 232 hold buffers, left ``grant`` (setup slack 15.0 ps,
+too little for a delay buffer), found no setup miss, legalized 383 cells
+(at most 18.3 um) and removed the wires of 498 of the 816 nets it
+touched. Its detailed routing then reported 1,220,917 violations at 60%
+of the first pass, against 17,339 for the whole first pass of the
+original routing, and was stopped after 16 minutes: the cause is not
+found yet. ``make tile`` therefore runs without the stage unless
+``TILE_ROUTE_ECO=1``, and run 10 went on from the router's own result to
+the final report and GDS. Run 10 has had no sign-off run.

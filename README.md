@@ -33,7 +33,7 @@ top figures through a tile rest on the routed tile's Liberty views.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, tile | 983.04 MHz (1017.25 ps) | func setup WNS -19.0 ps at SS (19 of 16,350 endpoints, rb_rx_tag to rx_tag); hold met at every corner in both modes | tile run 9, sign-off | missed by 19 ps; repair stage in tile run 10 |
+| Core clock, tile | 983.04 MHz (1017.25 ps) | func setup WNS -19.0 ps at SS (19 of 16,350 endpoints, rb_rx_tag to rx_tag); hold met at every corner in both modes | tile run 9, sign-off | missed by 19 ps |
 | Core clock, top | 983.04 MHz (1017.25 ps) | after the tree, views of the routed tile: setup -36.7 ps at SS (u_bus_centre/top_beat), hold +19.1 ps (SS) and +9.8 ps (FF), placement parasitics; not routed | top run 10 | not signed off |
 | Core skew, tiles and top | at most 100 ps | 303.4 ps at SS, 280.4 ps at FF (flat; routed tile run 9, top run 10 after its tree); tile 87.8 ps, top's own registers 210.6 ps | `make clock-skew` | missed |
 | Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 126 ps, 94 of 7,509 pins over | tile run 9, sign-off | missed |
@@ -78,10 +78,11 @@ Latest runs (records `runs/tile_route_2.rst` and `runs/top_place_5.rst`):
   made, and that run ends with the session: they stay open.
 - Tile run 10 (flow of this landing: 0.48 um between stacked SRAMs, the
   repair stage on the routed database) routed with no violation after 7
-  passes (17,339 to 0); at the landing its repair stage was running, so
-  its database and GDS are not part of this landing's figures, and it has
-  had no sign-off run. The repair stage has run in full only as a dry run
-  without its final detailed routing (on runs 8 and 9).
+  passes (17,339 to 0) and has had no sign-off run. Its repair stage on
+  the routed database sized clock drivers and repaired slew and hold, but
+  its rerouting reported 1.2 million violations at 60% of the first pass
+  and was stopped (cause not found), so `make tile` leaves the stage out
+  unless `TILE_ROUTE_ECO=1`.
 - Top run 10 (flow of commit e9c6660) keeps every cell out of the vertical channels and off the
   tiles before legalization (`flow/top/channels.tcl`): global-route
   overflow of the placement fell from 41,800 to 9,808 gcell edges, and
@@ -103,8 +104,8 @@ flat timing and flat skew, each with a self-test that plants a fault).
 Open, each listed in `tb/pending` with its figure and cause:
 
 - Tile: setup -19.0 ps on the rx_tag input registers, 80 slew pins, 94
-  clock pins over 60 ps at TT (sign-off of run 9); the repair stage of run
-  10 is written for them but not yet signed off. Power and IR drop have
+  clock pins over 60 ps at TT (sign-off of run 9); the repair stage
+  written for them does not yet reroute cleanly. Power and IR drop have
   no sign-off figure yet.
 - Core skew across tiles and top is 303 ps against 100 ps: the tile
   spreads 88 ps, the top's own registers 211 ps, and the top's mean lies
