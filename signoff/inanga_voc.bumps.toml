@@ -53,6 +53,12 @@ sources.VDD = [
   ["M9", 28.580, 369.000],
   ["M9", 28.580, 375.000],
   ["M9", 28.580, 381.000],
+  ["M9", 18.580, 419.000],
+  ["M9", 18.580, 425.000],
+  ["M9", 18.580, 431.000],
+  ["M9", 28.580, 419.000],
+  ["M9", 28.580, 425.000],
+  ["M9", 28.580, 431.000],
   ["M9", 68.580, 19.000],
   ["M9", 68.580, 25.000],
   ["M9", 68.580, 31.000],
@@ -101,6 +107,12 @@ sources.VDD = [
   ["M9", 78.580, 369.000],
   ["M9", 78.580, 375.000],
   ["M9", 78.580, 381.000],
+  ["M9", 68.580, 419.000],
+  ["M9", 68.580, 425.000],
+  ["M9", 68.580, 431.000],
+  ["M9", 78.580, 419.000],
+  ["M9", 78.580, 425.000],
+  ["M9", 78.580, 431.000],
   ["M9", 118.580, 19.000],
   ["M9", 118.580, 25.000],
   ["M9", 118.580, 31.000],
@@ -149,6 +161,12 @@ sources.VDD = [
   ["M9", 128.580, 369.000],
   ["M9", 128.580, 375.000],
   ["M9", 128.580, 381.000],
+  ["M9", 118.580, 419.000],
+  ["M9", 118.580, 425.000],
+  ["M9", 118.580, 431.000],
+  ["M9", 128.580, 419.000],
+  ["M9", 128.580, 425.000],
+  ["M9", 128.580, 431.000],
   ["M9", 168.580, 19.000],
   ["M9", 168.580, 25.000],
   ["M9", 168.580, 31.000],
@@ -197,6 +215,12 @@ sources.VDD = [
   ["M9", 178.580, 369.000],
   ["M9", 178.580, 375.000],
   ["M9", 178.580, 381.000],
+  ["M9", 168.580, 419.000],
+  ["M9", 168.580, 425.000],
+  ["M9", 168.580, 431.000],
+  ["M9", 178.580, 419.000],
+  ["M9", 178.580, 425.000],
+  ["M9", 178.580, 431.000],
   ["M9", 218.580, 19.000],
   ["M9", 218.580, 25.000],
   ["M9", 218.580, 31.000],
@@ -245,6 +269,12 @@ sources.VDD = [
   ["M9", 228.580, 369.000],
   ["M9", 228.580, 375.000],
   ["M9", 228.580, 381.000],
+  ["M9", 218.580, 419.000],
+  ["M9", 218.580, 425.000],
+  ["M9", 218.580, 431.000],
+  ["M9", 228.580, 419.000],
+  ["M9", 228.580, 425.000],
+  ["M9", 228.580, 431.000],
   ["M9", 268.580, 19.000],
   ["M9", 268.580, 25.000],
   ["M9", 268.580, 31.000],
@@ -293,6 +323,12 @@ sources.VDD = [
   ["M9", 278.580, 369.000],
   ["M9", 278.580, 375.000],
   ["M9", 278.580, 381.000],
+  ["M9", 268.580, 419.000],
+  ["M9", 268.580, 425.000],
+  ["M9", 268.580, 431.000],
+  ["M9", 278.580, 419.000],
+  ["M9", 278.580, 425.000],
+  ["M9", 278.580, 431.000],
   ["M9", 318.580, 19.000],
   ["M9", 318.580, 25.000],
   ["M9", 318.580, 31.000],
@@ -341,6 +377,12 @@ sources.VDD = [
   ["M9", 328.580, 369.000],
   ["M9", 328.580, 375.000],
   ["M9", 328.580, 381.000],
+  ["M9", 318.580, 419.000],
+  ["M9", 318.580, 425.000],
+  ["M9", 318.580, 431.000],
+  ["M9", 328.580, 419.000],
+  ["M9", 328.580, 425.000],
+  ["M9", 328.580, 431.000],
   ["M9", 368.580, 19.000],
   ["M9", 368.580, 25.000],
   ["M9", 368.580, 31.000],
@@ -389,6 +431,12 @@ sources.VDD = [
   ["M9", 378.580, 369.000],
   ["M9", 378.580, 375.000],
   ["M9", 378.580, 381.000],
+  ["M9", 368.580, 419.000],
+  ["M9", 368.580, 425.000],
+  ["M9", 368.580, 431.000],
+  ["M9", 378.580, 419.000],
+  ["M9", 378.580, 425.000],
+  ["M9", 378.580, 431.000],
   ["M9", 418.580, 19.000],
   ["M9", 418.580, 25.000],
   ["M9", 418.580, 31.000],
@@ -437,6 +485,12 @@ sources.VDD = [
   ["M9", 428.580, 369.000],
   ["M9", 428.580, 375.000],
   ["M9", 428.580, 381.000],
+  ["M9", 418.580, 419.000],
+  ["M9", 418.580, 425.000],
+  ["M9", 418.580, 431.000],
+  ["M9", 428.580, 419.000],
+  ["M9", 428.580, 425.000],
+  ["M9", 428.580, 431.000],
   ["M9", 468.580, 19.000],
   ["M9", 468.580, 25.000],
   ["M9", 468.580, 31.000],
@@ -485,6 +539,12 @@ sources.VDD = [
   ["M9", 478.580, 369.000],
   ["M9", 478.580, 375.000],
   ["M9", 478.580, 381.000],
+  ["M9", 468.580, 419.000],
+  ["M9", 468.580, 425.000],
+  ["M9", 468.580, 431.000],
+  ["M9", 478.580, 419.000],
+  ["M9", 478.580, 425.000],
+  ["M9", 478.580, 431.000],
   ["M9", 518.580, 19.000],
   ["M9", 518.580, 25.000],
   ["M9", 518.580, 31.000],
@@ -533,6 +593,12 @@ sources.VDD = [
   ["M9", 528.580, 369.000],
   ["M9", 528.580, 375.000],
   ["M9", 528.580, 381.000],
+  ["M9", 518.580, 419.000],
+  ["M9", 518.580, 425.000],
+  ["M9", 518.580, 431.000],
+  ["M9", 528.580, 419.000],
+  ["M9", 528.580, 425.000],
+  ["M9", 528.580, 431.000],
   ["M9", 568.580, 19.000],
   ["M9", 568.580, 25.000],
   ["M9", 568.580, 31.000],
@@ -581,6 +647,12 @@ sources.VDD = [
   ["M9", 578.580, 369.000],
   ["M9", 578.580, 375.000],
   ["M9", 578.580, 381.000],
+  ["M9", 568.580, 419.000],
+  ["M9", 568.580, 425.000],
+  ["M9", 568.580, 431.000],
+  ["M9", 578.580, 419.000],
+  ["M9", 578.580, 425.000],
+  ["M9", 578.580, 431.000],
   ["M9", 618.580, 19.000],
   ["M9", 618.580, 25.000],
   ["M9", 618.580, 31.000],
@@ -629,6 +701,12 @@ sources.VDD = [
   ["M9", 628.580, 369.000],
   ["M9", 628.580, 375.000],
   ["M9", 628.580, 381.000],
+  ["M9", 618.580, 419.000],
+  ["M9", 618.580, 425.000],
+  ["M9", 618.580, 431.000],
+  ["M9", 628.580, 419.000],
+  ["M9", 628.580, 425.000],
+  ["M9", 628.580, 431.000],
   ["M9", 668.580, 19.000],
   ["M9", 668.580, 25.000],
   ["M9", 668.580, 31.000],
@@ -677,6 +755,12 @@ sources.VDD = [
   ["M9", 678.580, 369.000],
   ["M9", 678.580, 375.000],
   ["M9", 678.580, 381.000],
+  ["M9", 668.580, 419.000],
+  ["M9", 668.580, 425.000],
+  ["M9", 668.580, 431.000],
+  ["M9", 678.580, 419.000],
+  ["M9", 678.580, 425.000],
+  ["M9", 678.580, 431.000],
   ["M9", 718.580, 19.000],
   ["M9", 718.580, 25.000],
   ["M9", 718.580, 31.000],
@@ -725,6 +809,12 @@ sources.VDD = [
   ["M9", 728.580, 369.000],
   ["M9", 728.580, 375.000],
   ["M9", 728.580, 381.000],
+  ["M9", 718.580, 419.000],
+  ["M9", 718.580, 425.000],
+  ["M9", 718.580, 431.000],
+  ["M9", 728.580, 419.000],
+  ["M9", 728.580, 425.000],
+  ["M9", 728.580, 431.000],
   ["M9", 768.580, 19.000],
   ["M9", 768.580, 25.000],
   ["M9", 768.580, 31.000],
@@ -773,6 +863,12 @@ sources.VDD = [
   ["M9", 778.580, 369.000],
   ["M9", 778.580, 375.000],
   ["M9", 778.580, 381.000],
+  ["M9", 768.580, 419.000],
+  ["M9", 768.580, 425.000],
+  ["M9", 768.580, 431.000],
+  ["M9", 778.580, 419.000],
+  ["M9", 778.580, 425.000],
+  ["M9", 778.580, 431.000],
   ["M9", 818.580, 19.000],
   ["M9", 818.580, 25.000],
   ["M9", 818.580, 31.000],
@@ -821,6 +917,12 @@ sources.VDD = [
   ["M9", 828.580, 369.000],
   ["M9", 828.580, 375.000],
   ["M9", 828.580, 381.000],
+  ["M9", 818.580, 419.000],
+  ["M9", 818.580, 425.000],
+  ["M9", 818.580, 431.000],
+  ["M9", 828.580, 419.000],
+  ["M9", 828.580, 425.000],
+  ["M9", 828.580, 431.000],
 ]
 sources.VSS = [
   ["M9", 43.580, 44.000],
@@ -1591,4 +1693,52 @@ sources.VSS = [
   ["M9", 803.580, 394.000],
   ["M9", 803.580, 400.000],
   ["M9", 803.580, 406.000],
+  ["M9", 843.580, 44.000],
+  ["M9", 843.580, 50.000],
+  ["M9", 843.580, 56.000],
+  ["M9", 853.580, 44.000],
+  ["M9", 853.580, 50.000],
+  ["M9", 853.580, 56.000],
+  ["M9", 843.580, 94.000],
+  ["M9", 843.580, 100.000],
+  ["M9", 843.580, 106.000],
+  ["M9", 853.580, 94.000],
+  ["M9", 853.580, 100.000],
+  ["M9", 853.580, 106.000],
+  ["M9", 843.580, 144.000],
+  ["M9", 843.580, 150.000],
+  ["M9", 843.580, 156.000],
+  ["M9", 853.580, 144.000],
+  ["M9", 853.580, 150.000],
+  ["M9", 853.580, 156.000],
+  ["M9", 843.580, 194.000],
+  ["M9", 843.580, 200.000],
+  ["M9", 843.580, 206.000],
+  ["M9", 853.580, 194.000],
+  ["M9", 853.580, 200.000],
+  ["M9", 853.580, 206.000],
+  ["M9", 843.580, 244.000],
+  ["M9", 843.580, 250.000],
+  ["M9", 843.580, 256.000],
+  ["M9", 853.580, 244.000],
+  ["M9", 853.580, 250.000],
+  ["M9", 853.580, 256.000],
+  ["M9", 843.580, 294.000],
+  ["M9", 843.580, 300.000],
+  ["M9", 843.580, 306.000],
+  ["M9", 853.580, 294.000],
+  ["M9", 853.580, 300.000],
+  ["M9", 853.580, 306.000],
+  ["M9", 843.580, 344.000],
+  ["M9", 843.580, 350.000],
+  ["M9", 843.580, 356.000],
+  ["M9", 853.580, 344.000],
+  ["M9", 853.580, 350.000],
+  ["M9", 853.580, 356.000],
+  ["M9", 843.580, 394.000],
+  ["M9", 843.580, 400.000],
+  ["M9", 843.580, 406.000],
+  ["M9", 853.580, 394.000],
+  ["M9", 853.580, 400.000],
+  ["M9", 853.580, 406.000],
 ]
