@@ -49,14 +49,16 @@ tile-gp:
 tile-place:
 	$(TILE_ORFS) place
 
-# Detailed routing, then (with TILE_ROUTE_ECO=1) the repair on the routed
-# database (flow/tile/route_eco.tcl), then fill, final report and GDS. The
-# router's own result is kept as 5_2_route_pre_eco.odb, and the repair
-# reruns when the route or the script changes. The repair is off by
-# default: on tile run 10 its rerouting reported 1,220,917 violations at
-# 60% of its first pass and was stopped, so it does not yet give a
-# routable database (tb/pending, route_eco).
-TILE_ROUTE_ECO ?= 0
+# Detailed routing, then the repair on the routed database
+# (flow/tile/route_eco.tcl), then fill, final report and GDS. The router's
+# own result is kept as 5_2_route_pre_eco.odb, and the repair reruns when
+# the route or the script changes. The repair removes every signal and
+# clock wire and reroutes from the guides (TILE_ECO_REROUTE_ALL=1): on tile
+# run 10 rerouting only the touched nets reported 1,220,917 violations at
+# 60% of the first pass, and on tile run 11 the full reroute was clean in
+# 7 passes. TILE_ROUTE_ECO=0 leaves the stage out.
+TILE_ROUTE_ECO ?= 1
+export TILE_ECO_REROUTE_ALL ?= 1
 TILE_ROUTED   := $(TILE_RESULTS)/5_2_route.odb
 TILE_ECO_DONE := $(TILE_RESULTS)/5_2_route_eco.done
 

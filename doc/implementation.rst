@@ -337,7 +337,21 @@ Its grid runs M1 and M2 rails in the rows, M5 straps over the SRAM columns
 that join the macros' M4 supply rails, and M6 straps that carry the pins.
 The top routes signals up to M7. Its grid runs on M7, M8 and M9, joins
 the tiles' M6 straps from M7, and reaches the rows of the top's own cells
-in the channels and margins.
+in the channels and margins. Its straps are given in the table below
+(one VDD and one VSS strap each pitch).
+
+=====  ============  ===========  ===============================
+Layer  Width (um)    Pitch (um)   Joins
+=====  ============  ===========  ===============================
+M7     0.544         5.4          tile M6 straps, top M5/M6 straps
+M8     1.6           10.0         M7, M9
+M9     1.6           10.0         bump pads (source points)
+=====  ============  ===========  ===============================
+
+M8 carries no signal, so its pitch costs no routing. Sign-off reports a
+tile's worst drop at one node of its supply straps near the tile's
+centre, and the M6 to M7 cuts over the tiles, set by the M7 pitch, carry
+each tile's current into the top's grid.
 
 4.2 Pads and sources
 --------------------

@@ -161,3 +161,51 @@ TNS -2.31 ps. The stage ran to ``5_2_route.odb`` only; fill, the final
 report, the GDS and sign-off on it are the next steps, so ``make tile``
 still leaves the stage out (``TILE_ROUTE_ECO=1`` with
 ``TILE_ECO_REROUTE_ALL=1`` runs it).
+
+6. The repaired tile: fill, GDS and a first sign-off
+====================================================
+
+``make tile`` took the repaired database through fill, the final report
+and the GDS (3 minutes). The flow's extraction of ``6_final.odb`` (``make
+tile-routed-report``, one corner a session) reads differently from the
+stage's own report, which had both corners loaded::
+
+   corner slow: setup -41.2 ps at grant (rb_gnt), hold +4.7 ps
+                registers 7,509, mean 297.9 ps, spread 86.8 ps
+                clock pins over 60 ps: 37, worst 71.4 ps
+   corner fast: setup +41.7 ps, hold -10.1 ps
+                mean 181.8 ps, spread 71.5 ps, 14 pins over 60 ps
+
+Sign-off (``build/signoff/tile_r11e``) was stopped after 22 of its checks,
+once the layout fault below was known; mutants, gatesim, DRC, routing and
+the rest did not run. The checks that ran, against run 11 before the
+repair:
+
+===========  ==============================  ==============================
+Check        Tile run 11                     Run 11 with the repair stage
+===========  ==============================  ==============================
+slack        setup -13.0 ps (7 endpoints),   setup -3.4 ps (1 endpoint, rb_gnt
+             hold -16.5 ps SS, -3.4 ps FF    to grant), hold -3.6 ps TT,
+                                             -10.2 ps FF (1 to 3 endpoints)
+electrical   30 slew pins over at SS         passes
+clocks       109 pins over 60 ps at TT       18 pins over 60 ps at TT (worst
+             (worst 179.5 ps); port skew     69.1 ps); port skew 53.3 ps at
+             56.2 ps                         u_store/g_vector[3].held[19]
+lvs          passes                          fails: 4 M2 shapes of the
+                                             database are not in the GDS
+===========  ==============================  ==============================
+
+The LVS fault comes from the stage itself. It extracted the parasitics of
+the rerouted database for its last report and then wrote the database;
+extraction orders every net's wire and drops the router's patches, so
+the written database held ordered wires (its DEF 42 MB against 74 MB,
+206 ``RECT`` patches against 96,671) and the stream lost four M2 shapes.
+The stage now writes ``5_2_route.odb`` before that extraction, takes 20
+ps of hold margin and 10 ps of setup margin (the flow's are 12 and 0),
+and ``make tile`` runs it by default with every net rerouted. The
+repair is run again from run 11's routed database with these changes.
+
+The stage's first extraction, before the repair, orders the wires of the
+loaded database in the same way. With every net rerouted that does not
+matter, but it may be why rerouting only the touched nets reported 1.2
+million violations on tile run 10; that mode was not tried again.

@@ -253,11 +253,11 @@ proc check_tile { block die } {
     if { $wire == "NULL" } {
       continue
     }
-    foreach shape [$wire getShapes] {
-      if { [$shape isVia] } {
-        continue
-      }
-      if { [[$shape getTechLayer] getRoutingLevel] > 6 } {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      if { $opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT] \
+             && [[$decoder getLayer] getRoutingLevel] > 6 } {
         incr high_wires
       }
     }

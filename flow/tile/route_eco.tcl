@@ -108,6 +108,11 @@ utl::info FLW 988 "[dict size $upsized] clock buffers sized up to $strongest for
 # limit.
 repair_design -slew_margin 25 -cap_margin 10 -verbose
 
+# Margins over the flow's (12 and 0 ps): on tile run 11 the stage left
+# setup -3.4 ps at rb_gnt and hold -10.2 ps at FF in sign-off, as the
+# rerouted wires differ from the ones it repaired on.
+set ::env(HOLD_SLACK_MARGIN)  20
+set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -hold
 
 # The repair leaves a few hold endpoints in every round (RSZ-0064), such
@@ -229,10 +234,13 @@ if { ![design_is_routed] } {
   utl::error FLW 984 "nets left unrouted after the ECO's detailed routing"
 }
 
+# The database is written before extraction, which orders every wire and
+# drops the router's patches: written after it on tile run 11, the GDS
+# lacked four M2 shapes of the database (sign-off lvs, gds/wires).
+orfs_write_db $results/5_2_route.odb
+
 extract_routed
 utl::info FLW 985 "after the ECO:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-orfs_write_db $results/5_2_route.odb

@@ -76,12 +76,10 @@ export TOP_TILE_HALO        = 1.08 0.54
 export MACRO_ROWS_HALO_X    = $(word 1,$(TOP_TILE_HALO))
 export MACRO_ROWS_HALO_Y    = $(word 2,$(TOP_TILE_HALO))
 
-# The specification routes the top's signals up to M7. Top run 11 let them
-# use M8 over the tiles: global routing then had no overflow and the top
-# routed clean, but 102 nets ran on M8, which sign-off's routing check
-# refuses; the same database routed to M7 keeps 22,341 gcell edges of
-# overflow (runs/top_route_2.rst). The layer stays M7 until the crossing
-# of the spine and the middle channel is relieved within it.
+# The specification routes the top's signals up to M7. Global routing
+# holds M8 in its stack at no capacity, since with M7 on top it drops M7
+# over the tiles (flow/top/layer_rc.tcl, top run 11), and detailed routing
+# stops at M7 (flow/top/route_layers.tcl).
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 
@@ -127,13 +125,21 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# Design repair aims 30% under the slew limit. The repairs judged the
+# long wires between the margins and the spine on estimates, and sign-off
+# of top run 11 found 165 pins over the 320 ps limit at SS, up to 589 ps
+# at u_bus_centre/top_beat, whose last wire alone took 182 ps of the
+# 100.5 ps setup miss.
+export SLEW_MARGIN            = 30
 export SETUP_SLACK_MARGIN     = 0
 
 # Mean clock arrival at the tile's registers from its clk pin, in ps at the
-# slow and fast corners, measured on the routed tile of tile run 9 with its
-# extracted parasitics (302.0 and 182.9 ps). The top's
-# registers are clocked this much after the tile pins.
-export TOP_TILE_INSERTION_PS  = 302 183
+# slow and fast corners, measured on the routed tile of tile run 11 after
+# its repair stage, with the flow's extraction (297.9 and 181.8 ps, make
+# tile-routed-report). The top's registers are clocked this much after
+# the tile pins.
+export TOP_TILE_INSERTION_PS  = 298 182
 
 # ---------------------------------------------------------------------------
 # Routing and GDS
@@ -143,9 +149,9 @@ export TOP_TILE_INSERTION_PS  = 302 183
 export ADDITIONAL_GDS       = $(VOC_ROOT)/build/flow/tile/results/asap7/voc_tile/base/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl
 
-# M8 and M9 parasitics for the estimates at and after global routing, for
-# a route that reaches M8 (top run 11)
+# Global routing layers, and M8 and M9 parasitics for the estimates
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/layer_rc.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 
 # Global routing of the top keeps an overflow of 62,962 gcell edges
 # (39,531 on M2) after 10 rounds, where the unit regions pack the top's
@@ -157,4 +163,7 @@ export GLOBAL_ROUTE_ARGS            = -congestion_iterations 3 -verbose -allow_c
 export SKIP_INCREMENTAL_REPAIR      = 1
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export DETAILED_ROUTE_END_ITERATION = 1
+else
+export DETAILED_ROUTE_ARGS          = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 \
+                                      -bottom_routing_layer M2 -top_routing_layer M7
 endif

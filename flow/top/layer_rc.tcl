@@ -1,11 +1,20 @@
 # ===========================================================================
-# layer_rc.tcl  M8 and M9 parasitics for the top's estimates
+# layer_rc.tcl  Global routing layers and M8/M9 parasitics of the top
 # ===========================================================================
 
-# The platform's layer table stops at M7, so a signal wire on M8 would be
-# estimated without resistance or capacitance, as on top run 11, which
-# routed signals up to M8 over the tiles. The resistance is the extraction rules' figure; the
-# capacitance per um is M7's from the platform's table, an estimate until
-# extraction.
+# Global routing layers
+# With M7 as its top layer the global router keeps only 2.35 of M7's 5.31
+# million track resources, losing M7 over the tiles, and the spine's lower
+# layers overflowed (22,341 gcell edges, top run 11). With M8 in its stack
+# at no capacity, M7 keeps all of them and the same placement routes with
+# no overflow and no M8 wire. Signals stay within M7: route_layers.tcl sets
+# the stack back to M7 before detailed routing.
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M8 1.0
+
+# M8 and M9 parasitics
+# The platform's layer table stops at M7. The resistance is the extraction
+# rules' figure; the capacitance per um is M7's from the platform's table,
+# an estimate until extraction.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01

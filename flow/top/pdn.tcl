@@ -20,14 +20,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 and M6 straps there stop at the tiles' halo and carry the rails up to
 # M7, whose straps cross the spine and the margins. M9 runs under the bump
 # pads and holds the supply pins.
+#
+# Sign-off reports each tile's worst drop at one node of its M6 straps
+# near its centre. With M7 and M8 at pitches of 10.8 and 20 um it was
+# 3.75% (VDD) and 3.54% (VSS) against 2% (sign-off of top run 11), so M7
+# and M8 run at half those pitches: twice the M6 to M7 cuts over a tile,
+# and M8 carries no signal.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0   -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.5
 
 add_pdn_connect -grid core -layers {M1 M2}

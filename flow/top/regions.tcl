@@ -74,6 +74,17 @@ proc unit_region { block name prefix boxes } {
 unit_region $block centre u_bus_centre [list \
   [list [expr {$middle_x - 120.0}] $spine_ly [expr {$middle_x + 120.0}] $spine_uy]]
 
+# The core reset's synchronizer joins the centre. Beside the rst_n port on
+# the south edge it had a clock tap of its own, fed down the middle
+# channel, and its first stage, a port register, came 52.9 to 58.7 ps
+# after the mean register arrival (sign-off of top run 11).
+set centre_group [$block findGroup centre]
+foreach inst [$block getInsts] {
+  if { [string match u_sync_rst_n/* [$inst getName]] } {
+    $centre_group addInst $inst
+  }
+}
+
 # Each column's OR stage (tile c with tile c + 4) stands between the two
 # tiles' transmit pins, which face each other across the spine, so that
 # one beat instead of two runs from an outer column to the centre. A gate
@@ -168,7 +179,10 @@ unit_region $block ahb u_ahb_slave [list \
 # in the north margin instead: the core registers east of the AHB slave,
 # with which they share 464 nets, the scheduler west of it, and the
 # sampler west of the scheduler, above the channel that brings the
-# broadcast beat up from the spine.
+# broadcast beat up from the spine. With the scheduler at the west end of
+# the spine instead, its nets to the core registers and the sampler took
+# the spine's horizontal tracks, and global routing kept 7,319 gcell edges
+# of overflow after 20 rounds (top run 12).
 unit_region $block core_registers u_core_registers [list \
   [list [expr {$middle_x + 60.0}] $north_ly [expr {$middle_x + 220.0}] $core_uy]]
 unit_region $block scheduler u_scheduler [list \
