@@ -87,3 +87,53 @@ registers', the centre's and the scheduler's. The run was stopped there.
 The scheduler's nets to the north margin took the spine's horizontal
 tracks, so run 13 puts it back in the north margin and keeps the other
 changes.
+
+4. Top run 13: the scheduler back in the north margin
+=====================================================
+
+Run 13 keeps every change of section 2 with the scheduler's region as in
+run 11. With placement parasitics, sign-off SDC, one corner and mode a
+session:
+
+======================  ===========  ===========  ===========
+Stage, SS func          Run 11       Run 12       Run 13
+======================  ===========  ===========  ===========
+placed, setup WNS       -13.6 ps     -10.1 ps     -3.8 ps
+placed, setup TNS       -59.0 ps     -10.1 ps     -17.7 ps
+tree, setup WNS         -37.9 ps     -50.7 ps     -11.5 ps
+tree, setup TNS         n/a          -80.3 ps     -35.1 ps
+tree, FF hold WNS       -1.5 ps      +5.0 ps      -2.1 ps
+======================  ===========  ===========  ===========
+
+Global routing (the stock step, 30 rounds allowed) ended with no overflow
+and no M8 wire, in the table below::
+
+   Layer   Resource   Demand   Usage    Overflow
+   M2       2666642   268174   10.06%          0
+   M3       3143885   168673    5.37%          0
+   M4       2472425   126828    5.13%          0
+   M5       2250939    39038    1.73%          0
+   M6       1537523    34852    2.27%          0
+   M7       3143585    89183    2.84%          0
+   M8             0        0    0.00%          0
+
+459,381 um of wire. The step's repair inserted 272 slew buffers and 470
+hold buffers and left setup at -80.2 ps on ``u_bus_centre/top_beat[50]``
+(50 endpoints) with global-route parasitics. The first detailed routing
+stopped at once: the router no longer takes ``-bottom_routing_layer``
+(DRT-0509), so its layers come from ``set_routing_layers`` in
+``route_layers.tcl`` alone, and detailed routing was started again from
+the global route.
+
+5. Top run 14: the beat select in the spine
+===========================================
+
+Run 14 (work folder of its own, placement and tree only) put the 256
+gates between the frame buffer's outputs and the top_beat registers (of
+795 gates in top_beat's select) in a region of the spine west of the
+centre (x 238.9 to 313.9 um), the scheduler staying in the north margin.
+It was worse: placed setup -38.0 ps (TNS -166.4 ps) at
+``u_frame_buffer/advance``, and after the tree -82.2 ps (TNS -663.4 ps)
+with top_beat[64] to [72] at -70 ps, since the other legs of the select
+and its controls now ran from the north margin to the spine. The region
+is not in the flow; run 13 goes on to detailed routing.

@@ -79,7 +79,8 @@ export MACRO_ROWS_HALO_Y    = $(word 2,$(TOP_TILE_HALO))
 # The specification routes the top's signals up to M7. Global routing
 # holds M8 in its stack at no capacity, since with M7 on top it drops M7
 # over the tiles (flow/top/layer_rc.tcl, top run 11), and detailed routing
-# stops at M7 (flow/top/route_layers.tcl).
+# stops at M7 (flow/top/route_layers.tcl; the router takes its layers only
+# from set_routing_layers, DRT-0509).
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 
@@ -163,7 +164,4 @@ export GLOBAL_ROUTE_ARGS            = -congestion_iterations 3 -verbose -allow_c
 export SKIP_INCREMENTAL_REPAIR      = 1
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
 export DETAILED_ROUTE_END_ITERATION = 1
-else
-export DETAILED_ROUTE_ARGS          = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 \
-                                      -bottom_routing_layer M2 -top_routing_layer M7
 endif
