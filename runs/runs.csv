@@ -45,3 +45,17 @@ tile_route_3 (run 12),voc_tile,5_1_grt (fresh route),-179.6,,-30.1,0,,
 tile_route_3 (run 12),voc_tile,5_2_route,,,,,0,
 tile_route_3 (run 12),voc_tile,6_final (flow extraction),-175.8,-898,-27.3,,,
 tile_route_3 (run 11 route ECO),voc_tile,5_2_route_eco (flow extraction),-2.3,-2,-10.2,,0,
+tile_route_3 (run 11 route ECO),voc_tile,6_final (flow extraction),-41.2,-69,-10.1,,0,
+tile_route_3 (run 11 route ECO 2),voc_tile,5_2_route_eco (flow extraction),-1.7,-2,-10.6,,0,
+tile_route_3 (run 11 route ECO 2),voc_tile,6_final (flow extraction),-42.5,-185,-10.6,,0,
+top_route_3 (run 12),inanga_voc,3_place,-10.1,-10,,,,
+top_route_3 (run 12),inanga_voc,4_cts,-50.7,-80,5.0,,,
+top_route_3 (run 12),inanga_voc,5_1_grt (20 rounds),,,,7319,,
+top_route_3 (run 13),inanga_voc,3_place,-3.8,-18,,,,
+top_route_3 (run 13),inanga_voc,4_cts,-11.5,-35,-2.1,,,
+top_route_3 (run 13),inanga_voc,5_1_grt (repaired),-80.2,-1711,,0,,
+top_route_3 (run 14),inanga_voc,3_place,-38.0,-166,,,,
+top_route_3 (run 14),inanga_voc,4_cts,-82.2,-663,0.0,,,
+top_route_3 (run 13),inanga_voc,5_2_route,,,,,0,
+top_route_3 (run 13),inanga_voc,6_final (sign-off),-114.5,-6281,-27.1,,0,
+tile_route_3 (run 11 route ECO 2),voc_tile,6_final (sign-off),-4.1,-4,-10.6,,0,
