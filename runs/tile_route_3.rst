@@ -209,3 +209,30 @@ The stage's first extraction, before the repair, orders the wires of the
 loaded database in the same way. With every net rerouted that does not
 matter, but it may be why rerouting only the touched nets reported 1.2
 million violations on tile run 10; that mode was not tried again.
+
+7. The repair stage again, and sign-off
+=======================================
+
+From run 11's routed database with the stage of section 6 (``make tile``,
+65 minutes on 8 threads): 17,726 violations after the first pass, then
+2273, 1348, 39, 3, 3 and 0. The written database keeps the router's
+patches (its DEF 77 MB, 100,831 ``RECT`` patches). Sign-off
+(``build/signoff/tile_r11e2``, one whole run with ``--record``):
+
+===========  ===================================================
+Check        Result
+===========  ===================================================
+lvs          passes (4 shapes missing after the first pass)
+electrical   passes (30 slew pins before the stage)
+routing      passes
+drc          passes on 76 of 380 windows
+slack        setup -4.1 ps at SS, rb_gnt to grant (1 endpoint);
+             hold -4.1 ps TT, -10.6 ps FF, u_mac/vector[55] to
+             the scan input of u_store/g_vector[1].held[31]
+clocks       14 of 7,509 clock pins over 60 ps at TT, worst 67.9
+             ps; u_store/g_vector[3].held[19] 53.7 ps off the mean
+===========  ===================================================
+
+The margins of 10 and 20 ps did not close the last endpoints: the
+stage's own report after rerouting read setup -1.69 ps and hold -10.58
+ps, as the reroute moves the wires that it repaired on.

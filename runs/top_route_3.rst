@@ -137,3 +137,64 @@ It was worse: placed setup -38.0 ps (TNS -166.4 ps) at
 with top_beat[64] to [72] at -70 ps, since the other legs of the select
 and its controls now ran from the north margin to the spine. The region
 is not in the flow; run 13 goes on to detailed routing.
+
+6. Top run 13: detailed routing, GDS and sign-off
+=================================================
+
+Detailed routing from the global route, eight threads, violations after
+each pass::
+
+   6747  934  539  26  4  0
+
+53 minutes, 13.9 GB. Fill, the final report and the GDS (180 MB, with the
+repaired tile's GDS merged) followed; ``make top-final-connect`` found no
+open supply pin, since the spares now join the grid when they are made.
+Sign-off (``build/signoff/top_r13``), against top run 11:
+
+===========  ===============================  ===============================
+Check        Top run 11 (M8 over the tiles)   Top run 13 (within M7)
+===========  ===============================  ===============================
+routing      102 nets on M8                   passes (stale row removed)
+slack        setup -100.5 ps (17 endpoints),  setup -114.5 ps (87 endpoints),
+             hold -57.3 ps SS, -24.0 ps FF    hold -55.3 ps SS, -27.1 ps FF
+electrical   165 pins over at SS, worst       96 pins over at SS, worst
+             675.5 ps (scan input buffers)    641.3 ps (top_beat's D pins)
+clocks       u_sync_rst_n/stage1 52.9 to      u_bus_centre/centre[44] 51.4 ps
+             58.7 ps off the mean             (2 of 190 port registers)
+ir           VDD 3.75%, VSS 3.54%             VDD 2.18%, VSS 3.38%
+===========  ===============================  ===============================
+
+lvs, grid, power, crossings, equiv, gatesim, bench, coverage, structure
+and the timing set-up checks pass in both. The 87 setup endpoints are 64
+from ``u_bus_centre/centre`` to the sampler's first stage and 23 into
+``u_bus_centre/top_beat`` (19 from ``u_frame_buffer/advance``).
+
+The tap alignment in ``post_cts.tcl`` works on placement estimates with
+clock wires at M5's resistance. On the extracted top (scratch session,
+SS, sign-off SDC) the tap outputs arrive 15 to 109 ps before the
+estimate, and not by the same amount, so the taps that the flow had
+within about 15 ps spread again; the register means run from 562.9 ps
+(tap north_1, the sampler's) to 647.0 ps (tap spine_4, the centre's)::
+
+   tap              estimate   extracted   estimate - extracted
+   north_1            587.3      478.1          109.2
+   west_n_0           582.7      503.7           79.0
+   spine_4            581.7      566.4           15.3
+   spine_6            643.6      593.7           49.9
+
+Delay buffers in front of every tap, to bring each tap's register mean
+to the latest (in the same scratch session, the buffers' own nets
+estimated), gave setup -172.4 ps at top_beat and TNS -4.0 ns (from
+-114.5 ps and -6.3 ns): the paths into top_beat start on north and west
+taps and end on the centre's, those to the sampler run the other way, so
+no alignment helps both. The long wires between the spine and the north
+margin are the next change.
+
+The VSS drop lies in the spine's top row. The top's M5 straps stop at the
+tiles' grid halo of 1 um (y 208.46 um at that row), while the row's rail
+lies at y 208.9 um, so that rail meets no M5 strap and is fed along its
+length from the channel ends. The M6 straps of both supplies run the
+whole spine (y 201.2 to 206.2 um). A grid halo no wider than the rows'
+0.54 um is the fix for the next top run.
+
+The GDS check of the deck had not ended when this record was written.
