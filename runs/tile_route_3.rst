@@ -236,3 +236,11 @@ clocks       14 of 7,509 clock pins over 60 ps at TT, worst 67.9
 The margins of 10 and 20 ps did not close the last endpoints: the
 stage's own report after rerouting read setup -1.69 ps and hold -10.58
 ps, as the reroute moves the wires that it repaired on.
+
+The floorplan check's test of routed wires above M6 (``make
+check-floorplan`` on a routed database) called a wire method that this
+OpenROAD lacks; it had only ever run on placed databases, which have no
+wires. It now decodes each wire. On the repaired tile's ``6_final.odb``
+it passes, and on a copy with one planted M7 wire it reports "1 signal
+wire shapes above M6" and fails (a one-off run; the self-test works on
+placed databases and does not plant it).
