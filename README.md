@@ -47,7 +47,7 @@ Liberty views, and paths through the SRAMs on their typical-only views
 | Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; flat, through the tile pins: setup slack 143.5 ps at SS, hold +26.3 ps at SS and +6.4 ps at FF | flat, tile run 11 repaired and top run 13 | met |
 | SLVT share | at most 32% | tile 23.79%, top 24.94%, 8 tiles and top 23.85% | `make slvt-share` (tile run 7, top run 4) | met |
 | Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top: no fault, every signal within M7 (6 passes, 6,747 to 0) | tile run 11 repaired, top run 13, sign-off | met |
-| IR drop | 1% tile, 2% top a rail | tile: 0.55% at 73.7 mW (tile run 11, SRAMs from their Liberty views, an estimate); top: VDD 2.18% at u_tile7, VSS 3.38% in the spine's top row, each tile at its own 73.7 mW | tile run 11, top run 13, sign-off | tile met; top missed |
+| IR drop | 1% tile, 2% top a rail | tile: VDD 0.52%, VSS 0.55% at 73.85 mW on the workload (SRAMs from their Liberty views, an estimate); top: VDD 2.18% at u_tile7, VSS 3.38% in the spine's top row, each tile at 73.7 mW (its figure before the repair stage) | tile run 11 repaired, top run 13, sign-off | tile met; top missed |
 | DRC, LVS | kit deck | tile: DRC and LVS pass (metal and vias traced to the cells' pins; the kit has no device deck); top: LVS passes, DRC see State | tile run 11 repaired, top run 13, sign-off | tile met; top open |
 
 The tile is over its planned size because the function as specified needs
@@ -72,7 +72,8 @@ Nothing is signed off.
   sizes the drivers of slow clock pins, and reroutes every net from its
   guides (clean in 7 passes). A first pass wrote its database after
   extraction, which dropped the router's patches and lost four M2
-  shapes in the GDS; the stage now writes before extracting. Sign-off:
+  shapes in the GDS; the stage now writes before extracting. Sign-off,
+  one whole run with `--record` (`runs/signoff.csv`), power 73.85 mW:
   every check passes but slack (setup -4.1 ps, hold -10.6 ps at FF, 1 to
   3 endpoints) and clocks (14 slow clock pins, worst 67.9 ps; one port
   register 53.7 ps from the mean); drc ran on 76 of 380 windows.
