@@ -197,4 +197,8 @@ length from the channel ends. The M6 straps of both supplies run the
 whole spine (y 201.2 to 206.2 um). A grid halo no wider than the rows'
 0.54 um is the fix for the next top run.
 
-The GDS check of the deck had not ended when this record was written.
+The kit's DRC deck passed on 775 of the die's 3,872 windows (98 minutes
+for the whole run with six jobs; 856,565 markers in 18 rules that stock
+blocks break too are not judged), where on top run 11 it had not ended.
+The run wrote 14 figures to ``runs/signoff.csv``. levels stays open, since
+the tile's own run on the same GDS does not pass.
