@@ -15,8 +15,8 @@ The picture is the flow's routing view of the routed top of top run 13:
 eight tiles in two rows of four, the spine between the rows, the top's
 units in the north margin (AHB slave, core registers, scheduler, sampler),
 the frame buffer in the west margin and the PCM unfolder in the east one.
-Signals stay within M7: the M7 bundles over the tiles carry the centre's
-nets to the north margin and the scan ports' nets up from the south edge.
+Signals stay within M7: the M7 wires over the tiles join the spine to
+the north and south margins.
 The routed tile of tile run 11 is `runs/voc_tile_run11_layout.png`.
 
 ## Targets and results
