@@ -202,3 +202,19 @@ for the whole run with six jobs; 856,565 markers in 18 rules that stock
 blocks break too are not judged), where on top run 11 it had not ended.
 The run wrote 14 figures to ``runs/signoff.csv``. levels stays open, since
 the tile's own run on the same GDS does not pass.
+
+The tile trunk shows the same gap between estimate and extraction. At the
+tiles' clock pins, SS, same scratch sessions::
+
+   tile pin   estimate   extracted
+   u_tile0      343.8      286.6
+   u_tile1      343.1      285.9
+   u_tile2      342.9      306.9
+   u_tile3      342.9      313.4
+   u_tile4-7  as 0-3, within 1 ps
+
+The trunk's halves are within 1 ps of each other on the estimate, but the
+east half comes 21 to 27 ps after the west half once routed, which is the
+gap between the east and west tiles in the flat skew (124.6 ps at SS).
+The trunk's routed wires (layers and detours) are to be read before the
+next top run.
