@@ -216,5 +216,8 @@ tiles' clock pins, SS, same scratch sessions::
 The trunk's halves are within 1 ps of each other on the estimate, but the
 east half comes 21 to 27 ps after the west half once routed, which is the
 gap between the east and west tiles in the flat skew (124.6 ps at SS).
-The trunk's routed wires (layers and detours) are to be read before the
-next top run.
+The routed trunk nets show why: ``tile_clock_west_net`` runs 184 um on
+M6 and 18 um on M4, ``tile_clock_east_net`` 102 um on M6 and 101 um on
+M4, whose resistance per um is 1.7 times M6's in the platform's table.
+The trunk nets need a layer range or a non-default rule that holds both
+halves to M6 in the next top run.
