@@ -191,6 +191,44 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
 	signoff run signoff/inanga_voc.toml --only $(FUNCTION_CHECKS)
 
+# Port traces of every run on the RTL frozen at 0eadb68 and on rtl/, cycle
+# by cycle. The self-test delays pcm_tvalid by one cycle in a copy of rtl/
+# and passes only when the comparison fails on it.
+TRACE_DIR ?= $(BUILD)/trace
+TRACE      = TRACE_BUILD=$(TRACE_DIR) TRACE_JOBS=$(THREADS) scripts/trace_compare.sh
+
+.PHONY: trace-compare trace-compare-selftest trace-reference
+
+trace-compare:
+	$(TRACE)
+
+trace-compare-selftest:
+	$(TRACE) --selftest
+
+# tb/trace_digests.txt, remade after a change to the testbench, cases or runs
+trace-reference:
+	$(TRACE) --write-reference
+
+# ---------------------------------------------------------------------------
+# ECO revision
+# ---------------------------------------------------------------------------
+
+# rtl/ stays the base revision. The ECO's RTL is a copy in $(ECO_DIR)/rtl
+# with eco/arbiter_level_priority.patch applied, and designs/inanga_voc_eco.json
+# finds it through ECO_DIR.
+ECO_DIR ?= $(BUILD)/eco
+
+.PHONY: eco-rtl eco-bench eco-function
+
+eco-rtl:
+	ECO_DIR=$(ECO_DIR) scripts/eco_rtl.sh
+
+eco-bench: eco-rtl
+	ECO_DIR=$(ECO_DIR) tb/run_eco_bench.sh
+
+eco-function: eco-rtl
+	ECO_DIR=$(ECO_DIR) signoff run signoff/inanga_voc_eco.toml --only $(FUNCTION_CHECKS)
+
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
 # ---------------------------------------------------------------------------
@@ -342,5 +380,5 @@ signoff:
 .PHONY: ci
 
 ci:
-	scripts/run_ci.sh model-tests four-state four-state-selftest function tile-gp early-tile \
-	  top-early check-floorplan-tile check-floorplan-selftest
+	scripts/run_ci.sh model-tests four-state four-state-selftest function trace-compare \
+	  trace-compare-selftest tile-gp early-tile top-early check-floorplan-tile check-floorplan-selftest

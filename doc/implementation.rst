@@ -237,26 +237,59 @@ Group                        Edge    Pins  Placement
 
 The registers of ``feat_*`` and ``pcm_*`` stand within 30 um of their pins.
 
-2.5 Rows and taps in the channels
----------------------------------
+2.5 Channels and repeater bays
+------------------------------
 
-The 10 um vertical channels hold rows too short for the stock tap rule, so
-their taps are placed by the project's own script, or those channels are
-left without cells. Every placed cell must lie within the kit's tap
-distance, which the early sign-off run checks on the placed database.
+The three 10 um vertical channels carry only wires above and below the
+spine, so their rows and taps are removed before the first legalization.
+Halfway up each channel beside the north tile row, 16 um of rows and their
+taps stay as a repeater bay (59 rows of 7.8 um). The bays take the
+repeaters of section 2.6 and the repair buffers that legalization moves
+there. Every placed cell must lie within the kit's tap distance, which the
+early sign-off run checks on the placed database.
 
 2.6 Long nets
 -------------
 
-The nets between the spine and the north and west margins run up to
-200 um across a tile or a margin, with no row on the way for a repeater.
-M3 costs 36 ohm/um and M7 12.5 ohm/um, so such a net must run on M7,
-where its wire delay is about a third. The stock layer assignment picks
-the layer with the fewest vias, which put these nets on M3: in top run 15
-a 198 um net took 7.2 kOhm, and its end saw 695 ps of slew. The top's
-global route therefore assigns layers by resistance for the tenth of the
-nets with the least slack (``ENABLE_RESISTANCE_AWARE`` and
-``-critical_nets_percentage 10`` in the top's flow settings).
+Over a tile the top routes on M7 alone and has no site, so a net between
+the spine and a margin crosses a tile row (189 um) in one stage. In the
+sign-off extraction of top run 16 such a wire carried 2.8 kOhm and 56 fF,
+about twice the capacitance of the flow's M7 estimate, and its end saw
+365 to 423 ps of slew at SS. Every setup miss of that run (51 endpoints,
+all from the broadcast register to the sampler) and most of its 33 slew
+misses lay on such nets between the spine and the north margin; no miss
+lay on a net crossing the south row, where the crossings are scan ports
+and tile pins.
+
+Each net whose pins lie on both sides of the middle of the north tile row
+therefore gets one BUFx12f repeater (``flow/top/bays.tcl``, sourced
+before the first legalization), which drives the pins on the far side
+from the net's driver. The repeater goes to the bay that adds the least
+horizontal wire, among the three channel bays and the west and east
+margins at the same height, with at most 120 repeaters a bay. Nets with
+the most to lose by a detour choose first. With a limit of 100 the
+overflow nets went to bays 200 um away, and the worst setup path on the
+tree's estimates fell from -25.4 to -271.0 ps (top run 17, first trial).
+The repeaters are held (dont_touch) once placed, so that repair can
+neither remove nor resize them.
+
+The stock layer assignment picks the layer with the fewest vias, which put
+the margin nets on M3 (36 ohm/um against 12.5 on M7): in top run 15 a
+198 um net took 7.2 kOhm, and its end saw 695 ps of slew. The top's global
+route assigns layers by resistance for the tenth of the nets with the
+least slack (``ENABLE_RESISTANCE_AWARE`` and ``-critical_nets_percentage
+10`` in the top's flow settings).
+
+2.7 Sampler input stage
+-----------------------
+
+The sampler stands in the north margin, a tile row away from the broadcast
+register in the spine. Its first stage registers the broadcast beat's bits
+with no logic in front, and the beat decode and the noise hash run from
+those registers in the second stage. Before this change the decode and the
+hash came after the crossing and gave the 51 setup misses of top run 16
+(-49.1 ps). The port trace of every bench run is identical to that of the
+frozen RTL (``make trace-compare``).
 
 3. Clocks
 =========

@@ -66,3 +66,7 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_step_cycles"     # FIGURE step_cycles from the workload run
 max = 12000
+
+[[goal]]
+figure = "die_area_um2"          # 2:1 outline around the tiles at 56%, channels at most 10 um
+max = 385400

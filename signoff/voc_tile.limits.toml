@@ -26,3 +26,7 @@ top_layer = "M6"
 macro_mw.fakeram_256x128 = 2.4
 macro_mw.fakeram_256x64 = 1.6
 macro_mw.fakeram7_256x32 = 0.9
+
+[[goal]]
+figure = "die_area_um2"          # the outline that 56% starting utilization gives
+max = 36650                      # with the frozen RTL (20,320 um2 of cells and SRAMs)

@@ -162,6 +162,28 @@ module voc_tb;
   always @(posedge clk) core_cycle <= core_cycle + 1;
 
   // ===========================================================================
+  // Port trace
+  // ===========================================================================
+
+  // +trace prints every port once each rising clk edge has settled. It goes
+  // to standard output because the bench writes no files.
+  initial begin
+    if ($test$plusargs("trace")) begin
+      $display("TRACE cycle clk rst_n hclk hresetn feat_tdata feat_tvalid feat_tready feat_tlast pcm_tdata",
+               " pcm_tvalid pcm_tready ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata",
+               " ahb_hready ahb_hrdata ahb_hreadyout ahb_hresp scan_en scan_mode scan_in scan_out");
+      forever begin
+        @(posedge clk);
+        $strobe("TRACE %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                core_cycle, clk, rst_n, hclk, hresetn, feat_tdata, feat_tvalid, feat_tready, feat_tlast,
+                pcm_tdata, pcm_tvalid, pcm_tready, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize,
+                ahb_hwdata, ahb_hready, ahb_hrdata, ahb_hreadyout, ahb_hresp, scan_en, scan_mode, scan_in,
+                scan_out);
+      end
+    end
+  end
+
+  // ===========================================================================
   // Agents
   // ===========================================================================
 

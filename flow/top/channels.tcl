@@ -17,7 +17,9 @@
 # nearer end of its channel, and the channels lose their rows and taps, so
 # that this and every later legalization (clock tree, repair, the ECO)
 # keeps cells out. The spine, the margins and the ECO room (which has a
-# blockage of its own, for the ECO to remove) are left as they are.
+# blockage of its own, for the ECO to remove) are left as they are. Rows
+# and taps stay in a repeater bay halfway up each channel beside the rows
+# named in TOP_BAY_ROWS, which flow/top/bays.tcl fills at the end.
 
 source $::env(VOC_ROOT)/flow/top/geometry.tcl
 
@@ -170,8 +172,42 @@ proc inside_box { bbox box dbu } {
   return [expr {[$bbox xMin] >= round($lx * $dbu) - 1 && [$bbox xMax] <= round($ux * $dbu) + 1 \
     && [$bbox yMin] >= round($ly * $dbu) - 1 && [$bbox yMax] <= round($uy * $dbu) + 1}]
 }
+# Repeater bays: rows and taps kept halfway up each channel, beside the
+# middle of each tile row (flow/top/bays.tcl)
+if { [info exists ::env(TOP_BAY_HEIGHT)] } {
+  set bay_height $::env(TOP_BAY_HEIGHT)
+} else {
+  set bay_height 0.0
+}
+set bay_boxes {}
+if { $bay_height > 0.0 } {
+  foreach column {0 1 2} {
+    set lx [expr {[lindex $column_x $column] + $tile_width}]
+    set ux [lindex $column_x [expr {$column + 1}]]
+    foreach row [list [list north $north_y] [list south $south_y]] {
+      lassign $row row_name row_y
+      if { $row_name ni $::env(TOP_BAY_ROWS) } {
+        continue
+      }
+      set mid [expr {$row_y + $tile_height / 2.0}]
+      lappend bay_boxes [list $lx [expr {$mid - $bay_height / 2.0}] $ux [expr {$mid + $bay_height / 2.0}]]
+    }
+  }
+}
+proc in_bay { bbox bay_boxes dbu } {
+  foreach box $bay_boxes {
+    if { [inside_box $bbox $box $dbu] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set rows_removed 0
 foreach row [$block getRows] {
+  if { [in_bay [$row getBBox] $bay_boxes $dbu] } {
+    continue
+  }
   foreach box $boxes {
     if { [inside_box [$row getBBox] $box $dbu] } {
       odb::dbRow_destroy $row
@@ -182,7 +218,7 @@ foreach row [$block getRows] {
 }
 set taps_removed 0
 foreach inst [$block getInsts] {
-  if { ![string match TAPCELL* [[$inst getMaster] getName]] } {
+  if { ![string match TAPCELL* [[$inst getMaster] getName]] || [in_bay [$inst getBBox] $bay_boxes $dbu] } {
     continue
   }
   foreach box $boxes {
@@ -194,3 +230,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 862 "$moved cells moved out of the tile rows, $rows_removed channel rows and $taps_removed taps removed"
+
+if { $bay_boxes != {} } {
+  source $::env(VOC_ROOT)/flow/top/bays.tcl
+}

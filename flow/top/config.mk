@@ -112,6 +112,18 @@ export DETAIL_PLACEMENT_ARGS        = -max_displacement {200 100}
 # Cells out of the vertical channels, and blockages over them, before the
 # first legalization (flow/top/channels.tcl)
 export PRE_DETAIL_PLACE_TCL         = $(TOP_FLOW)/channels.tcl
+
+# Repeater bays halfway up the channels beside the north tile row, 16 um
+# of rows each, and one repeater for every net that crosses the middle of
+# the row (flow/top/bays.tcl), at most 120 a bay. Sign-off of top run 16
+# found its slew and setup misses on nets between the spine and the north
+# margin only; the south row's crossings are scan ports and tile pins.
+export TOP_BAY_ROWS                 = north
+export TOP_BAY_HEIGHT               = 16.0
+export TOP_BAY_CAPACITY             = 120
+export TOP_BAY_SIDE_CAPACITY        = 40
+export TOP_BAY_DETOUR               = 150
+export TOP_BAY_BUFFER               = BUFx12f_ASAP7_75t_R
 export SKIP_REPORT_METRICS          = 1
 
 # ---------------------------------------------------------------------------

@@ -23,3 +23,16 @@ set_global_routing_layer_adjustment M8 1.0
 # an estimate until extraction.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
+
+# Bay repeaters released
+# flow/top/bays.tcl holds its repeaters (dont_touch) through placement and
+# the tree's repair. Global route's repair_design stops on a net whose only
+# load is a held repeater (RSZ-3006, top run 17), so the hold ends here.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match bay_repeater_* [$inst getName]] && [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+utl::info FLW 874 "$released bay repeaters released before global route"

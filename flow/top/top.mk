@@ -12,9 +12,9 @@ TOP_PLACED_ODB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 # the tile's placed database until its routed one exists
 TILE_ODB    ?= $(TOP_ROOT)/build/flow/tile/results/asap7/voc_tile/base/3_place.odb
 
-# Runs are pinned to four cores so that they repeat.
-TOP_CORES   ?= 4
-TOP_CPUS    ?= 0-3
+# Runs are pinned to eight cores so that they repeat.
+TOP_CORES   ?= 8
+TOP_CPUS    ?= 0-7
 TOP_PIN     := taskset -c $(TOP_CPUS)
 
 # DFFHQx4 has no scan twin, so it joins the platform's list here: the

@@ -119,45 +119,63 @@ module voc_sampler
     step_noise <= step_word[31:26];
   end
 
-  // stage 1: noise index
-  logic            logit_beat;
-  logic [31:0]     noise_word;
-  logic            stage1_valid;
+  // stage 1: the broadcast beat, registered as it arrives
+  //
+  // The sampler stands in the north margin, a tile's height away from the
+  // broadcast register in the spine, and the beat reaches it late in the
+  // cycle. Stage 1 therefore registers the beat's bits with no logic in
+  // front (sign-off of top run 16, setup at SS: all 51 failing endpoints
+  // ran from the broadcast register through the beat decode and the noise
+  // hash into stage 1, -49.1 ps). The decode and the hash are done from
+  // stage 1's registers in stage 2, so that every register that the ports
+  // see changes in the same cycle as before.
+  logic            stage1_rx_valid;
+  logic [6:0]      stage1_route;
+  logic [8:0]      stage1_tag;
   logic [63:0]     stage1_logit;
-  logic [7:0]      stage1_index;
-  logic [7:0][5:0] stage1_noise;
-
-  assign logit_beat = rx_valid
-                    & (rx_tag[KIND_HI:KIND_LO] == KIND_LOGIT)
-                    & (rx_tag[DEST_HI:DEST_LO] == DEST_TOP);
-  assign noise_word = xorshift(xorshift({16'd0, rx_tag[8:1], 4'b0000, rx_tag[9], 3'b000}));
+  logic [5:0]      stage1_step_noise;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage1_valid <= 1'b0;
+      stage1_rx_valid <= 1'b0;
     end else begin
-      stage1_valid <= logit_beat;
+      stage1_rx_valid <= rx_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_logit <= rx_data;
-    stage1_index <= rx_tag[8:1];
-    for (int k = 0; k < 8; k++) begin
-      stage1_noise[k] <= noise_word[31:26] ^ step_noise ^ lane_offset(k);
-    end
+    stage1_route      <= rx_tag[KIND_HI:DEST_LO];
+    stage1_tag        <= rx_tag[9:1];
+    stage1_logit      <= rx_data;
+    stage1_step_noise <= step_noise;
   end
 
-  // stage 2: score
+  // stage 2: beat decode, noise index and score
+  logic                   stage1_logit_beat;
+  logic [31:0]            noise_word;
+  logic [7:0]             stage1_index;
+  logic [7:0][5:0]        stage1_noise;
   logic                   stage2_valid;
   logic [7:0]             stage2_index;
   logic [7:0][8:0]        stage2_score;
+
+  assign stage1_logit_beat = stage1_rx_valid
+                           & (stage1_route[KIND_HI-DEST_LO:KIND_LO-DEST_LO] == KIND_LOGIT)
+                           & (stage1_route[DEST_HI-DEST_LO:0] == DEST_TOP);
+  assign stage1_index = stage1_tag[7:0];
+  assign noise_word   = xorshift(xorshift({16'd0, stage1_tag[7:0], 4'b0000, stage1_tag[8], 3'b000}));
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      stage1_noise[k] = noise_word[31:26] ^ stage1_step_noise ^ lane_offset(k);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage2_valid <= 1'b0;
     end else begin
-      stage2_valid <= stage1_valid;
+      stage2_valid <= stage1_logit_beat;
     end
   end
 
