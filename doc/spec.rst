@@ -484,8 +484,8 @@ After reset tile 0 comes first.
 Each tile reports its output FIFO level (``rb_level``, 0 to 8: the beats
 held in its output FIFO, not counting the transmit register) from a
 register. The top registers the levels again, so the arbiter sees a level
-one cycle old. In the base revision the top records each tile's highest
-level in the ``HWM`` register.
+one cycle old. The top records each tile's highest level in the ``HWM``
+register.
 
 5.4 Revision with level priority
 --------------------------------
@@ -497,6 +497,19 @@ the same rotating priority, and the pointer moves as before. The grant
 still follows the request by one cycle. Nothing else changes: the tile,
 the ``HWM`` register and ``ID`` stay as they are, and the drawn bytes are
 the same in both revisions because the arrival order is free.
+
+The arbiter decides in every cycle from that cycle's requests and the
+levels that the top holds in that cycle. A change of level takes effect in
+the first decision that sees the new registered value, and a grant that
+has been decided is never withdrawn. A granted tile removes the beat from
+its FIFO in the cycle after the decision, and the top holds the lower
+level two cycles after that, so the two decisions that follow a grant do
+not yet see the beat that it removes. A tile that a grant takes from 6
+beats to 5 can therefore still win ahead of the rotating order in the next
+two decisions, and from the third on the lower level decides. In the same
+way, a tile becomes urgent in the second cycle after the one in which the
+beat that brings its FIFO to 6 is written. A tile at level 6 or more that
+does not request is never granted and does not hold back the others.
 
 6. Top units
 ============

@@ -1,0 +1,3 @@
+[
+  "+test=workload +case=uneven +verilator+rand+reset+2"
+]
