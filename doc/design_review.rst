@@ -238,3 +238,69 @@ The findings of the review of the fixed plan are given in the table below.
        other beat it is ignored and sets ``TLAST_ERR`` (spec 6.1).
      - ``test=backtoback`` (``feat_tlast`` on beats 2 and 4, and at the
        end of each utterance).
+
+3. Closure findings
+===================
+
+The findings below came from the sign-off runs of the laid-out levels
+rather than from the plan. Each row gives the run or test that covers it,
+and a finding that is still open is listed in ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR1
+     - The top's floorplan put the sampler, the scheduler and the core
+       registers in the north margin, a tile row away from the broadcast
+       register, with no site on the way: wires of 212 um on M7 in one
+       stage, 51 setup misses (-49.1 ps) and 33 slew misses at SS (top
+       run 16).
+     - serious
+     - The sampler's first stage registers the beat raw, and repeater
+       bays halfway up the channels beside the north row take one
+       repeater for each net that crosses it (implementation 2.5 to 2.7).
+     - Sign-off of top run 17; ``make trace-compare`` for the RTL change.
+   * - CR2
+     - The tile's tree spreads its registers' clocks over 100.5 ps at SS
+       on its own, so the flat spread across tiles and top is 108.3 ps.
+       Registers behind delay buffers that the tree builder put ahead of
+       some clock gates arrive last.
+     - serious
+     - Open: the tile's tree is to be brought within about 75 ps and the
+       top's trunk rebalanced to it (``tb/pending``, clock_skew).
+     - ``make clock-skew`` on the routed pair.
+   * - CR3
+     - Flat hold at SS inside the tiles is +1.0 ps, while the ECO revision
+       freezes the tiles.
+     - lesser
+     - Open: a few picoseconds of hold and setup margin kept inside the
+       tile when it is closed again (``tb/pending``, flat_timing).
+     - ``make flat-timing`` at SS and FF.
+   * - CR4
+     - Mutants survive that one added run or a tile-level testbench
+       would kill (lane-2 scale copy, fetch grant select, operand hit,
+       command decode and others).
+     - lesser
+     - A bench run with the small case, and the tile's own testbench
+       driving legal sequences that the top never makes.
+     - Sign-off mutants at both levels.
+   * - CR5
+     - The top of record was not what ``make signoff`` rebuilds: a repair
+       round outside the flow, runs on changed thread counts.
+     - serious
+     - Both levels pinned to their thread counts in the makefiles, and
+       the top of record made by ``make top`` alone.
+     - Top run 17, made by ``make top`` on eight pinned cores.
+   * - CR6
+     - The SLVT figures came from tile run 7 and top run 4, and the bench
+       took more than its 40 s.
+     - lesser
+     - SLVT share measured again on the runs of record; bench time listed
+       open (``tb/pending``, bench_time).
+     - ``make slvt-share``; ``tb/run_bench.sh``.

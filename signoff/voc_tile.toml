@@ -19,6 +19,30 @@ odb   = "$tile_work/results/asap7/voc_tile/base/6_final.odb"
 gds   = "$tile_work/results/asap7/voc_tile/base/6_final.gds"
 
 # ---------------------------------------------------------------------------
+# Tile testbench
+# ---------------------------------------------------------------------------
+
+# The tile's own bench drives what the top never sends: read requests during
+# context words and layers, reads that wait behind bus writes, and resets
+# followed by a quiet spell. It adds to coverage and mutants; the top's
+# bench stays the level's bench for gate-level runs and power.
+[[extra_bench]]
+top       = "voc_tile_tb"
+files     = ["tb/tile/voc_tile_bus.sv", "tb/tile/voc_tile_model.sv", "tb/tile/voc_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=reset +seed=21 +id=3 +verilator+rand+reset+2",
+  "+test=reset +seed=31 +id=6 +verilator+rand+reset+2",
+  "+test=reads +seed=22 +id=6 +verilator+rand+reset+2",
+  "+test=reads +seed=32 +id=1 +verilator+rand+reset+2",
+  "+test=context +seed=23 +id=7 +verilator+rand+reset+2",
+  "+test=context +seed=24 +id=2 +verilator+rand+reset+2",
+  "+test=layers +seed=25 +id=2 +verilator+rand+reset+2",
+  "+test=layers +seed=26 +id=5 +stall=50 +verilator+rand+reset+2",
+  "+test=layers +seed=27 +id=7 +stall=20 +verilator+rand+reset+2",
+]
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
