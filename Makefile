@@ -172,13 +172,17 @@ endif
 # Function
 # ---------------------------------------------------------------------------
 
-.PHONY: cases bench model-tests function
+.PHONY: cases bench tile-bench model-tests function
 
 cases:
 	python3 -m model.gen_cases
 
 bench:
 	tb/run_bench.sh
+
+# The tile's own bench, the extra bench of signoff/voc_tile.toml
+tile-bench:
+	tb/run_tile_bench.sh
 
 # Unit tests of the reference model
 model-tests:
@@ -380,5 +384,5 @@ signoff:
 .PHONY: ci
 
 ci:
-	scripts/run_ci.sh model-tests four-state four-state-selftest function trace-compare \
+	scripts/run_ci.sh model-tests four-state four-state-selftest function tile-bench trace-compare \
 	  trace-compare-selftest tile-gp early-tile top-early check-floorplan-tile check-floorplan-selftest
