@@ -1,0 +1,71 @@
+.. ===========================================================================
+.. top_route_6.rst  Top run 17: sampler input stage, repeater bays
+.. ===========================================================================
+
+==================================================
+Top run 17: sampler input stage, repeater bays
+==================================================
+
+Top run 17 acts on the setup and slew misses of top run 16
+(``top_route_5.rst``). It runs the whole top flow again from synthesis
+(``make top``, eight threads on cores 0 to 7), on the views and GDS of
+the tile of record (tile run 11 with its two repair rounds).
+
+1. Cause
+========
+
+Every one of run 16's 51 setup misses ran from ``u_bus_centre/centre``
+through 212 um of M7 across tile 0 into the sampler's beat decode and
+noise hash, and the worst ended in one stage of 183 ps::
+
+     1   58.4   15.2   41.2 1020.8 v wire2189/Y (BUFx16f_ASAP7_75t_R)
+     3    7.4   34.5  183.4 1204.2 v wire2188/Y (BUFx16f_ASAP7_75t_SL)
+     ...  seven gates of decode and hash, 287 ps ...
+                         -49.1   slack (VIOLATED)
+
+In sign-off's extraction that wire carries 2,844 ohm and 56 fF, about
+twice the capacitance of the flow's M7 estimate. Over a tile the top
+routes on M7 alone and has no site for a repeater, and of the 441 nets
+that cross a tile row, 82 end in more than 320 ps of slew at SS. The
+sign-off misses of run 16 all lay on nets between the spine and the north
+margin.
+
+2. Changes
+==========
+
+* RTL: the sampler's first stage registers the beat's bits raw, and the
+  decode and hash run from those registers in its second stage. The port
+  trace of every bench run is identical to that of the frozen RTL
+  (``make trace-compare``, five runs).
+* Floorplan: repeater bays of 16 um of rows and taps halfway up the three
+  channels beside the north tile row, and one BUFx12f repeater for each
+  net that crosses the middle of that row (``flow/top/bays.tcl``), in the
+  bay that adds the least horizontal wire.
+
+3. Trials
+=========
+
+Each trial ran from the first legalization through the tree to global
+route; the table gives the bay settings and what global route found.
+
+=====  =========================================  ==========  =================  ================
+Trial  Bays                                       Repeaters   Tree, setup (est.)  Global route
+=====  =========================================  ==========  =================  ================
+1      both rows, 120 a bay                       453         -25.4 ps           25 overflow
+2      both rows, 100 a bay                       453         -271.0 ps          (stopped)
+3      north row, 120 a bay                       313         -30.1 ps           12 to 219 overflow
+4      north row, 120 a bay, 40 a side, 150 um    140         -31.9 ps           no overflow
+=====  =========================================  ==========  =================  ================
+
+The overflow of trials 1 and 3 lay in one gcell column of the spine just
+east of the middle channel, beside the centre, where the OR tree and the
+broadcast already fill the horizontal tracks: 60 of the middle bay's
+nets came from pins east of it. With 100 a bay, nets went to bays 200 um
+away (centre to core registers through the east channel, -271.0 ps).
+Trial 4 lets at most 40 nets reach a bay along the spine from one side,
+and leaves a net over its tile where a bay would add more than 150 um.
+
+Global route's repair stopped once on a net whose only load was a held
+repeater (RSZ-3006); the repeaters are now released before global route.
+After that repair, setup on global-route parasitics was +0.2 ps, with 127
+slew buffers and 195 hold buffers.
