@@ -266,10 +266,14 @@ therefore gets one BUFx12f repeater (``flow/top/bays.tcl``, sourced
 before the first legalization), which drives the pins on the far side
 from the net's driver. The repeater goes to the bay that adds the least
 horizontal wire, among the three channel bays and the west and east
-margins at the same height, with at most 120 repeaters a bay. Nets with
-the most to lose by a detour choose first. With a limit of 100 the
-overflow nets went to bays 200 um away, and the worst setup path on the
-tree's estimates fell from -25.4 to -271.0 ps (top run 17, first trial).
+margins at the same height, with at most 120 repeaters a bay and at most
+40 nets reaching a bay along the spine from one side. A net that a bay
+would lengthen by more than 150 um stays over its tile. Nets with the
+most to lose by a detour choose first. The side limit keeps the spine
+beside the centre, whose horizontal tracks the OR tree and the broadcast
+fill, from overflowing at the mouth of the middle channel (25 gcell edges
+without it). In top run 17, 140 of the 313 nets that cross the north row
+got a repeater; the trials are in the run's record.
 The repeaters are held (dont_touch) once placed, so that repair can
 neither remove nor resize them.
 

@@ -71,3 +71,7 @@ top_route_5 (run 16),inanga_voc,4_cts,-13.5,-63,-1.9,,,
 top_route_5 (run 16),inanga_voc,5_1_grt,,,,0,,
 top_route_5 (run 16),inanga_voc,5_2_route,,,,,0,
 top_route_5 (run 16),inanga_voc,6_final (sign-off),-49.1,-1084,3.8,,0,
+top_route_6 (run 17),inanga_voc,4_cts,-31.9,-653.9,-0.3,,,
+top_route_6 (run 17),inanga_voc,5_1_grt,0.2,,,0,,
+top_route_6 (run 17),inanga_voc,5_2_route,,,,,0,
+top_route_6 (run 17),inanga_voc,6_final (sign-off),-31.5,-121.7,-9.0,,,

@@ -69,3 +69,79 @@ Global route's repair stopped once on a net whose only load was a held
 repeater (RSZ-3006); the repeaters are now released before global route.
 After that repair, setup on global-route parasitics was +0.2 ps, with 127
 slew buffers and 195 hold buffers.
+
+4. Stage times
+==============
+
+The stages ran on eight threads pinned to cores 0 to 7, beside other
+jobs on the remaining cores. The table gives the wall time of each.
+
+=========================================  ==========
+Stage                                      Time
+=========================================  ==========
+synthesis                                  0.4 min
+floorplan                                  1 min
+placement, the bays, placement repair      4 min
+tree and its repair (without reports)      6 min
+global route with its repair               9.4 min
+detailed route (0 violations, 16.1 GB)     93.6 min
+fill, final report, GDS                    11 min
+=========================================  ==========
+
+Detailed route took 46 minutes for its first pass against 29 in run 16,
+with the trace comparison, the function checks and an ECO trial running
+on the other cores.
+
+5. Sign-off
+===========
+
+The whole sign-off with ``--record`` (``build/signoff/top_r17``) ran its
+checks up to power, and was then ended by the machine's out-of-memory
+killer (a 15.4 GB sign-off process, while a CI run and an ECO trial ran
+beside it), so it recorded no verdict and no figures. The checks that it
+judged:
+
+=============  =====================================================
+Check          Result
+=============  =====================================================
+lock, size,    pass
+structure,
+design, equiv,
+placement,
+crossings,
+parasitics
+electrical     15 slew pins over 320 ps at SS (33 in run 16), worst
+               wire1327/A 403.1 ps
+slack          setup -31.5 ps at SS, 6 endpoints, TNS -121.7 ps (run
+               16: -49.1 ps, 51); hold -9.0 ps at SS, one endpoint
+corners,       pass
+bench, grid,
+clocks,
+constrained,
+exceptions,
+sdc, coverage,
+macros,
+gatesim, power
+=============  =====================================================
+
+The worst setup path runs from the frame buffer's ``advance`` register
+through its beat select, the scheduler's source mux in the north margin
+and a bay repeater back to ``u_bus_centre/top_beat``::
+
+     1   42.4   18.9   31.4  912.0 v u_scheduler/wire842/Y (BUFx12f_ASAP7_75t_SL)
+     1   18.0   23.7  100.0 1012.0 v u_scheduler/wire841/Y (BUFx12f_ASAP7_75t_SL)
+     1   15.6   22.9  132.2 1496.7 v bay_repeater_north_25/Y (BUFx12f_ASAP7_75t_R)
+                          -31.5   slack (VIOLATED)
+
+The hold miss is ``scan_in[70]`` to a scan input of ``u_bus_centre/centre``:
+the flow's SDC leaves the scan ports free, so its hold repair did not see
+the port. IR drop, DRC, LVS, routing and levels were run again on their own
+(``--only``, ``build/signoff/top_r17_rest``), see section 6.
+
+Flat, with the tile of record (``make clock-skew flat-timing``): core skew
+115.7 ps at SS (108.3 ps with run 16) and 90.5 ps at FF. The top's own
+registers now spread 76.9 ps: the sampler's tap arrives at 513 ps once
+routed, 7 ps before the earliest tile register, while the flow's estimate
+had the taps in line. Flat timing at SS: setup -31.5 ps and hold -11.7 ps,
+both at the top's endpoints above; at FF setup +224.1 ps and hold +1.1 ps.
+SLVT share (``make slvt-share``): tile 19.55%, top 27.54%, all 19.92%.
