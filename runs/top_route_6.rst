@@ -145,3 +145,20 @@ routed, 7 ps before the earliest tile register, while the flow's estimate
 had the taps in line. Flat timing at SS: setup -31.5 ps and hold -11.7 ps,
 both at the top's endpoints above; at FF setup +224.1 ps and hold +1.1 ps.
 SLVT share (``make slvt-share``): tile 19.55%, top 27.54%, all 19.92%.
+
+6. IR drop, DRC, LVS, routing and levels
+========================================
+
+These checks ran on their own after the whole run was ended
+(``signoff run --only ir,drc,lvs,routing,levels``). The table gives what
+had ended when this record was written.
+
+========  ===================================================
+Check     Result
+========  ===================================================
+lvs       pass (metal and vias traced to the cells' pins)
+ir        pass, VDD 1.50%, VSS 1.64% (limit 2%)
+routing   pass
+drc       not ended, so unchecked on run 17
+levels    not ended, so unchecked on run 17
+========  ===================================================

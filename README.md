@@ -49,9 +49,9 @@ Liberty views, and paths through the SRAMs on their typical-only views
 | Top outline | 2:1, channels at most 10 um | 877.896 x 438.920 um (2.0001:1), channels 9.984 um, spine 9.952 um | top runs 8 to 13 | met |
 | Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; flat, through the tile pins: setup slack 252.6 ps at SS, hold +35.7 ps at SS and +27.6 ps at FF | flat, tile run 11 with two repair rounds and top run 17 | met |
 | SLVT share | at most 32% | tile 19.55%, top 27.54%, 8 tiles and top 19.92% | `make slvt-share` (tile run 11 with two repair rounds, top run 17) | met |
-| Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top: no fault, every signal within M7 (7 passes, 7,283 to 0) | tile run 11 with two repair rounds, top run 16, sign-off | met |
-| IR drop | 1% tile, 2% top a rail | tile: VDD 0.52%, VSS 0.55% at 73.86 mW on the workload (SRAMs from their Liberty views, an estimate); top: VDD 1.50%, VSS 1.64%, each tile at 73.7 mW | tile run 11 with two repair rounds, top run 16, sign-off | met |
-| DRC, LVS | kit deck | tile: DRC passes (76 of 380 windows), LVS passes (metal and vias traced to the cells' pins; the kit has no device deck); top: DRC passes (775 of 3,872 windows), LVS passes | tile run 11 with two repair rounds, top run 16, sign-off | met on the windows drawn |
+| Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top: no fault, every signal within M7 (0 violations after 40 passes) | tile run 11 with two repair rounds, top run 17, sign-off | met |
+| IR drop | 1% tile, 2% top a rail | tile: VDD 0.52%, VSS 0.55% at 73.86 mW on the workload (SRAMs from their Liberty views, an estimate); top: VDD 1.50%, VSS 1.64%, each tile at 73.7 mW | tile run 11 with two repair rounds, top run 17, sign-off (`--only`) | met |
+| DRC, LVS | kit deck | tile: DRC passes (76 of 380 windows), LVS passes (metal and vias traced to the cells' pins; the kit has no device deck); top run 17: LVS passes, DRC not finished (run 16: DRC passed on 775 of 3,872 windows) | tile run 11 with two repair rounds, top runs 16 and 17, sign-off | tile met on the windows drawn; top DRC unchecked on run 17 |
 
 The tile is over its planned size because the function as specified needs
 40 multipliers, 3,200 accumulator flops and about 1,200 SRAM output
@@ -93,7 +93,9 @@ The tile is signed off (SIGNOFF PASS); the top is not.
   power (slack and electrical open, the rest passing), then was ended by
   the machine's out-of-memory killer, so no verdict and no figures were
   recorded. IR drop, DRC, LVS, routing and levels ran again with `--only`
-  (`build/signoff/top_r17_rest`): REST_LINE
+  (`build/signoff/top_r17_rest`): IR drop (VDD 1.50%, VSS 1.64%), LVS
+  and routing pass; DRC and levels had not ended when this commit was
+  made, so they are unchecked on run 17 (both passed on run 16).
 - Flat, both levels routed: core skew 115.7 ps at SS (108.3 ps with run
   16) and 90.5 ps at FF. Each tile spreads 100.5 ps on its own, and the
   sampler's registers now arrive 7 ps before the earliest tile register.
