@@ -180,10 +180,79 @@ tile-early:
 top-signoff:
 	cd $(TOP_ROOT) && signoff run signoff/inanga_voc.toml
 
-# The ECO runs on the routed top, which does not exist yet.
-top-eco top-eco-signoff:
-	@echo "$@: no routed top yet, so the ECO script has nothing to run on" >&2
-	@exit 1
+# ---------------------------------------------------------------------------
+# Functional ECO
+# ---------------------------------------------------------------------------
+
+# The ECO works in a folder of its own on a copy of the base top's routed
+# database, so the base results stay as they are. Its RTL is the patched
+# copy that make eco-rtl writes to ECO_DIR, synthesized with the top's
+# settings (1_2_yosys.v, the ECO's files.synth). The tile's abstract,
+# views and GDS are copied from the base's into TOP_ECO_VIEWS, and the
+# ECO's flow and sign-off read only these copies; top-eco-frozen-tiles
+# compares them with the base's.
+TOP_ECO_WORK    := $(TOP_ROOT)/build/flow/top_eco
+TOP_ECO_RESULTS := $(TOP_ECO_WORK)/results/asap7/inanga_voc/eco
+TOP_ECO_VIEWS   := $(TOP_ECO_WORK)/views
+TOP_ECO_RTL      = $(or $(ECO_DIR),$(TOP_ROOT)/build/eco)/rtl
+TOP_TILE_GDS    := $(TOP_ROOT)/build/flow/tile/results/asap7/voc_tile/base/6_final.gds
+
+# config.mk's file list, taken from the ECO's copy of rtl/
+TOP_ECO_VERILOG = $(TOP_ECO_RTL)/common/voc_pkg.sv \
+  $(patsubst $(TOP_ROOT)/rtl/%,$(TOP_ECO_RTL)/%,$(filter-out %/voc_pkg.sv %/voc_sram_r.sv \
+    %/voc_sram_v.sv %/voc_sram_w.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)))) \
+  $(patsubst rtl/%,$(TOP_ECO_RTL)/%,$(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' $(TOP_ROOT)/rtl/top/files.f))
+
+TOP_ECO_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ECO_WORK) FLOW_VARIANT=eco \
+  VOC_ROOT=$(TOP_ROOT) TOP_VIEWS=$(TOP_ECO_VIEWS) ADDITIONAL_GDS=$(TOP_ECO_VIEWS)/voc_tile.gds \
+  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+TOP_ECO_TILE_FILES := voc_tile.lef voc_tile_slow.lib voc_tile_typical.lib voc_tile_fast.lib
+
+.PHONY: top-eco-synth top-eco-frozen-tiles top-eco-frozen-tiles-selftest
+
+# The ECO's RTL synthesized with the flow's synthesis settings
+top-eco-synth:
+	$(MAKE) --no-print-directory -C $(TOP_ROOT) eco-rtl
+	mkdir -p $(TOP_ECO_VIEWS)
+	cp $(addprefix $(TOP_VIEWS)/,$(TOP_ECO_TILE_FILES)) $(TOP_ECO_VIEWS)/
+	cp $(TOP_TILE_GDS) $(TOP_ECO_VIEWS)/voc_tile.gds
+	$(TOP_ECO_ORFS) VERILOG_FILES="$(TOP_ECO_VERILOG)" do-yosys-canonicalize do-yosys \
+	  > $(TOP_ECO_WORK)/synth.log 2>&1
+
+# The script on the copy (flow/top/eco.tcl), the loop's slack on the flow's
+# extraction before and after (flow/top/eco_loop.tcl), then fill, final
+# report, GDS with the tile's layout merged and the supply joins, as the
+# base top's route step does. The record is in
+# $(TOP_ECO_WORK)/reports/asap7/inanga_voc/eco/5_2_eco.rpt.
+top-eco: top-eco-synth
+	test -f $(TOP_RESULTS)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_base.odb
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  > $(TOP_ECO_WORK)/eco.log 2>&1
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_loop.tcl RUN_LOG_NAME_STEM=5_2_eco_loop_base \
+	  ECO_LOOP_ODB=6_base.odb ECO_LOOP_LABEL=base >> $(TOP_ECO_WORK)/eco.log 2>&1
+	$(TOP_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds >> $(TOP_ECO_WORK)/eco.log 2>&1
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final_pre_connect.odb
+	cd $(TOP_ROOT) && TOP_FINAL_ODB=$(TOP_ECO_RESULTS)/6_final.odb $(TOP_PIN) openroad -no_init -exit \
+	  -threads $(TOP_CORES) flow/top/final_connect.tcl > $(TOP_ECO_WORK)/final_connect.log 2>&1
+	grep FLW-0853 $(TOP_ECO_WORK)/final_connect.log
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_loop.tcl RUN_LOG_NAME_STEM=5_2_eco_loop_final \
+	  ECO_LOOP_ODB=6_final.odb ECO_LOOP_LABEL=ECO >> $(TOP_ECO_WORK)/eco.log 2>&1
+	$(MAKE) --no-print-directory -C $(TOP_ROOT) top-eco-frozen-tiles
+	cat $(TOP_ECO_WORK)/reports/asap7/inanga_voc/eco/5_2_eco.rpt | sed -n '1,14p;/^loop/p'
+
+# The tile's abstract, views and GDS in the ECO revision against the base's
+top-eco-frozen-tiles:
+	cd $(TOP_ROOT) && scripts/eco_frozen_tiles.sh $(TOP_VIEWS) $(TOP_TILE_GDS) $(TOP_ECO_VIEWS) \
+	  $(TOP_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.def
+
+top-eco-frozen-tiles-selftest:
+	cd $(TOP_ROOT) && scripts/eco_frozen_tiles_selftest.sh
+
+top-eco-signoff:
+	cd $(TOP_ROOT) && ECO_DIR=$(or $(ECO_DIR),build/eco) signoff run signoff/inanga_voc_eco.toml
 
 top-clean:
 	rm -rf $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/results
