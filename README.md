@@ -106,8 +106,10 @@ The tile is signed off (SIGNOFF PASS); the top is not.
 - ECO revision: its RTL (`make eco-rtl`) and bench (`make eco-bench`)
   are built and pass, with the level-priority rule checked by a bound
   checker that fails on the base revision; its sign-off function checks
-  pass. The scripted ECO on the routed top is being written and is not
-  in this commit.
+  pass. The scripted ECO on the routed top (`make top-eco`) was tried on
+  a copy of top run 16 only: 119 cells added, none moved, 0 routing
+  violations, frozen and equivalence checks passing; it has not run on
+  the top of record.
 
 Closed: the specification, the reference model, the full RTL, the
 testbenches (top bench five runs, coverage 100% of lines and 99.54% of
@@ -128,7 +130,8 @@ Open, each listed in `tb/pending` with its figure and cause:
 - Core skew 115.7 ps at SS against 100 ps: the tile's own spread of
   100.5 ps (delay buffers that the tree builder put ahead of some clock
   gates) and the top's taps, aligned on estimates, apart once routed.
-- The ECO on the routed top, its sign-off and the hand-off; release 1.0.
+- The ECO on the top of record, its whole sign-off and the hand-off;
+  release 1.0.
 - The bench takes 45.6 s for its five runs, above the 40 s asked for.
 
 `signoff` accepts one list of open items, so `tb/pending` also holds the
