@@ -20,7 +20,18 @@
 # (flow/route_unrouted.tcl) routes them with all else held.
 #
 # route_held returns the number of violations left (-1 when the router
-# stopped on DRT-1231) and leaves the named nets without wires.
+# stopped on DRT-1231) and leaves the named nets without wires. The names
+# of the nets that it routes are added to REPAIR_ROUTED_LIST, where set.
+#
+# The router does not hold a routed net to every rule against a held one:
+# end-of-line keep-out and corner spacing are not checked against special
+# wires. Sign-off's routing check found 62 such markers between rerouted
+# and held nets on the top's repair round (run 17) and 59 on the ECO, where
+# the router had reported none. rule_check (below) therefore runs the
+# router's own rule check (drt::check_drc) over the whole block, with every
+# net a regular net again, in a session of its own, and every net named by
+# a marker that also names a net of REPAIR_ROUTED_LIST loses its wires for
+# the next held routing (flow/route_unrouted.tcl).
 
 proc held_copy { net } {
   set swire [odb::dbSWire_create $net ROUTED]
@@ -90,12 +101,34 @@ proc route_held { label } {
     dict set route_held_nets [$net getName] [list $net [held_copy $net]]
   }
   utl::info FLW 956 "$label: [dict size $route_held_nets] nets held as special wires, $to_route to route"
+  if { [env_var_exists_and_non_empty REPAIR_ROUTED_LIST] } {
+    set out [open $::env(REPAIR_ROUTED_LIST) a]
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] == "NULL" \
+             && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        puts $out [$net getName]
+      }
+    }
+    close $out
+  }
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
   }
   set grt_args $::env(GLOBAL_ROUTE_ARGS)
   if { [env_var_equals ENABLE_RESISTANCE_AWARE 1] } {
     lappend grt_args -resistance_aware
+  }
+  # REPAIR_CRITICAL_PERCENT: the share of the routed nets whose layers the
+  # global router assigns by resistance. With the flow's tenth, taken here
+  # from the few nets being routed, the top's repair round put its bay
+  # repeaters' nets on M3 along the spine (115 um of M3 and 38 um of M2
+  # behind repair_bay_8, 369.8 ps of slew at sign-off, top run 17).
+  if { [env_var_exists_and_non_empty REPAIR_CRITICAL_PERCENT] } {
+    set at [lsearch -exact $grt_args -critical_nets_percentage]
+    if { $at >= 0 } {
+      set grt_args [lreplace $grt_args $at [expr {$at + 1}]]
+    }
+    lappend grt_args -critical_nets_percentage $::env(REPAIR_CRITICAL_PERCENT)
   }
   set drc_file $::env(REPORTS_DIR)/5_route_repair_drc_$label.rpt
   set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
@@ -154,4 +187,83 @@ proc route_held { label } {
   utl::info FLW 953 [format "%s: global and detailed route %.1f min, %d violations, %d nets named by them left without wires" \
     $label [expr {([clock seconds] - $started) / 60.0}] $violations $unrouted]
   return $violations
+}
+
+# rule_check: the router's rule check over the whole block, every net a
+# regular net. Returns the number of markers that name a net of
+# REPAIR_ROUTED_LIST; every regular net that such a marker names loses its
+# wires and joins the list. Markers among nets that this stage did not route
+# are left as the routed database had them (top run 17 has such markers, and
+# sign-off's routing check passed it). The report goes to
+# REPORTS_DIR/5_route_rule_check_LABEL.rpt.
+proc rule_check { label } {
+  set block [ord::get_db_block]
+  if { ![env_var_exists_and_non_empty REPAIR_ROUTED_LIST] || ![file exists $::env(REPAIR_ROUTED_LIST)] } {
+    utl::error FLW 908 "rule_check needs REPAIR_ROUTED_LIST, the nets that the held routing routed"
+  }
+  set routed [dict create]
+  set in [open $::env(REPAIR_ROUTED_LIST)]
+  foreach name [split [read $in] "\n"] {
+    if { $name ne "" } {
+      dict set routed $name 1
+    }
+  }
+  close $in
+  set report $::env(REPORTS_DIR)/5_route_rule_check_$label.rpt
+  file delete $report
+  set started [clock seconds]
+  drt::check_drc -output_file $report -marker_name rule_check_$label
+  if { ![file exists $report] } {
+    utl::error FLW 907 "the rule check wrote no report $report"
+  }
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set markers [regexp -all {violation type:} $text]
+  set named 0
+  set unrouted [dict create]
+  set kinds [dict create]
+  foreach {match kind sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} $text] {
+    set nets {}
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      lappend nets [string map {\\ {}} [string range $source 4 end]]
+    }
+    set ours 0
+    foreach name $nets {
+      if { [dict exists $routed $name] } {
+        set ours 1
+      }
+    }
+    if { !$ours } {
+      continue
+    }
+    incr named
+    dict incr kinds "$kind/[llength $nets]"
+    foreach name $nets {
+      set net [$block findNet $name]
+      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set unrouted $name 1
+    }
+  }
+  if { [regexp -all {srcs:} $text] != $markers } {
+    utl::error FLW 906 "rule check report $report: $markers markers but [regexp -all {srcs:} $text] source lines"
+  }
+  if { [dict size $unrouted] > 0 } {
+    set out [open $::env(REPAIR_ROUTED_LIST) a]
+    foreach name [dict keys $unrouted] {
+      if { ![dict exists $routed $name] } {
+        puts $out $name
+      }
+    }
+    close $out
+  }
+  utl::info FLW 905 [format "%s: rule check %.1f min, %d markers, %d naming a routed net (%s), %d nets lose their wires" \
+    $label [expr {([clock seconds] - $started) / 60.0}] $markers $named \
+    [join [lmap {k v} $kinds {format "%s %d" $k $v}] ", "] [dict size $unrouted]]
+  return $named
 }

@@ -25,7 +25,9 @@
 #  4. puts delay buffers in front of the clock leaves below the taps named
 #     REPAIR_TAP_PREFIX whose registers capture a setup miss (the top);
 #  5. gives each sign-off slew pin behind a wire across a row of tiles a
-#     repeater in a bay of that row (REPAIR_BAY_BUFFER, the top);
+#     repeater in a bay of that row (REPAIR_BAY_BUFFER, the top), and
+#     reroutes the nets of setup paths within the margin and of slew pins
+#     that run far on the lowest layers (REPAIR_LOW_LAYER_UM, the top);
 #  6. repairs slew and capacitance (repair_design, where
 #     REPAIR_SLEW_MARGIN is set), hold, then setup, and
 #     puts a delay buffer in front of each hold endpoint that the repair
@@ -758,6 +760,86 @@ if { [env_var_exists_and_non_empty REPAIR_BAY_BUFFER] } {
 }
 
 # ---------------------------------------------------------------------------
+# 5b. Long wires on the lowest layers along setup misses and at slew pins
+# ---------------------------------------------------------------------------
+
+# Where REPAIR_LOW_LAYER_UM is set (the top), each net of a path that misses
+# setup by less than the margin on sign-off's parasitics, and each net of a
+# sign-off slew pin, that runs more than that many um on REPAIR_LOW_LAYERS
+# (M2 M3 by default) is rerouted. The top's global route assigns layers by
+# resistance only to its worst tenth of nets, and the routed top run 17
+# kept such paths on M2 and M3: the beat path into
+# u_bus_centre/top_beat[17] (sign-off setup -15.6 ps after its first repair
+# round) ran 86 um of M2 after u_scheduler/wire841, 88 um of M2 after
+# u_scheduler/_1693_, and 108 and 94 um of M3 either side of
+# bay_repeater_north_25. The held routing gives every net that it routes a
+# layer by resistance (REPAIR_CRITICAL_PERCENT).
+proc low_layer_um { net layers } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0.0
+  }
+  set length 0
+  set walker [odb::dbWirePathItr]
+  $walker begin $wire
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  while { [$walker getNextPath $path] } {
+    while { [$walker getNextShape $piece] } {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if { ![$shape isVia] && [[$shape getTechLayer] getName] in $layers } {
+        incr length [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  return [to_um $length]
+}
+if { [env_var_exists_and_non_empty REPAIR_LOW_LAYER_UM] } {
+  set low_layers [expr {[env_var_exists_and_non_empty REPAIR_LOW_LAYERS] ? $::env(REPAIR_LOW_LAYERS) : "M2 M3"}]
+  set low_margin [expr {[env_var_exists_and_non_empty REPAIR_SETUP_MARGIN] ? $::env(REPAIR_SETUP_MARGIN) : 5.0}]
+  set low_nets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $low_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} } {
+        dict set low_nets [$net getName] $net
+      }
+    }
+  }
+  set slew_file $::env(REPAIR_SIGNOFF_DIR)/timing/func/SS/max_slew.rpt
+  if { [file exists $slew_file] } {
+    set in [open $slew_file]
+    while { [gets $in line] >= 0 } {
+      if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - pin_name] } {
+        set pin [get_pins -quiet $pin_name]
+        if { $pin != {} } {
+          set net [[sta::sta_to_db_pin $pin] getNet]
+          if { $net != "NULL" && ![$net isSpecial] } {
+            dict set low_nets [$net getName] $net
+          }
+        }
+      }
+    }
+    close $in
+  }
+  set promoted 0
+  dict for {name net} $low_nets {
+    set length [low_layer_um $net $low_layers]
+    if { $length > $::env(REPAIR_LOW_LAYER_UM) } {
+      dict set rewired $name $net
+      utl::info FLW 898 [format "net %s: %.1f um on %s, rerouted" $name $length [join $low_layers /]]
+      incr promoted
+    }
+  }
+  utl::info FLW 897 "[dict size $low_nets] nets on setup paths within the margin and at slew pins, $promoted rerouted for their wires on [join $low_layers /]"
+}
+
+# ---------------------------------------------------------------------------
 # 6. Slew, hold and setup
 # ---------------------------------------------------------------------------
 
@@ -978,12 +1060,25 @@ if { [env_var_equals REPAIR_HOLD_UNTOUCHED 1] } {
   # routed, every other net held as fixed metal (flow/route_held.tcl). A
   # net that a remaining violation names is left without wires for
   # flow/route_unrouted.tcl to route in a fresh session.
+  # The nets that it routes are listed in REPAIR_ROUTED_LIST, started
+  # here, for the rule check of the sessions that follow.
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
   source $::env(REPAIR_ROUTE_HELD)
+  if { [env_var_exists_and_non_empty REPAIR_ROUTED_LIST] } {
+    file delete $::env(REPAIR_ROUTED_LIST)
+  }
   set violations [route_held repair]
   if { $violations != 0 } {
     orfs_write_db $results/$::env(REPAIR_OUT)
     utl::info FLW 950 "wrote $::env(REPAIR_OUT) with the nets named by $violations violations unrouted (-1: DRT-1231)"
+    exit
+  }
+  if { [env_var_exists_and_non_empty REPAIR_ROUTED_LIST] } {
+    if { ![design_is_routed] } {
+      utl::error FLW 984 "nets left unrouted after the repair's detailed routing"
+    }
+    orfs_write_db $results/$::env(REPAIR_OUT)
+    utl::info FLW 957 "wrote $::env(REPAIR_OUT), the rule check next"
     exit
   }
 } else {

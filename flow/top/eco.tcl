@@ -1034,6 +1034,19 @@ if { [llength $unrouted] > 0 } {
 write_db $results/5_2_route.odb
 write_sdc -no_timestamp $results/5_1_grt.sdc
 
+# The nets routed here, for the rule check that follows in sessions of its
+# own (flow/route_unrouted.tcl, REPAIR_ROUTED_LIST): the router does not
+# hold a routed net to end-of-line and corner rules against a held one, and
+# sign-off's routing check found 59 such markers on the ECO of top run 17.
+if { [env_var_exists_and_non_empty REPAIR_ROUTED_LIST] } {
+  set out [open $::env(REPAIR_ROUTED_LIST) w]
+  foreach name [lsort [dict keys $touched]] {
+    puts $out $name
+  }
+  close $out
+  utl::info FLW 899 "[dict size $touched] routed nets listed in $::env(REPAIR_ROUTED_LIST)"
+}
+
 # ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------

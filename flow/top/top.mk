@@ -129,20 +129,26 @@ top-route-dirty:
 top: top-route
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-repair
 
-# Repair round with sign-off's parasitics (flow/route_repair.tcl).
+# Repair rounds with sign-off's parasitics (flow/route_repair.tcl).
 # Sign-off extracts and times the routed top (--only, in
-# build/signoff/top_repair_rc; its verdict is a failure while misses
-# remain, so only its parasitics are required). The round then delays the
+# build/signoff/top_repair_rc_N; its verdict is a failure while misses
+# remain, so only its parasitics are required). A round then delays the
 # register taps that capture setup misses where their launch paths allow
 # (section 4 of the script), puts a repeater in a bay of the tile row for
 # each sign-off slew pin behind a wire across that row, or sizes up a weak
 # driver where the net crosses no bay, or else routes it at twice the
-# width and spacing on M7 and M8 (section 5), repairs hold and setup
-# on those parasitics, reroutes only the nets that it touched, with every
-# other net held as fixed metal (REPAIR_HOLD_UNTOUCHED, as the ECO does), and writes
-# 5_2_route.odb; fill, the final report, the GDS and the supply joins run
-# again. The router's database is kept as 5_2_route_first.odb, and each
-# round starts from it. The general slew repair (repair_design) stays out:
+# width and spacing on M7 and M8 (section 5), reroutes the nets of paths
+# within the setup margin and of slew pins that run over 40 um on M2 and
+# M3 (section 5b), repairs hold and setup on those parasitics, reroutes
+# only the nets that it touched, with every other net held as fixed metal
+# (REPAIR_HOLD_UNTOUCHED, as the ECO does) and a layer chosen by resistance
+# for each (REPAIR_CRITICAL_PERCENT=100), and writes 5_2_route.odb. Further
+# sessions check the rules over the block and reroute what a marker names
+# (flow/route_unrouted.tcl), since the router does not check a routed net
+# against held ones for every rule. Fill, the final report, the GDS and the
+# supply joins then run again. The router's database is kept as
+# 5_2_route_first.odb; the first round starts from it, each later round from
+# the last one's result. The general slew repair (repair_design) stays out:
 # its one run put long wires' buffers over the tiles, legalization moved
 # them into the spine, and setup went to -341.6 ps (top run 15,
 # runs/top_route_4.rst). A delayed leaf's latest register stays at or
@@ -150,31 +156,70 @@ top: top-route
 # arrives at 512.9 ps flat (top run 17), so the flat spread keeps 100 ps.
 TOP_REPAIR_RC := $(TOP_ROOT)/build/signoff/top_repair_rc
 SIGNOFF_CORES ?= $(TOP_CORES)
-TOP_REPAIR_ENV = REPAIR_IN=5_2_route_first.odb REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
+# Rounds: the first starts from the router's database (5_2_route_first.odb),
+# each later one from the last round's (copied to 5_2_route_round_N.odb),
+# each on sign-off's extraction of the last GDS (TOP_REPAIR_RC_N).
+# TOP_REPAIR_TOML names the sign-off configuration whose [files] are the
+# work folder's (signoff/inanga_voc.toml for build/flow/top).
+TOP_REPAIR_ROUNDS ?= 2
+TOP_REPAIR_FIRST  ?= 1
+TOP_REPAIR_TOML   ?= signoff/inanga_voc.toml
+TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
                  REPAIR_SDC=$(TOP_ROOT)/constraints/inanga_voc_flow.sdc \
-                 REPAIR_SIGNOFF_DIR=$(TOP_REPAIR_RC) \
                  REPAIR_CLOCK_SLEW_PS=57 REPAIR_HOLD_MARGIN=5 REPAIR_SETUP_MARGIN=8 \
                  REPAIR_TAP_PREFIX=register_clock_tap_ REPAIR_TAP_LATEST_PS=600 \
                  REPAIR_BAY_BUFFER=BUFx12f_ASAP7_75t_R REPAIR_BAY_DETOUR=150 REPAIR_WIDE_LAYERS=M7:M8 \
+                 REPAIR_LOW_LAYER_UM=40 \
                  REPAIR_HOLD_UNTOUCHED=1 REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/top/layer_rc.tcl \
                  REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/route_layers.tcl \
-                 REPAIR_ROUTE_HELD=$(TOP_ROOT)/flow/route_held.tcl
+                 REPAIR_ROUTE_HELD=$(TOP_ROOT)/flow/route_held.tcl \
+                 REPAIR_ROUTED_LIST=$(TOP_RESULTS)/5_2_route.routed REPAIR_CRITICAL_PERCENT=100
+TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
+# Sessions of held routing and rule check after each round's own
+# (flow/route_unrouted.tcl): each routes what the last one left without
+# wires, or checks the rules over the block and unroutes the nets of each
+# marker that names a net that the round routed. make fails if the check
+# is not clean by the last session.
+TOP_ROUTE_SESSIONS ?= 10
+
+# The sessions alone, on a REPAIR_OUT that a held routing wrote with its
+# REPAIR_ROUTED_LIST (TOP_SESSION_LOG: the log names' stem)
+TOP_SESSION_LOG ?= 5_2_route_sessions
+.PHONY: top-route-sessions
+top-route-sessions:
+	test -s $(TOP_RESULTS)/5_2_route.routed
+	for session in $$(seq 1 $(TOP_ROUTE_SESSIONS)); do \
+	  log=$(TOP_SESSION_LOG)_$$session; \
+	  $(TOP_REPAIR_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_unrouted.tcl \
+	    RUN_LOG_NAME_STEM=$$log >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
+	  grep -q FLW-0989 $(TOP_LOGS)/$$log.log && break; \
+	  grep -qE 'FLW-09(50|57)' $(TOP_LOGS)/$$log.log || exit 1; \
+	done; grep -q FLW-0989 $(TOP_LOGS)/$$log.log
 
 .PHONY: top-repair
 top-repair:
 	test -f $(TOP_RESULTS)/5_2_route_first.odb
-	cd $(TOP_ROOT) && $(TOP_PIN) signoff run signoff/inanga_voc.toml --only parasitics,slack,clocks,electrical \
-	  -j $(SIGNOFF_CORES) --out $(TOP_REPAIR_RC) || test -s $(TOP_REPAIR_RC)/parasitics/SS.spef
-	$(TOP_REPAIR_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_2_route_repair > $(TOP_WORK)/route_repair.log 2>&1
-	log=5_2_route_repair; for session in 2 3 4; do \
-	  grep -q FLW-0950 $(TOP_WORK)/logs/asap7/inanga_voc/base/$$log.log || break; \
-	  log=5_2_route_repair_$$session; \
-	  $(TOP_REPAIR_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_unrouted.tcl \
-	    RUN_LOG_NAME_STEM=$$log >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
-	done; grep -q FLW-0989 $(TOP_WORK)/logs/asap7/inanga_voc/base/$$log.log
-	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds >> $(TOP_WORK)/route_repair.log 2>&1
-	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-final-connect
+	for round in $$(seq $(TOP_REPAIR_FIRST) $(TOP_REPAIR_ROUNDS)); do \
+	  input=5_2_route_first.odb; \
+	  if [ $$round != 1 ]; then input=5_2_route_round_$$round.odb; \
+	    cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/$$input || exit 1; fi; \
+	  rc=$(TOP_REPAIR_RC)_$$round; \
+	  ( cd $(TOP_ROOT) && $(TOP_PIN) signoff run $(TOP_REPAIR_TOML) --only parasitics,slack,clocks,electrical \
+	    -j $(SIGNOFF_CORES) --out $$rc ) > $$rc.log 2>&1 || test -s $$rc/parasitics/SS.spef || exit 1; \
+	  log=5_2_route_repair_r$$round; \
+	  $(TOP_REPAIR_ENV) REPAIR_IN=$$input REPAIR_SIGNOFF_DIR=$$rc $(TOP_ORFS) run \
+	    RUN_SCRIPT=$(TOP_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=$$log \
+	    >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
+	  for session in $$(seq 1 $(TOP_ROUTE_SESSIONS)); do \
+	    grep -q FLW-0989 $(TOP_LOGS)/$$log.log && break; \
+	    grep -qE 'FLW-09(50|57)' $(TOP_LOGS)/$$log.log || exit 1; \
+	    log=5_2_route_repair_r$${round}_$$session; \
+	    $(TOP_REPAIR_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_unrouted.tcl \
+	      RUN_LOG_NAME_STEM=$$log >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
+	  done; grep -q FLW-0989 $(TOP_LOGS)/$$log.log || exit 1; \
+	  $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
+	  $(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-final-connect TOP_WORK=$(TOP_WORK) || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Early sign-off
@@ -258,8 +303,9 @@ top-eco-synth:
 top-eco: top-eco-synth
 	test -f $(TOP_RESULTS)/6_final.odb
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_base.odb
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	$(TOP_ECO_ROUTE_ENV) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  > $(TOP_ECO_WORK)/eco.log 2>&1
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-eco-route-sessions
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_loop.tcl RUN_LOG_NAME_STEM=5_2_eco_loop_base \
 	  ECO_LOOP_ODB=6_base.odb ECO_LOOP_LABEL=base >> $(TOP_ECO_WORK)/eco.log 2>&1
 	$(TOP_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds >> $(TOP_ECO_WORK)/eco.log 2>&1
@@ -271,6 +317,24 @@ top-eco: top-eco-synth
 	  ECO_LOOP_ODB=6_final.odb ECO_LOOP_LABEL=ECO >> $(TOP_ECO_WORK)/eco.log 2>&1
 	$(MAKE) --no-print-directory -C $(TOP_ROOT) top-eco-frozen-tiles
 	cat $(TOP_ECO_WORK)/reports/asap7/inanga_voc/eco/5_2_eco.rpt | sed -n '1,14p;/^loop/p'
+
+# Rule check of the ECO's routing and held routing of what it names, one a
+# session (flow/route_unrouted.tcl), as after the base's repair round
+TOP_ECO_ROUTE_ENV = REPAIR_OUT=5_2_route.odb REPAIR_IN_SDC=5_1_grt.sdc \
+  REPAIR_ROUTE_HELD=$(TOP_ROOT)/flow/route_held.tcl REPAIR_ROUTED_LIST=$(TOP_ECO_RESULTS)/5_2_route.routed \
+  REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/top/layer_rc.tcl REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/route_layers.tcl \
+  REPAIR_CRITICAL_PERCENT=100
+TOP_ECO_LOGS = $(TOP_ECO_WORK)/logs/asap7/inanga_voc/eco
+.PHONY: top-eco-route-sessions
+top-eco-route-sessions:
+	test -s $(TOP_ECO_RESULTS)/5_2_route.routed
+	for session in $$(seq 1 $(TOP_ROUTE_SESSIONS)); do \
+	  log=5_2_eco_route_$$session; \
+	  $(TOP_ECO_ROUTE_ENV) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_unrouted.tcl \
+	    RUN_LOG_NAME_STEM=$$log >> $(TOP_ECO_WORK)/eco.log 2>&1 || exit 1; \
+	  grep -q FLW-0989 $(TOP_ECO_LOGS)/$$log.log && break; \
+	  grep -qE 'FLW-09(50|57)' $(TOP_ECO_LOGS)/$$log.log || exit 1; \
+	done; grep -q FLW-0989 $(TOP_ECO_LOGS)/$$log.log
 
 # The tile's abstract, views and GDS in the ECO revision against the base's
 top-eco-frozen-tiles:
