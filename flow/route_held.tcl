@@ -28,7 +28,7 @@
 # wires. Sign-off's routing check found 62 such markers between rerouted
 # and held nets on the top's repair round (run 17) and 59 on the ECO, where
 # the router had reported none. rule_check (below) therefore runs the
-# router's own rule check (drt::check_drc) over the whole block, with every
+# router's own rule check (drt::check_drc) around those nets, with every
 # net a regular net again, in a session of its own, and every net named by
 # a marker that also names a net of REPAIR_ROUTED_LIST loses its wires for
 # the next held routing (flow/route_unrouted.tcl).
@@ -111,6 +111,29 @@ proc route_held { label } {
     }
     close $out
   }
+  # REPAIR_HELD_SPACING (a layer range such as M2:M7): each net to route
+  # that has no rule of its own is routed at twice the spacing on those
+  # layers, and the rule is taken off again once it is routed. The router
+  # keeps a net's spacing from held metal, but not the end-of-line and
+  # corner rules: on top run 17's first repair round, each rule-check
+  # session and the routing of the nets that it named left 64, then 45,
+  # markers between the rerouted nets and held ones.
+  set spaced {}
+  if { [env_var_exists_and_non_empty REPAIR_HELD_SPACING] } {
+    if { [$block findNonDefaultRule held_spacing] == "NULL" } {
+      create_ndr -name held_spacing -spacing [list $::env(REPAIR_HELD_SPACING) *2]
+    }
+    set rule [$block findNonDefaultRule held_spacing]
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] == "NULL" && [$net getNonDefaultRule] == "NULL" \
+             && [$net getSigType] ni {POWER GROUND} \
+             && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        $net setNonDefaultRule $rule
+        lappend spaced $net
+      }
+    }
+    utl::info FLW 894 "$label: [llength $spaced] nets routed at twice the spacing on $::env(REPAIR_HELD_SPACING)"
+  }
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
   }
@@ -184,12 +207,15 @@ proc route_held { label } {
   foreach pair [dict values $route_held_nets] {
     held_release [lindex $pair 0]
   }
+  foreach net $spaced {
+    $net setNonDefaultRule NULL
+  }
   utl::info FLW 953 [format "%s: global and detailed route %.1f min, %d violations, %d nets named by them left without wires" \
     $label [expr {([clock seconds] - $started) / 60.0}] $violations $unrouted]
   return $violations
 }
 
-# rule_check: the router's rule check over the whole block, every net a
+# rule_check: the router's rule check around the listed nets, every net a
 # regular net. Returns the number of markers that name a net of
 # REPAIR_ROUTED_LIST; every regular net that such a marker names loses its
 # wires and joins the list. Markers among nets that this stage did not route
@@ -209,10 +235,44 @@ proc rule_check { label } {
     }
   }
   close $in
+  # The check covers the box around every wire of the listed nets, 2 um
+  # wider: the router's check of the whole top took 32 GB (7.0 min), and
+  # that of the ECO's nets lies within a small part of it.
+  set x0 1e15
+  set y0 1e15
+  set x1 -1e15
+  set y1 -1e15
+  dict for {name flag} $routed {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getWire] == "NULL" } {
+      continue
+    }
+    set walker [odb::dbWirePathItr]
+    $walker begin [$net getWire]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    while { [$walker getNextPath $path] } {
+      while { [$walker getNextShape $piece] } {
+        set shape [odb::dbWirePathShape_shape_get $piece]
+        set x0 [expr {min($x0, [$shape xMin])}]
+        set y0 [expr {min($y0, [$shape yMin])}]
+        set x1 [expr {max($x1, [$shape xMax])}]
+        set y1 [expr {max($y1, [$shape yMax])}]
+      }
+    }
+  }
+  if { $x1 < $x0 } {
+    utl::error FLW 909 "rule_check: no wire of the [dict size $routed] listed nets"
+  }
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set die [$block getDieArea]
+  set box [list [expr {max([$die xMin], int($x0) - $margin)}] [expr {max([$die yMin], int($y0) - $margin)}] \
+                [expr {min([$die xMax], int($x1) + $margin)}] [expr {min([$die yMax], int($y1) + $margin)}]]
   set report $::env(REPORTS_DIR)/5_route_rule_check_$label.rpt
   file delete $report
   set started [clock seconds]
-  drt::check_drc -output_file $report -marker_name rule_check_$label
+  utl::info FLW 900 "$label: rule check over ([join [lmap v $box {format %.1f [expr {$v / double([$block getDbUnitsPerMicron])}]}] {, }]) um"
+  drt::check_drc -box $box -output_file $report -marker_name rule_check_$label
   if { ![file exists $report] } {
     utl::error FLW 907 "the rule check wrote no report $report"
   }

@@ -10,8 +10,8 @@
 #    is held as fixed metal and only those nets are routed
 #    (flow/route_held.tcl); it writes REPAIR_OUT with FLW-0957 (routed, its
 #    rule check still to come) or FLW-0950 (nets left for another session);
-#  - where every net is routed, the router's rule check runs over the
-#    whole block (rule_check in flow/route_held.tcl); every net named by a
+#  - where every net is routed, the router's rule check runs around the
+#    routed nets (rule_check in flow/route_held.tcl); every net named by a
 #    marker that names a net of REPAIR_ROUTED_LIST loses its wires, and it
 #    writes REPAIR_OUT with FLW-0950, or ends with FLW-0989 when no such
 #    marker is left.

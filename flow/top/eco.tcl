@@ -944,6 +944,27 @@ foreach point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $point
 }
 
+# The touched nets are routed at twice the spacing on REPAIR_HELD_SPACING
+# where set (as in flow/route_held.tcl): the router keeps a net's spacing
+# from held metal but not the end-of-line and corner rules. The rule is
+# taken off once they are routed.
+set spaced {}
+if { [env_var_exists_and_non_empty REPAIR_HELD_SPACING] } {
+  if { [$block findNonDefaultRule held_spacing] == "NULL" } {
+    create_ndr -name held_spacing -spacing [list $::env(REPAIR_HELD_SPACING) *2]
+  }
+  set rule [$block findNonDefaultRule held_spacing]
+  dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getNonDefaultRule] == "NULL" \
+           && [$net getSigType] ni {POWER GROUND} } {
+      $net setNonDefaultRule $rule
+      lappend spaced $net
+    }
+  }
+  utl::info FLW 895 "[llength $spaced] touched nets routed at twice the spacing on $::env(REPAIR_HELD_SPACING)"
+}
+
 set grt_args $::env(GLOBAL_ROUTE_ARGS)
 if { [env_var_equals ENABLE_RESISTANCE_AWARE 1] } {
   lappend grt_args -resistance_aware
@@ -1018,6 +1039,9 @@ for { set round 1 } { $round <= 4 } { incr round } {
 
 foreach pair [dict values $held] {
   release_net [lindex $pair 0]
+}
+foreach net $spaced {
+  $net setNonDefaultRule NULL
 }
 set unrouted {}
 foreach net [$block getNets] {

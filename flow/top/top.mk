@@ -148,7 +148,10 @@ top: top-route
 # against held ones for every rule. Fill, the final report, the GDS and the
 # supply joins then run again. The router's database is kept as
 # 5_2_route_first.odb; the first round starts from it, each later round from
-# the last one's result. The general slew repair (repair_design) stays out:
+# the last one's result. Hold is repaired to 12 ps: on top run 17's first
+# round, repaired to 5 ps on the tile's views, the flat analysis read hold
+# 6 to 7 ps lower on the paths from the tiles' pins (beats -2.0 ps at FF,
+# request to grant -1.2 ps at SS). The general slew repair (repair_design) stays out:
 # its one run put long wires' buffers over the tiles, legalization moved
 # them into the spine, and setup went to -341.6 ps (top run 15,
 # runs/top_route_4.rst). A delayed leaf's latest register stays at or
@@ -166,14 +169,15 @@ TOP_REPAIR_FIRST  ?= 1
 TOP_REPAIR_TOML   ?= signoff/inanga_voc.toml
 TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
                  REPAIR_SDC=$(TOP_ROOT)/constraints/inanga_voc_flow.sdc \
-                 REPAIR_CLOCK_SLEW_PS=57 REPAIR_HOLD_MARGIN=5 REPAIR_SETUP_MARGIN=8 \
+                 REPAIR_CLOCK_SLEW_PS=57 REPAIR_HOLD_MARGIN=12 REPAIR_SETUP_MARGIN=8 \
                  REPAIR_TAP_PREFIX=register_clock_tap_ REPAIR_TAP_LATEST_PS=600 \
                  REPAIR_BAY_BUFFER=BUFx12f_ASAP7_75t_R REPAIR_BAY_DETOUR=150 REPAIR_WIDE_LAYERS=M7:M8 \
                  REPAIR_LOW_LAYER_UM=40 \
                  REPAIR_HOLD_UNTOUCHED=1 REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/top/layer_rc.tcl \
                  REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/route_layers.tcl \
                  REPAIR_ROUTE_HELD=$(TOP_ROOT)/flow/route_held.tcl \
-                 REPAIR_ROUTED_LIST=$(TOP_RESULTS)/5_2_route.routed REPAIR_CRITICAL_PERCENT=100
+                 REPAIR_ROUTED_LIST=$(TOP_RESULTS)/5_2_route.routed REPAIR_CRITICAL_PERCENT=100 \
+                 REPAIR_HELD_SPACING=M2:M7
 TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # Sessions of held routing and rule check after each round's own
 # (flow/route_unrouted.tcl): each routes what the last one left without
@@ -195,6 +199,13 @@ top-route-sessions:
 	  grep -q FLW-0989 $(TOP_LOGS)/$$log.log && break; \
 	  grep -qE 'FLW-09(50|57)' $(TOP_LOGS)/$$log.log || exit 1; \
 	done; grep -q FLW-0989 $(TOP_LOGS)/$$log.log
+
+# Fill, the final report, the GDS and the supply joins after a round whose
+# sessions were run on their own (top-route-sessions)
+.PHONY: top-repair-finish
+top-repair-finish:
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds >> $(TOP_WORK)/route_repair.log 2>&1
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-final-connect
 
 .PHONY: top-repair
 top-repair:
@@ -323,7 +334,7 @@ top-eco: top-eco-synth
 TOP_ECO_ROUTE_ENV = REPAIR_OUT=5_2_route.odb REPAIR_IN_SDC=5_1_grt.sdc \
   REPAIR_ROUTE_HELD=$(TOP_ROOT)/flow/route_held.tcl REPAIR_ROUTED_LIST=$(TOP_ECO_RESULTS)/5_2_route.routed \
   REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/top/layer_rc.tcl REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/route_layers.tcl \
-  REPAIR_CRITICAL_PERCENT=100
+  REPAIR_CRITICAL_PERCENT=100 REPAIR_HELD_SPACING=M2:M7
 TOP_ECO_LOGS = $(TOP_ECO_WORK)/logs/asap7/inanga_voc/eco
 .PHONY: top-eco-route-sessions
 top-eco-route-sessions:
