@@ -285,8 +285,10 @@ proc rule_check { label } {
   set kinds [dict create]
   foreach {match kind sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} $text] {
     set nets {}
+    # the names as the database holds them (drawn\[41\]), as the
+    # report writes them and as REPAIR_ROUTED_LIST lists them
     foreach source [regexp -all -inline {net:\S+} $sources] {
-      lappend nets [string map {\\ {}} [string range $source 4 end]]
+      lappend nets [string range $source 4 end]
     }
     set ours 0
     foreach name $nets {
