@@ -30,8 +30,8 @@
 # the router had reported none. rule_check (below) therefore runs the
 # router's own rule check (drt::check_drc) around those nets, with every
 # net a regular net again, in a session of its own, and every net named by
-# a marker that also names a net of REPAIR_ROUTED_LIST loses its wires for
-# the next held routing (flow/route_unrouted.tcl).
+# a marker that also names a net of REPAIR_ROUTED_LIST, and another net,
+# loses its wires for the next held routing (flow/route_unrouted.tcl).
 
 proc held_copy { net } {
   set swire [odb::dbSWire_create $net ROUTED]
@@ -281,6 +281,7 @@ proc rule_check { label } {
   close $in
   set markers [regexp -all {violation type:} $text]
   set named 0
+  set single 0
   set unrouted [dict create]
   set kinds [dict create]
   foreach {match kind sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} $text] {
@@ -297,6 +298,17 @@ proc rule_check { label } {
       }
     }
     if { !$ours } {
+      continue
+    }
+    # A marker that names one net only (an end-of-line or spacing marker
+    # against the net's own shapes or a cell's pins) is reported and left:
+    # the same check finds 71 such markers in the north margin of top run
+    # 17, whose routing sign-off's check passed, and rerouting such a net
+    # (u_scheduler/_0402_ on run 17's first round) gave the same marker
+    # again.
+    if { [llength [lsort -unique $nets]] < 2 } {
+      dict incr kinds "$kind/1 left"
+      incr single
       continue
     }
     incr named
@@ -324,8 +336,8 @@ proc rule_check { label } {
     }
     close $out
   }
-  utl::info FLW 905 [format "%s: rule check %.1f min, %d markers, %d naming a routed net (%s), %d nets lose their wires" \
-    $label [expr {([clock seconds] - $started) / 60.0}] $markers $named \
+  utl::info FLW 905 [format "%s: rule check %.1f min, %d markers, %d naming a routed net and another, %d a routed net alone (%s), %d nets lose their wires" \
+    $label [expr {([clock seconds] - $started) / 60.0}] $markers $named $single \
     [join [lmap {k v} $kinds {format "%s %d" $k $v}] ", "] [dict size $unrouted]]
   return $named
 }
