@@ -103,13 +103,16 @@ proc route_held { label } {
   utl::info FLW 956 "$label: [dict size $route_held_nets] nets held as special wires, $to_route to route"
   if { [env_var_exists_and_non_empty REPAIR_ROUTED_LIST] } {
     set out [open $::env(REPAIR_ROUTED_LIST) a]
+    set last [open $::env(REPAIR_ROUTED_LIST).last w]
     foreach net [$block getNets] {
       if { ![$net isSpecial] && [$net getWire] == "NULL" \
              && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
         puts $out [$net getName]
+        puts $last [$net getName]
       }
     }
     close $out
+    close $last
   }
   # REPAIR_HELD_SPACING (a layer range such as M2:M7): each net to route
   # that has no rule of its own is routed at twice the spacing on those
@@ -235,14 +238,26 @@ proc rule_check { label } {
     }
   }
   close $in
-  # The check covers the box around every wire of the listed nets, 2 um
-  # wider: the router's check of the whole top took 32 GB (7.0 min), and
-  # that of the ECO's nets lies within a small part of it.
+  # The check covers the box around every wire of the nets routed since
+  # the last check (REPAIR_ROUTED_LIST.last, written by each held routing;
+  # the whole list where it is missing), 2 um wider: only their wires
+  # changed. The router's check of the whole top took 32 GB (7.0 min).
+  set recent $routed
+  if { [file exists $::env(REPAIR_ROUTED_LIST).last] } {
+    set recent [dict create]
+    set in [open $::env(REPAIR_ROUTED_LIST).last]
+    foreach name [split [read $in] "\n"] {
+      if { $name ne "" } {
+        dict set recent $name 1
+      }
+    }
+    close $in
+  }
   set x0 1e15
   set y0 1e15
   set x1 -1e15
   set y1 -1e15
-  dict for {name flag} $routed {
+  dict for {name flag} $recent {
     set net [$block findNet $name]
     if { $net == "NULL" || [$net getWire] == "NULL" } {
       continue
@@ -262,7 +277,7 @@ proc rule_check { label } {
     }
   }
   if { $x1 < $x0 } {
-    utl::error FLW 909 "rule_check: no wire of the [dict size $routed] listed nets"
+    utl::error FLW 909 "rule_check: no wire of the [dict size $recent] nets routed last"
   }
   set margin [expr {2 * [$block getDbUnitsPerMicron]}]
   set die [$block getDieArea]

@@ -1064,10 +1064,13 @@ write_sdc -no_timestamp $results/5_1_grt.sdc
 # sign-off's routing check found 59 such markers on the ECO of top run 17.
 if { [env_var_exists_and_non_empty REPAIR_ROUTED_LIST] } {
   set out [open $::env(REPAIR_ROUTED_LIST) w]
+  set last [open $::env(REPAIR_ROUTED_LIST).last w]
   foreach name [lsort [dict keys $touched]] {
     puts $out $name
+    puts $last $name
   }
   close $out
+  close $last
   utl::info FLW 899 "[dict size $touched] routed nets listed in $::env(REPAIR_ROUTED_LIST)"
 }
 
