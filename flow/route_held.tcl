@@ -299,7 +299,13 @@ proc rule_check { label } {
   set single 0
   set unrouted [dict create]
   set kinds [dict create]
-  foreach {match kind sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} $text] {
+  set halo_boxes {}
+  set entries [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  if { [llength $entries] != 7 * $markers } {
+    utl::error FLW 906 "rule check report $report: $markers markers but [expr {[llength $entries] / 7}] read with their sources and box"
+  }
+  foreach {match kind sources bx0 by0 bx1 by1} $entries {
     set nets {}
     # the names as the database holds them (drawn\[41\]), as the
     # report writes them and as REPAIR_ROUTED_LIST lists them
@@ -328,6 +334,7 @@ proc rule_check { label } {
     }
     incr named
     dict incr kinds "$kind/[llength $nets]"
+    lappend halo_boxes [list $bx0 $by0 $bx1 $by1]
     foreach name $nets {
       set net [$block findNet $name]
       if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
@@ -337,6 +344,54 @@ proc rule_check { label } {
         odb::dbWire_destroy [$net getWire]
       }
       dict set unrouted $name 1
+    }
+  }
+  # REPAIR_MARKER_HALO (um): every net with a wire within that distance of
+  # such a marker loses its wires too, so that the router places the nets
+  # of the spot together, as regular nets. Rerouting only the two nets of
+  # each marker left two to four new corner-spacing markers on M3 in each
+  # of eight sessions among the rx_data wires of the middle channel beside
+  # the spine (top run 17, first round), each pair placed clean against
+  # each other and too close to a held third net.
+  set halo_nets 0
+  if { [env_var_exists_and_non_empty REPAIR_MARKER_HALO] && $halo_boxes != {} } {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$::env(REPAIR_MARKER_HALO) * $dbu}]
+    set grown {}
+    foreach b $halo_boxes {
+      lassign $b bx0 by0 bx1 by1
+      lappend grown [list [expr {$bx0 * $dbu - $reach}] [expr {$by0 * $dbu - $reach}] \
+                          [expr {$bx1 * $dbu + $reach}] [expr {$by1 * $dbu + $reach}]]
+    }
+    foreach net [$block getNets] {
+      if { [$net isSpecial] || [$net getWire] == "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set near 0
+      set walker [odb::dbWirePathItr]
+      $walker begin [$net getWire]
+      set path [odb::dbWirePath]
+      set piece [odb::dbWirePathShape]
+      while { !$near && [$walker getNextPath $path] } {
+        while { [$walker getNextShape $piece] } {
+          set shape [odb::dbWirePathShape_shape_get $piece]
+          foreach g $grown {
+            if { [$shape xMax] >= [lindex $g 0] && [$shape xMin] <= [lindex $g 2] && \
+                 [$shape yMax] >= [lindex $g 1] && [$shape yMin] <= [lindex $g 3] } {
+              set near 1
+              break
+            }
+          }
+          if { $near } {
+            break
+          }
+        }
+      }
+      if { $near } {
+        odb::dbWire_destroy [$net getWire]
+        dict set unrouted [$net getName] 1
+        incr halo_nets
+      }
     }
   }
   if { [regexp -all {srcs:} $text] != $markers } {
@@ -351,8 +406,8 @@ proc rule_check { label } {
     }
     close $out
   }
-  utl::info FLW 905 [format "%s: rule check %.1f min, %d markers, %d naming a routed net and another, %d a routed net alone (%s), %d nets lose their wires" \
+  utl::info FLW 905 [format "%s: rule check %.1f min, %d markers, %d naming a routed net and another, %d a routed net alone (%s), %d nets lose their wires (%d of them within the halo)" \
     $label [expr {([clock seconds] - $started) / 60.0}] $markers $named $single \
-    [join [lmap {k v} $kinds {format "%s %d" $k $v}] ", "] [dict size $unrouted]]
+    [join [lmap {k v} $kinds {format "%s %d" $k $v}] ", "] [dict size $unrouted] $halo_nets]
   return $named
 }
