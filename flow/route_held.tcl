@@ -137,6 +137,28 @@ proc route_held { label } {
     }
     utl::info FLW 894 "$label: [llength $spaced] nets routed at twice the spacing on $::env(REPAIR_HELD_SPACING)"
   }
+  # The spots of earlier rule-check markers (rule_check below) are kept
+  # out of this routing by obstructions on their layers, taken off again
+  # at the end.
+  set keepouts {}
+  if { [env_var_exists_and_non_empty REPAIR_ROUTED_LIST] && [file exists $::env(REPAIR_ROUTED_LIST).keepout] } {
+    set dbu [$block getDbUnitsPerMicron]
+    set in [open $::env(REPAIR_ROUTED_LIST).keepout]
+    foreach line [split [read $in] "\n"] {
+      if { [llength $line] != 5 } {
+        continue
+      }
+      lassign $line layer_name kx0 ky0 kx1 ky1
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      if { $layer == "NULL" } {
+        utl::error FLW 896 "keep-out on unknown layer $layer_name"
+      }
+      lappend keepouts [odb::dbObstruction_create $block $layer [expr {round($kx0 * $dbu)}] [expr {round($ky0 * $dbu)}] \
+                          [expr {round($kx1 * $dbu)}] [expr {round($ky1 * $dbu)}]]
+    }
+    close $in
+    utl::info FLW 888 "$label: [llength $keepouts] rule-check spots kept out"
+  }
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
   }
@@ -212,6 +234,9 @@ proc route_held { label } {
   }
   foreach net $spaced {
     $net setNonDefaultRule NULL
+  }
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
   }
   utl::info FLW 953 [format "%s: global and detailed route %.1f min, %d violations, %d nets named by them left without wires" \
     $label [expr {([clock seconds] - $started) / 60.0}] $violations $unrouted]
@@ -299,13 +324,13 @@ proc rule_check { label } {
   set single 0
   set unrouted [dict create]
   set kinds [dict create]
-  set halo_boxes {}
+  set keepouts {}
   set entries [regexp -all -inline \
-      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
-  if { [llength $entries] != 7 * $markers } {
-    utl::error FLW 906 "rule check report $report: $markers markers but [expr {[llength $entries] / 7}] read with their sources and box"
+      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+  if { [llength $entries] != 8 * $markers } {
+    utl::error FLW 906 "rule check report $report: $markers markers but [expr {[llength $entries] / 8}] read with their sources, box and layer"
   }
-  foreach {match kind sources bx0 by0 bx1 by1} $entries {
+  foreach {match kind sources bx0 by0 bx1 by1 layer} $entries {
     set nets {}
     # the names as the database holds them (drawn\[41\]), as the
     # report writes them and as REPAIR_ROUTED_LIST lists them
@@ -334,10 +359,19 @@ proc rule_check { label } {
     }
     incr named
     dict incr kinds "$kind/[llength $nets]"
-    lappend halo_boxes [list $bx0 $by0 $bx1 $by1]
+    # Only the nets that this stage routed lose their wires; a held
+    # partner keeps its own, and the marker's spot, 40 nm wider, is kept
+    # out of the next routings on its layer (REPAIR_ROUTED_LIST.keepout),
+    # so that the rerouted net cannot come back to it. Rerouting both
+    # nets of each marker left two to four new corner-spacing markers on
+    # M3 a session among the rx_data wires beside the spine (top run 17,
+    # first round, eight sessions), and rerouting every net within 1 um
+    # of the markers as well (307 nets) gave 71 new ones.
+    lappend keepouts [list $layer [expr {$bx0 - 0.04}] [expr {$by0 - 0.04}] [expr {$bx1 + 0.04}] [expr {$by1 + 0.04}]]
     foreach name $nets {
       set net [$block findNet $name]
-      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} \
+             || ![dict exists $routed $name] } {
         continue
       }
       if { [$net getWire] != "NULL" } {
@@ -346,56 +380,15 @@ proc rule_check { label } {
       dict set unrouted $name 1
     }
   }
-  # REPAIR_MARKER_HALO (um): every net with a wire within that distance of
-  # such a marker loses its wires too, so that the router places the nets
-  # of the spot together, as regular nets. Rerouting only the two nets of
-  # each marker left two to four new corner-spacing markers on M3 in each
-  # of eight sessions among the rx_data wires of the middle channel beside
-  # the spine (top run 17, first round), each pair placed clean against
-  # each other and too close to a held third net.
-  set halo_nets 0
-  if { [env_var_exists_and_non_empty REPAIR_MARKER_HALO] && $halo_boxes != {} } {
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {$::env(REPAIR_MARKER_HALO) * $dbu}]
-    set grown {}
-    foreach b $halo_boxes {
-      lassign $b bx0 by0 bx1 by1
-      lappend grown [list [expr {$bx0 * $dbu - $reach}] [expr {$by0 * $dbu - $reach}] \
-                          [expr {$bx1 * $dbu + $reach}] [expr {$by1 * $dbu + $reach}]]
-    }
-    foreach net [$block getNets] {
-      if { [$net isSpecial] || [$net getWire] == "NULL" || [$net getSigType] in {POWER GROUND} } {
-        continue
-      }
-      set near 0
-      set walker [odb::dbWirePathItr]
-      $walker begin [$net getWire]
-      set path [odb::dbWirePath]
-      set piece [odb::dbWirePathShape]
-      while { !$near && [$walker getNextPath $path] } {
-        while { [$walker getNextShape $piece] } {
-          set shape [odb::dbWirePathShape_shape_get $piece]
-          foreach g $grown {
-            if { [$shape xMax] >= [lindex $g 0] && [$shape xMin] <= [lindex $g 2] && \
-                 [$shape yMax] >= [lindex $g 1] && [$shape yMin] <= [lindex $g 3] } {
-              set near 1
-              break
-            }
-          }
-          if { $near } {
-            break
-          }
-        }
-      }
-      if { $near } {
-        odb::dbWire_destroy [$net getWire]
-        dict set unrouted [$net getName] 1
-        incr halo_nets
-      }
-    }
-  }
   if { [regexp -all {srcs:} $text] != $markers } {
     utl::error FLW 906 "rule check report $report: $markers markers but [regexp -all {srcs:} $text] source lines"
+  }
+  if { $keepouts != {} } {
+    set out [open $::env(REPAIR_ROUTED_LIST).keepout a]
+    foreach box $keepouts {
+      puts $out $box
+    }
+    close $out
   }
   if { [dict size $unrouted] > 0 } {
     set out [open $::env(REPAIR_ROUTED_LIST) a]
@@ -406,8 +399,8 @@ proc rule_check { label } {
     }
     close $out
   }
-  utl::info FLW 905 [format "%s: rule check %.1f min, %d markers, %d naming a routed net and another, %d a routed net alone (%s), %d nets lose their wires (%d of them within the halo)" \
+  utl::info FLW 905 [format "%s: rule check %.1f min, %d markers, %d naming a routed net and another, %d a routed net alone (%s), %d routed nets lose their wires, %d keep-out boxes" \
     $label [expr {([clock seconds] - $started) / 60.0}] $markers $named $single \
-    [join [lmap {k v} $kinds {format "%s %d" $k $v}] ", "] [dict size $unrouted] $halo_nets]
+    [join [lmap {k v} $kinds {format "%s %d" $k $v}] ", "] [dict size $unrouted] [llength $keepouts]]
   return $named
 }

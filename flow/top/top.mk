@@ -176,8 +176,7 @@ TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
                  REPAIR_HOLD_UNTOUCHED=1 REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/top/layer_rc.tcl \
                  REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/route_layers.tcl \
                  REPAIR_ROUTE_HELD=$(TOP_ROOT)/flow/route_held.tcl \
-                 REPAIR_ROUTED_LIST=$(TOP_RESULTS)/5_2_route.routed REPAIR_CRITICAL_PERCENT=100 \
-                 REPAIR_MARKER_HALO=1
+                 REPAIR_ROUTED_LIST=$(TOP_RESULTS)/5_2_route.routed REPAIR_CRITICAL_PERCENT=100
 TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # Sessions of held routing and rule check after each round's own
 # (flow/route_unrouted.tcl): each routes what the last one left without
@@ -334,7 +333,7 @@ top-eco: top-eco-synth
 TOP_ECO_ROUTE_ENV = REPAIR_OUT=5_2_route.odb REPAIR_IN_SDC=5_1_grt.sdc \
   REPAIR_ROUTE_HELD=$(TOP_ROOT)/flow/route_held.tcl REPAIR_ROUTED_LIST=$(TOP_ECO_RESULTS)/5_2_route.routed \
   REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/top/layer_rc.tcl REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/route_layers.tcl \
-  REPAIR_CRITICAL_PERCENT=100 REPAIR_MARKER_HALO=1
+  REPAIR_CRITICAL_PERCENT=100
 TOP_ECO_LOGS = $(TOP_ECO_WORK)/logs/asap7/inanga_voc/eco
 .PHONY: top-eco-route-sessions
 top-eco-route-sessions:
