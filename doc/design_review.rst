@@ -314,3 +314,17 @@ and a finding that is still open is listed in ``tb/pending``.
      - SLVT share measured again on the runs of record; bench time listed
        open (``tb/pending``, bench_time).
      - ``make slvt-share``; ``tb/run_bench.sh``.
+   * - CR7
+     - Routing only the touched nets, with every other net held as a
+       special wire, leaves rule markers that the router does not report:
+       it keeps a routed net's spacing from held metal but not the
+       end-of-line and corner rules. Sign-off's routing check found 62
+       markers on the top's repair round and 59 on the ECO.
+     - serious
+     - Sessions of their own after each held routing run the router's
+       rule check around the nets routed since the last check; a marker
+       between a routed net and another sends the routed net back without
+       wires and keeps its spot out of the next routing
+       (``flow/route_unrouted.tcl``, ``flow/route_held.tcl``).
+     - The top's repair round on run 17 (``runs/top_route_8.rst``); sign-off's
+       routing check.

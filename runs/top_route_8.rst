@@ -1,0 +1,78 @@
+.. ===========================================================================
+.. top_route_8.rst  Top run 17: rule check of the held routing, repair rounds
+.. ===========================================================================
+
+====================================================================
+Top run 17: rule check of the held routing, and its repair rounds
+====================================================================
+
+The repair round of top run 17 (``top_route_7.rst``) routes only the nets
+that it touches, every other net held as a special wire, and sign-off's
+routing check then failed with 62 rule markers that the router had not
+reported (59 on the ECO, which routes the same way). This record covers
+the rule check added after the held routing, the changes to the repair
+round, and the runs on run 17's routed database. Flows of commits
+7f42a9c to the last of this record; eight threads on cores 0 to 7 unless
+stated.
+
+1. The router's rule check after a held routing
+================================================
+
+The router keeps a routed net's spacing from held metal, but not the
+end-of-line keep-out and corner-spacing rules. Its own rule check
+(``drt::check_drc``), run in a fresh session with every net regular again,
+finds them: on the repaired top of ``top_route_7.rst`` (``build/flow/top_b``)
+it found 241 markers over the whole top in 7.0 minutes and 32 GB, 68 of
+them between a rerouted net and another (sign-off's routing check: 62).
+The other markers are on run 17's own wiring as well (71 in the north
+margin alone, most naming a single net), and sign-off's routing check
+passed run 17.
+
+``flow/route_unrouted.tcl`` now runs one step a session after each held
+routing: where nets are left without wires it routes them with every other
+net held; where every net is routed it runs the rule check around the nets
+routed since the last check (``REPAIR_ROUTED_LIST.last``). ``make
+top-repair`` and ``make top-eco`` run such sessions until the check is
+clean (FLW-0989), at most 16, and fail otherwise.
+
+What a session does with a marker between a routed net and another was
+settled over these attempts on run 17's first round (``build/flow/top_d``):
+
+=====================================  ===========================================
+Attempt                                Markers between a routed net and another
+=====================================  ===========================================
+both nets rerouted                     64, 45, 20 (sessions of 270, 69 and 37 nets)
+same, at twice the spacing on M2-M7    stopped: the router kept 178 violations on
+                                       21 nets after five passes (0 without)
+both nets rerouted, bus-bit names      20, 12, 5, 2, then 2, 3, 3, 4: new corner
+read right                             markers on M3 among the rx_data wires of
+                                       the middle channel beside the spine
+every net within 1 um rerouted too     307 nets rerouted around 7 markers gave 71
+                                       new ones (1,435 nets named); stopped
+routed net alone rerouted, the spot    see section 3
+kept out (obstruction 40 nm wider)
+=====================================  ===========================================
+
+A first version took the escapes off the nets' names (``drawn\[41\]``), so
+that the bus-bit partner of each marker was never found and the same
+markers came back. A marker that names one net only (end-of-line and
+spacing against the net's own shapes or a cell's pins) is reported and left:
+rerouting such a net gave the same marker again, and run 17 carries such
+markers with its routing check passing.
+
+2. Repair round changes
+=======================
+
+- Layers by resistance for every net that the held routing routes
+  (``REPAIR_CRITICAL_PERCENT=100``; the flow's tenth, taken from the few
+  nets being routed, put the bay repeaters' nets on M3 along the spine).
+- Section 5b (``REPAIR_LOW_LAYER_UM=40``): the nets of paths within the
+  setup margin and of sign-off slew pins that run over 40 um on M2 and M3
+  are rerouted. On run 17: 117 such nets, 31 over 40 um, among them the
+  beat path's nets after u_scheduler/wire841 (102.5 um), u_scheduler/_1693_
+  (99.1 um), wire512 (109.2 um) and bay_repeater_north_25 (100.6 um).
+- Hold repaired to 12 ps (was 5): flat timing of the first round of
+  ``top_route_7.rst`` read hold 6 to 7 ps below the top alone at the
+  tiles' pins (beats -2.0 ps at FF, request to grant -1.2 ps at SS).
+- Rounds: the first from the router's database, each later one from the
+  last round's result, each on sign-off's extraction of the last GDS.
