@@ -367,16 +367,19 @@ proc rule_check { label } {
     # M3 a session among the rx_data wires beside the spine (top run 17,
     # first round, eight sessions), and rerouting every net within 1 um
     # of the markers as well (307 nets) gave 71 new ones.
-    # Not on M1 and M2, where the cells' pins are reached: a spot kept out
-    # on M2 beside the spine left u_bus_centre/net3075 with a spacing
-    # violation against it in three sessions running.
-    if { $layer ni {M1 M2} } {
+    # On M1 and M2, where the cells' pins are reached, no spot is kept out
+    # (a kept-out spot on M2 beside the spine left u_bus_centre/net3075
+    # with a spacing violation against it in three sessions running), and
+    # the held partner is rerouted too: with the partner held, the same
+    # two M2 markers came back at the same spot in three sessions.
+    set both [expr {$layer in {M1 M2}}]
+    if { !$both } {
       lappend keepouts [list $layer [expr {$bx0 - 0.04}] [expr {$by0 - 0.04}] [expr {$bx1 + 0.04}] [expr {$by1 + 0.04}]]
     }
     foreach name $nets {
       set net [$block findNet $name]
       if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} \
-             || ![dict exists $routed $name] } {
+             || (!$both && ![dict exists $routed $name]) } {
         continue
       }
       if { [$net getWire] != "NULL" } {
