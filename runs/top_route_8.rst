@@ -76,3 +76,50 @@ markers with its routing check passing.
   tiles' pins (beats -2.0 ps at FF, request to grant -1.2 ps at SS).
 - Rounds: the first from the router's database, each later one from the
   last round's result, each on sign-off's extraction of the last GDS.
+
+3. The top of record: run 17's first repair round, checked clean
+=================================================================
+
+The repaired top of ``top_route_7.rst`` (``build/flow/top_b``: 22 cells
+added, 244 nets rerouted, setup -15.6 ps and 5 slew pins in sign-off) was
+copied and taken through the sessions (``build/flow/top_c``, now
+``build/flow/top``; eight threads on cores 0 to 7):
+
+==============================  ==============================================
+Session                         Result
+==============================  ==============================================
+rule check, whole top           241 markers, 68 between a rerouted net and
+                                another; 62 nets lose their wires (7.0 min,
+                                32 GB)
+held routing                    62 nets, 0 violations (17.9 min)
+rule check, every routed net    32 markers between a routed net and another;
+                                23 routed nets lose their wires, 32 spots kept
+                                out (3.9 min)
+held routing, 4 sessions        one net kept one violation against a spot
+                                kept out on M2 beside the spine; with no spot
+                                kept out on M1 and M2 it routed clean
+rule check and held routing,    10, 6, 6, 5 and 7 markers (two of them on M2
+5 rounds                        beside the arbiter at the same spot each time
+                                until both nets were rerouted), 2 to 5 nets a
+                                routing (1.6 to 2.2 min), checks 0.2 to 0.3 min
+rule check                      0 markers between a routed net and another;
+                                5 naming one routed net alone, left (FLW-0989)
+fill, report, GDS, joins        11 minutes
+==============================  ==============================================
+
+The sessions before the fix of the names (the first rule check and the
+62-net routing) ran with the escapes taken off: the bus-bit nets of those
+markers were left in place there and caught by the later checks.
+
+This database is the top of record: top run 17, its first repair round
+(commit d04c182: 5 ps hold margin, no section 5b), and the rule-check
+sessions (commits 7f42a9c to 4774f62). It is not what ``make top-repair``
+now builds (two rounds, 12 ps hold margin, section 5b, the sessions from
+the start): ``tb/pending``, top_rebuild.
+
+The first round of the current ``make top-repair`` was also run on run 17
+(``build/flow/top_d``): section 5b rerouted 31 nets for their M2/M3 runs,
+22 cells were added, 270 nets routed (22.2 min); its sessions were where the
+attempts of section 1 were made, and after the 1 um halo had sent 1,435
+nets back to routing it was stopped (2,241 router violations in the first
+pass of that routing). It has no sign-off.

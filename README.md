@@ -9,9 +9,10 @@ identical hardened tiles (`voc_tile`, 13 SRAMs each) placed in a top
 (`inanga_voc`) that holds the result bus, the sampler, the wavefront
 scheduler, the AXI4-Stream feature and PCM ports and an AHB-Lite port.
 
-![Routed top](runs/inanga_voc_run17_layout.png)
+![Routed top](runs/inanga_voc_run17r_layout.png)
 
-The picture is the flow's routing view of the routed top of top run 17:
+The picture is the flow's routing view of the top of record, top run 17
+after its repair round and the rule-check sessions (`runs/top_route_8.rst`):
 eight tiles in two rows of four, the spine between the rows, the top's
 units in the north margin (AHB slave, core registers, scheduler, sampler),
 the frame buffer in the west margin and the PCM unfolder in the east one.
@@ -28,19 +29,21 @@ figures. Each figure names the run that made it (records in `runs/`,
 table in `runs/runs.csv`). Timing is at SS (0.63 V, 100 C) for setup and
 FF for hold, with 5% OCV and the specification's uncertainty. Sign-off
 figures come from `signoff run` on tile run 11 after its repair stage
-and three repair rounds (flows of commit 9d865cd), and on top run 17 (RTL
-and flows of commit 3818020), with parasitics extracted by sign-off; the
+and three repair rounds (flows of commit 9d865cd), and on top run 17 after
+its repair round and rule-check sessions (RTL of commit 3818020, flows of
+commits d04c182 to 4774f62, `runs/top_route_8.rst`), with parasitics
+extracted by sign-off; the
 top's figures through a tile rest on the routed tile's Liberty views,
 and paths through the SRAMs on their typical-only views (estimates).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, tile | 983.04 MHz (1017.25 ps) | setup +16.5 ps at SS; hold +15.6 ps at SS, +5.3 ps at FF | tile run 11 with three repair rounds, sign-off (`--record`) | met |
-| Core clock, top | 983.04 MHz (1017.25 ps) | setup -31.5 ps at SS (6 endpoints, frame buffer through the scheduler's source mux to top_beat); hold -9.0 ps at SS, -4.4 ps at FF at one endpoint (scan_in[70] to a scan input of the centre register) | top run 17, sign-off (`--only`, with the tile's new views); best: top run 17 with its repair round, setup -15.6 ps at 2 endpoints, hold passing (`--only`) | setup missed by 31.5 ps (best 15.6 ps); hold missed by 9.0 ps (best: met) |
-| Core skew, tiles and top | at most 100 ps | 95.0 ps at SS, 70.1 ps at FF (flat, both routed; 115.7 and 90.5 ps with the tile after two rounds); each tile 79.8 ps, the top's own registers 76.9 ps | tile run 11 with three repair rounds, top run 17, `make clock-skew` | met |
-| Flat timing | clean at SS and FF | SS setup -31.5 ps, hold -17.1 ps (scan_in to the centre register); FF setup +228.5 ps, hold -7.3 ps (tile FIFO level and beat pins into the top's registers); inside the tiles SS setup +11.5 ps, hold +28.2 ps, FF hold +5.3 ps | tile run 11 with three repair rounds, top run 17, `make flat-timing` | missed at the top |
+| Core clock, top | 983.04 MHz (1017.25 ps) | setup -12.3 ps at SS (2 endpoints, frame buffer through the scheduler's source mux to top_beat[60]); hold passes at every corner | top run 17 with its repair round and rule-check sessions, sign-off (`--record`) | setup missed by 12.3 ps; hold met |
+| Core skew, tiles and top | at most 100 ps | 98.1 ps at SS, 72.6 ps at FF (flat, both routed; 95.0 and 70.1 ps on top run 17 before its repair round); each tile 79.8 ps at SS, the top's own registers 75.3 ps | tile run 11 with three repair rounds, top of record, `make clock-skew` | met |
+| Flat timing | clean at SS and FF | SS setup -12.3 ps (top_beat[60]), hold -2.2 ps (request to grant, arbiter first_mask[1]); FF setup +227.4 ps, hold -4.8 ps (tile beat pins into the centre register); inside the tiles FF hold +5.3 ps | tile run 11 with three repair rounds, top of record, `make flat-timing` | missed at the top |
 | Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 51.8 ps worst; top: passes | tile run 11 with three repair rounds, top run 17, sign-off | met |
-| Signal slew | at most 320 ps (sign-off) | tile: passes; top: 15 pins over at SS, worst 403.1 ps; best: 5 pins, worst 406.6 ps (top run 17 with its repair round, `--only`) | tile run 11 with three repair rounds, top run 17, sign-off | top missed |
+| Signal slew | at most 320 ps (sign-off) | tile: passes; top: 5 pins over at SS, worst 406.6 ps (15 on run 17 before its repair round) | tile run 11 with three repair rounds, top of record, sign-off | top missed |
 | Port registers | within sign-off's window of the mean | tile: all within (port skew 23.6 ps); top: all within | tile run 11 with three repair rounds, top run 17, sign-off | met |
 | Step length, every weight word in use | at most 12,000 cycles | 10,102 cycles (`FIGURE step_cycles`) | testbench run `test=workload` | met in simulation |
 | Coverage | 90% of lines and branches | top 100% of lines, 99.54% of branches; tile with its own bench 673 of 673 lines, 319 of 319 branches | bench, sign-off coverage | met |
@@ -50,7 +53,7 @@ and paths through the SRAMs on their typical-only views (estimates).
 | Top outline | 2:1, channels at most 10 um | 877.896 x 438.920 um (2.0001:1), channels 9.984 um, spine 9.952 um | top runs 8 to 13 | met |
 | Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; flat, through the tile pins: setup slack 296.0 ps at SS, hold -1.6 ps at SS and +1.1 ps at FF | flat, tile run 11 with three repair rounds and top run 17 | setup met; flat hold missed at SS |
 | SLVT share | at most 32% | tile 19.55%, top 27.54%, 8 tiles and top 19.92% | `make slvt-share` (tile run 11 with two repair rounds, top run 17) | met |
-| Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top: no fault, every signal within M7 | tile run 11 with three repair rounds, top run 17, sign-off | met |
+| Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top of record: every signal within M7, the router's rule check clean on every rerouted net; sign-off's routing check ended by the out-of-memory killer in the whole run (run 17 itself passed it) | tile run 11 with three repair rounds, top of record, sign-off | tile met; top unchecked in sign-off |
 | IR drop | 1% tile, 2% top a rail | tile: 0.55% on the worst rail at 73.83 mW on the workload (SRAMs from their Liberty views, an estimate); top: VDD 1.50%, VSS 1.64%, each tile at 73.7 mW | tile run 11 with three repair rounds, top run 17, sign-off | met |
 | DRC, LVS | kit deck | tile: DRC and LVS pass (metal and vias traced to the cells' pins; the kit has no device deck); top run 17: LVS passes, DRC not finished (run 16: DRC passed on 775 of 3,872 windows) | tile run 11 with three repair rounds, top runs 16 and 17, sign-off | tile met; top DRC unchecked on run 17 |
 
@@ -64,9 +67,11 @@ cycles, above the 12,000-cycle goal.
 ## State
 
 Figures in this section come from the runs named and their records
-(`runs/tile_route_5.rst`, `runs/top_route_6.rst`, `runs/top_route_7.rst`):
+(`runs/tile_route_5.rst`, `runs/top_route_6.rst` to `runs/top_route_8.rst`):
 tile run 11 with its repair stage and three repair rounds (flows of
-commit 9d865cd), and top run 17 (RTL and flows of commit 3818020). RTL
+commit 9d865cd), and top run 17 (RTL and flows of commit 3818020) with
+its repair round (commit d04c182) and rule-check sessions (commits
+7f42a9c to 4774f62). RTL
 freeze: the RTL of commit 0eadb68 is frozen; the one change since, the
 sampler's first stage, keeps the port trace of every bench run identical
 to it (`make trace-compare`). The tile outline is 192.240 x 189.000 um
@@ -85,35 +90,39 @@ The tile is signed off (SIGNOFF PASS); the top is not.
   +16.5 ps at SS, hold +5.3 ps at FF, clock skew 74.1 ps (93.6 ps before
   the round), clock slew 51.8 ps worst at TT, IR drop 0.55% at 73.83 mW,
   DRC and LVS passing. Its views were written again (`make top-views`).
-- Top of record: top run 17 (`make top` before its repair round joined
-  it). Sign-off with the tile's new views (`--only`, the top's slack,
-  clocks and electrical checks): setup -31.5 ps at SS (six endpoints),
-  hold -9.0 ps at one scan input, 15 slew pins over 320 ps. Its last whole
-  sign-off was ended by the out-of-memory killer after power, so DRC and
-  levels are unchecked on run 17.
-- Flat, both levels routed, with the tile after its third round: core
-  skew 95.0 ps at SS and 70.1 ps at FF (`make clock-skew`, from 115.7 and
-  90.5 ps), and `make flat-selftest` now catches every planted fault.
-  Flat timing: SS setup -31.5 ps and hold -17.1 ps, FF hold -7.3 ps, all
-  at the top's registers (the scan input, and the tile's FIFO level and
-  beat pins, whose launching registers lost their delay buffer in the
-  tile's third round; the top was placed and routed on the tile's
-  earlier views).
-- Top repair round (`make top-repair`, now part of `make top`): on run
-  17 with sign-off's parasitics it puts a bay repeater on 13 of the 15
-  slew pins, sizes up one driver and widens the one net with no bay,
-  repairs hold (9 buffers) and setup (5 cells resized, 7 pin swaps), 22
-  cells added, 244 nets rerouted. It routes only those nets, with every
-  other net held as fixed metal, one detailed route a session: 18.1
-  minutes, then 1.4 minutes for the two nets that the first session left,
-  0 violations (rerouting with every other wire in place had run 2 h
-  20 min and was started over twice by pins without access point).
-  Sign-off of the result (`--only`, on a copy of the work folder): setup
-  -15.6 ps at 2 endpoints (from -31.5 ps at 6), hold passing, 5 slew pins
-  (from 15), clocks and LVS passing, but the routing check fails with 62
-  rule markers between rerouted and held nets, which the router, seeing
-  the held nets as special wires, did not report. It is the best timing
-  figure for the top, not the top of record.
+- Top of record: top run 17 with its repair round (`runs/top_route_7.rst`)
+  and the rule-check sessions that followed (`runs/top_route_8.rst`,
+  `build/flow/top`). The repair round routes only the nets that it
+  touches, every other net held as a special wire; the router does not
+  hold them to the end-of-line and corner rules against held metal, and
+  sign-off's routing check had found 62 markers there. The router's own
+  rule check, in sessions of its own around the nets routed since the
+  last one, sent 62, then 23 and a few more nets back to routing, with
+  the spots of the markers kept out on M3 and above, until no marker
+  named a rerouted net and another (about 75 minutes in all). Whole
+  sign-off with `--record` (`build/signoff/inanga_voc`): setup -12.3 ps
+  at SS at 2 endpoints (the beat path into top_beat[60]), hold passing,
+  5 slew pins over 320 ps (worst 406.6 ps), clocks, LVS, IR drop, power,
+  bench, gatesim, mutants and equivalence passing; its routing check
+  was ended by the out-of-memory killer while the ECO ran beside it
+  (error, unchecked).
+- Flat, both levels routed, the tile after its third round and the top
+  of record: core skew 98.1 ps at SS and 72.6 ps at FF (`make
+  clock-skew`; 95.0 and 70.1 ps on run 17 before its repair round), and `make
+  flat-selftest` catches every planted fault (on run 17). Flat timing:
+  SS setup -12.3 ps (the beat path) and hold -2.2 ps (request to grant,
+  at the arbiter's first_mask[1]); FF hold -4.8 ps (the tiles' beat pins
+  into the centre register); inside the tiles FF hold +5.3 ps. The
+  repair round held the top alone to 5 ps of hold, which reads 6 to 7 ps
+  less flat at the tiles' pins; `make top-repair` now repairs to 12 ps.
+- Top repair round (`make top-repair`, part of `make top`): now two
+  rounds, hold repaired to 12 ps (flat hold through the tiles' pins read
+  6 to 7 ps below the top alone), a section that reroutes the nets of
+  near-failing paths and slew pins that run over 40 um on M2 and M3 (31
+  nets on run 17, the beat path's among them), every routed net given
+  its layer by resistance, and the rule-check sessions. Its first round
+  on run 17 (`build/flow/top_d`) served to settle how the sessions treat
+  a marker and has no sign-off; the top of record was not made by it.
 - ECO revision: the scripted ECO (`make top-eco`) on top run 17: 133
   cells added, 25 spare gates used, 0 moved, 0 resized, 284 nets
   rerouted with 0 routing violations in 10.3 minutes; request-to-grant
@@ -142,22 +151,27 @@ plants a fault).
 
 Open, each listed in `tb/pending` with its figure and cause:
 
-- Top setup and slew: -31.5 ps and 15 pins on run 17; -15.6 ps and 5
-  pins after its repair round (nets above tile 2 whose bay is 60 to 70 um
-  aside). Next: a second round with the wide rule in place of far bays
-  and a larger setup margin on the beat path, then the whole sign-off.
-- Flat hold at the top's registers fed by the tile's FIFO level and beat
-  pins (-10.8 ps at SS, -7.3 ps at FF): the top needs its hold repair
-  against the tile's new timing, judged flat.
-- The top of record and the tile of record are not yet what `make
-  signoff` rebuilds from a clean checkout: the top was built on the
-  tile's views before its third round, and its repair round is not in
-  it.
-- Routing rule markers left by the held routing that the ECO and the
-  top's repair round share (59 and 62 in sign-off's routing check).
-- The ECO's whole sign-off on a closed base, the hand-off
-  (`make handoff`, written, not yet run on signed-off levels) and
-  release 1.0.
+- Top setup and slew: -12.3 ps at 2 endpoints and 5 slew pins on the top
+  of record (-31.5 ps and 15 pins on run 17 before its repair round).
+  The beat path and the slew pins are long wires between the spine and
+  the north margin, several of them on M2 and M3 (86 to 109 um on the
+  beat path); `make top-repair` now reroutes such nets by resistance,
+  but no sign-off of it exists yet. Three attempts made (sampler raw
+  stage and bays, the repair round on run 16, the repair round on run
+  17).
+- Flat hold at the tiles' pins: -2.2 ps at SS, -4.8 ps at FF.
+- The top's routing in sign-off: the whole run's routing check was
+  ended by the out-of-memory killer; the router's own rule check is
+  clean on every rerouted net. DRC and levels: see the record of the
+  run (`runs/top_route_8.rst`).
+- The top of record and the tile of record are not exactly what `make
+  signoff` rebuilds from a clean checkout: the top's repair round ran
+  with the settings of commit d04c182 and its sessions under successive
+  versions of the rule check, where `make top-repair` now runs two
+  rounds with the later settings; no `make signoff` from a clean
+  checkout has been run.
+- The ECO on the top of record, its sign-off, the hand-off (`make
+  handoff`, written, not yet run on signed-off levels) and release 1.0.
 - The bench takes 45.6 s for its five runs, above the 40 s asked for.
 
 `signoff` accepts one list of open items, so `tb/pending` also holds the
@@ -198,7 +212,8 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make trace-compare` | port trace of every bench run on `rtl/` against the RTL frozen at 0eadb68, cycle by cycle (`-selftest` delays `pcm_tvalid` a cycle) |
 | `make eco-rtl`, `make eco-bench` | the ECO revision's RTL as a patched copy of `rtl/`, and its bench with the level-priority checker |
 | `make tile-place`, `make tile` | the tile through placement, or to GDS with the repair stage on the routed database |
-| `make tile-repair`, `make top-repair` | repair rounds on sign-off's parasitics of the routed level: three on the tile, the last with the skew step (the tile of record, in `make signoff`), one on the top (in `make top` and `make signoff`; not in the top of record) |
+| `make tile-repair`, `make top-repair` | repair rounds on sign-off's parasitics of the routed level: three on the tile, the last with the skew step (the tile of record, in `make signoff`), two on the top, each with held routing and rule-check sessions (in `make top` and `make signoff`) |
+| `make top-route-sessions`, `make top-repair-finish` | the held routing and rule-check sessions alone on a work folder, and its fill, GDS and supply joins |
 | `make top-views TILE_ODB=...` | the tile's LEF and one Liberty view a corner, each in a session of its own |
 | `make top-place`, `make top-cts`, `make top` | the top through placement, its tree, or to GDS within M7 (`TILE_ODB` names the routed tile for its views) |
 | `make top-grt-probe`, `make top-final-connect` | the congestion of the tree's database; spare supply pins joined on the routed top |
