@@ -53,7 +53,7 @@ and the tile GDS to the base's by SHA-256.
 
 From a clean checkout, with the tools that the README lists::
 
-  make signoff     # tile (three repair rounds), top with its repair round,
+  make signoff     # tile (three repair rounds), top with two repair rounds,
                    # the ECO, sign-off of each, the project's own checks
   make handoff handoff-manifest
 

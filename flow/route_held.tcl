@@ -103,7 +103,7 @@ proc route_held { label } {
   utl::info FLW 956 "$label: [dict size $route_held_nets] nets held as special wires, $to_route to route"
   if { [env_var_exists_and_non_empty REPAIR_ROUTED_LIST] } {
     set out [open $::env(REPAIR_ROUTED_LIST) a]
-    set last [open $::env(REPAIR_ROUTED_LIST).last w]
+    set last [open $::env(REPAIR_ROUTED_LIST).last a]
     foreach net [$block getNets] {
       if { ![$net isSpecial] && [$net getWire] == "NULL" \
              && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
@@ -264,9 +264,11 @@ proc rule_check { label } {
   }
   close $in
   # The check covers the box around every wire of the nets routed since
-  # the last check (REPAIR_ROUTED_LIST.last, written by each held routing;
-  # the whole list where it is missing), 2 um wider: only their wires
-  # changed. The router's check of the whole top took 32 GB (7.0 min).
+  # the last check (REPAIR_ROUTED_LIST.last, to which each held routing
+  # adds, and which the check empties; the whole list where it is
+  # missing), 2 um wider: only their wires changed. The router's check of
+  # the whole top took 32 GB (7.0 min). (Overwritten by each routing, the
+  # file once named only the last of five routings in a row.)
   set recent $routed
   if { [file exists $::env(REPAIR_ROUTED_LIST).last] } {
     set recent [dict create]
@@ -319,6 +321,7 @@ proc rule_check { label } {
   set in [open $report]
   set text [read $in]
   close $in
+  close [open $::env(REPAIR_ROUTED_LIST).last w]
   set markers [regexp -all {violation type:} $text]
   set named 0
   set single 0
