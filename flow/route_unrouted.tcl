@@ -12,7 +12,8 @@
 #    rule check still to come) or FLW-0950 (nets left for another session);
 #  - where every net is routed, the router's rule check runs around the
 #    routed nets (rule_check in flow/route_held.tcl); every net named by a
-#    marker that names a net of REPAIR_ROUTED_LIST loses its wires, and it
+#    marker that names a net of REPAIR_ROUTED_LIST loses its wires (a
+#    clean check is repeated around every listed net), and it
 #    writes REPAIR_OUT with FLW-0950, or ends with FLW-0989 when no such
 #    marker is left.
 # The router runs once a session: a second detailed route in one session
@@ -49,6 +50,12 @@ if { $unrouted > 0 } {
   exit
 }
 set named [rule_check $::env(RUN_LOG_NAME_STEM)]
+# Clean around the nets routed last: once more around every net that the
+# stage routed, before the result counts as clean.
+if { $named == 0 } {
+  file delete $::env(REPAIR_ROUTED_LIST).last
+  set named [rule_check $::env(RUN_LOG_NAME_STEM)_all]
+}
 if { $named != 0 } {
   orfs_write_db $results/$::env(REPAIR_OUT)
   utl::info FLW 950 "wrote $::env(REPAIR_OUT) with the nets named by $named rule-check markers unrouted"
