@@ -123,3 +123,48 @@ The first round of the current ``make top-repair`` was also run on run 17
 attempts of section 1 were made, and after the 1 um halo had sent 1,435
 nets back to routing it was stopped (2,241 router violations in the first
 pass of that routing). It has no sign-off.
+
+One flaw of the sessions as they ran here: the list of nets routed since
+the last check was written anew by each routing, so after the five
+routings in a row (the net held up by the M2 spot) the next check covered
+only the last one's net, and 22 nets of the first of them were not
+checked by the router's check. Sign-off's routing check below passes all
+the same. The list now accumulates until a check empties it, and a clean
+check is repeated around every net of the stage (commits f214b4a,
+4ead775).
+
+4. Sign-off of the top of record
+================================
+
+``signoff run signoff/inanga_voc.toml --record`` (``build/signoff/inanga_voc``,
+eight cores 0 to 7, beside the ECO's flow on cores 8 to 13):
+
+====================  ===============================  ===============================
+Check                 Top run 17 (``top_route_6.rst``)  Top of record
+====================  ===============================  ===============================
+setup, SS             -31.5 ps, 6 endpoints            -12.3 ps, 2 endpoints (frame
+                                                       buffer to top_beat[60])
+hold                  -9.0 ps SS, -4.4 ps FF           pass
+slew pins over 320    15, worst 403.1 ps               5, worst 406.6 ps
+routing               pass                             the whole run's check ended by
+                                                       the out-of-memory killer (-9);
+                                                       run again on its own
+                                                       (``--only routing``,
+                                                       ``build/signoff/inanga_voc_routing``,
+                                                       25.6 min): pass
+clocks, LVS, IR       pass                             pass
+power, equivalence,   pass                             pass
+bench, gatesim,
+mutants, rtl
+====================  ===============================  ===============================
+
+The five slew pins: u_core_registers/wire2849/A 406.6 ps, wire3001/A
+401.2 ps, u_core_registers/wire2574/A 366.3 ps, repair_bay_2/A 355.7 ps,
+bay_repeater_north_134/A 326.3 ps.
+
+Flat, with the tile of record (``make flat-timing``, ``make clock-skew``):
+SS setup -12.3 ps, hold -2.2 ps (request to grant, at
+u_bus_centre/u_arbiter/first_mask[1]/D); FF setup +227.4 ps, hold -4.8 ps
+(the tiles' beat pins into u_bus_centre/centre[84]/D); inside the tiles
+FF hold +5.3 ps. Core skew 98.1 ps at SS and 72.6 ps at FF (tiles 79.8 ps
+each at SS, the top's own registers 75.3 ps).

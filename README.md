@@ -53,7 +53,7 @@ and paths through the SRAMs on their typical-only views (estimates).
 | Top outline | 2:1, channels at most 10 um | 877.896 x 438.920 um (2.0001:1), channels 9.984 um, spine 9.952 um | top runs 8 to 13 | met |
 | Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; flat, through the tile pins: setup slack 296.0 ps at SS, hold -1.6 ps at SS and +1.1 ps at FF | flat, tile run 11 with three repair rounds and top run 17 | setup met; flat hold missed at SS |
 | SLVT share | at most 32% | tile 19.55%, top 27.54%, 8 tiles and top 19.92% | `make slvt-share` (tile run 11 with two repair rounds, top run 17) | met |
-| Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top of record: every signal within M7, the router's rule check clean on every rerouted net; sign-off's routing check ended by the out-of-memory killer in the whole run (run 17 itself passed it) | tile run 11 with three repair rounds, top of record, sign-off | tile met; top unchecked in sign-off |
+| Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top of record: no fault, every signal within M7 (sign-off's routing check on its own, `--only`, after the whole run's was ended by the out-of-memory killer) | tile run 11 with three repair rounds, top of record, sign-off | met |
 | IR drop | 1% tile, 2% top a rail | tile: 0.55% on the worst rail at 73.83 mW on the workload (SRAMs from their Liberty views, an estimate); top: VDD 1.50%, VSS 1.64%, each tile at 73.7 mW | tile run 11 with three repair rounds, top run 17, sign-off | met |
 | DRC, LVS | kit deck | tile: DRC and LVS pass (metal and vias traced to the cells' pins; the kit has no device deck); top run 17: LVS passes, DRC not finished (run 16: DRC passed on 775 of 3,872 windows) | tile run 11 with three repair rounds, top runs 16 and 17, sign-off | tile met; top DRC unchecked on run 17 |
 
@@ -104,8 +104,10 @@ The tile is signed off (SIGNOFF PASS); the top is not.
   at SS at 2 endpoints (the beat path into top_beat[60]), hold passing,
   5 slew pins over 320 ps (worst 406.6 ps), clocks, LVS, IR drop, power,
   bench, gatesim, mutants and equivalence passing; its routing check
-  was ended by the out-of-memory killer while the ECO ran beside it
-  (error, unchecked).
+  was ended by the out-of-memory killer while the ECO ran beside it,
+  and passed when run again on its own (`--only routing`,
+  `build/signoff/inanga_voc_routing`, 25.6 min): the 62 markers of the
+  repair round are gone.
 - Flat, both levels routed, the tile after its third round and the top
   of record: core skew 98.1 ps at SS and 72.6 ps at FF (`make
   clock-skew`; 95.0 and 70.1 ps on run 17 before its repair round), and `make
@@ -160,10 +162,8 @@ Open, each listed in `tb/pending` with its figure and cause:
   stage and bays, the repair round on run 16, the repair round on run
   17).
 - Flat hold at the tiles' pins: -2.2 ps at SS, -4.8 ps at FF.
-- The top's routing in sign-off: the whole run's routing check was
-  ended by the out-of-memory killer; the router's own rule check is
-  clean on every rerouted net. DRC and levels: see the record of the
-  run (`runs/top_route_8.rst`).
+- DRC and levels of the top of record: see the record of the run
+  (`runs/top_route_8.rst`).
 - The top of record and the tile of record are not exactly what `make
   signoff` rebuilds from a clean checkout: the top's repair round ran
   with the settings of commit d04c182 and its sessions under successive
