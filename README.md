@@ -125,19 +125,17 @@ The tile is signed off (SIGNOFF PASS); the top is not.
   its layer by resistance, and the rule-check sessions. Its first round
   on run 17 (`build/flow/top_d`) served to settle how the sessions treat
   a marker and has no sign-off; the top of record was not made by it.
-- ECO revision: the scripted ECO (`make top-eco`) on top run 17: 133
-  cells added, 25 spare gates used, 0 moved, 0 resized, 284 nets
-  rerouted with 0 routing violations in 10.3 minutes; request-to-grant
-  loop setup 326.3 ps before and 217.0 ps after on the flow's
-  extraction; tile views and GDS hash-identical to the base's. Whole
-  sign-off with `--record` (`build/signoff/inanga_voc_eco`): frozen,
-  equivalence with the ECO's RTL, bench, coverage, power, IR drop, LVS and
-  gatesim, mutants and rtl pass; slack and electrical fail with the
-  base's own misses (setup -31.4 ps, hold -9.4 ps at the scan input, 15
-  slew pins), and routing fails with 59 rule markers between the ECO's
-  rerouted nets and held ones (the same blind spot of the held routing);
-  its DRC, levels and goals checks had not ended when this commit was made
-  and are unchecked.
+- ECO revision: the scripted ECO (`make top-eco`) on the top of record
+  (six threads on cores 8 to 13): 133 cells added, 25 spare gates used,
+  0 moved, 0 resized, 71 removed, 280 nets rerouted in 13.6 minutes
+  (one router violation left, for the sessions); request-to-grant loop
+  setup 327.6 ps before and 247.9 ps after on the flow's estimates. Its
+  rule-check sessions took the markers between a rerouted net and
+  another from 60 to 38, 23 and 17 by the time of this commit, and were
+  still running; the ECO's finish, frozen-tile check and sign-off on
+  this base have not run. On run 17 the same ECO had its whole sign-off
+  (`runs/top_route_7.rst`): frozen, equivalence, LVS and power passing,
+  59 routing markers.
 
 Closed: the specification, the reference model, the full RTL, the
 testbenches (top bench five runs, coverage 100% of lines and 99.54% of
