@@ -168,3 +168,22 @@ u_bus_centre/u_arbiter/first_mask[1]/D); FF setup +227.4 ps, hold -4.8 ps
 (the tiles' beat pins into u_bus_centre/centre[84]/D); inside the tiles
 FF hold +5.3 ps. Core skew 98.1 ps at SS and 72.6 ps at FF (tiles 79.8 ps
 each at SS, the top's own registers 75.3 ps).
+
+The whole run ended with SIGNOFF FAIL: 26 checks passing, among them DRC
+on all 775 windows (5,332 s), LVS, levels and the die-area goals; routing
+failed for the out-of-memory end of its check (passing on its own, as
+above); slack and electrical open (``tb/pending``). IR drop 1.64% on the
+worst rail (11.5 mV) at 595.1 mW, each tile at 73.7 mW.
+
+5. The ECO on the top of record
+===============================
+
+``make top-eco`` on the top of record (six threads on cores 8 to 13):
+133 cells added, 25 spare gates used, 0 moved, 0 resized, 71 removed, 280
+nets rerouted in 13.6 minutes, one router violation left for the
+sessions; request-to-grant loop setup 327.6 ps before and 247.9 ps after
+on the flow's estimates. Rule-check sessions around the ECO's nets (box
+227 to 651 um by 192 to 212 um, 0.3 to 0.7 min a check): 60, 38, 23, 17,
+8 and 7 markers between a rerouted net and another; still running at the
+last commit of the working session, on CPUs shared with the local CI.
+Its fill, GDS, frozen-tile check and sign-off on this base have not run.

@@ -42,20 +42,20 @@ and paths through the SRAMs on their typical-only views (estimates).
 | Core clock, top | 983.04 MHz (1017.25 ps) | setup -12.3 ps at SS (2 endpoints, frame buffer through the scheduler's source mux to top_beat[60]); hold passes at every corner | top run 17 with its repair round and rule-check sessions, sign-off (`--record`) | setup missed by 12.3 ps; hold met |
 | Core skew, tiles and top | at most 100 ps | 98.1 ps at SS, 72.6 ps at FF (flat, both routed; 95.0 and 70.1 ps on top run 17 before its repair round); each tile 79.8 ps at SS, the top's own registers 75.3 ps | tile run 11 with three repair rounds, top of record, `make clock-skew` | met |
 | Flat timing | clean at SS and FF | SS setup -12.3 ps (top_beat[60]), hold -2.2 ps (request to grant, arbiter first_mask[1]); FF setup +227.4 ps, hold -4.8 ps (tile beat pins into the centre register); inside the tiles FF hold +5.3 ps | tile run 11 with three repair rounds, top of record, `make flat-timing` | missed at the top |
-| Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 51.8 ps worst; top: passes | tile run 11 with three repair rounds, top run 17, sign-off | met |
+| Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 51.8 ps worst; top: passes | tile run 11 with three repair rounds, top of record, sign-off | met |
 | Signal slew | at most 320 ps (sign-off) | tile: passes; top: 5 pins over at SS, worst 406.6 ps (15 on run 17 before its repair round) | tile run 11 with three repair rounds, top of record, sign-off | top missed |
-| Port registers | within sign-off's window of the mean | tile: all within (port skew 23.6 ps); top: all within | tile run 11 with three repair rounds, top run 17, sign-off | met |
+| Port registers | within sign-off's window of the mean | tile: all within (port skew 23.6 ps); top: all within | tile run 11 with three repair rounds, top of record, sign-off | met |
 | Step length, every weight word in use | at most 12,000 cycles | 10,102 cycles (`FIGURE step_cycles`) | testbench run `test=workload` | met in simulation |
 | Coverage | 90% of lines and branches | top 100% of lines, 99.54% of branches; tile with its own bench 673 of 673 lines, 319 of 319 branches | bench, sign-off coverage | met |
 | Tile size | about 23,000 cells; sign-off plans 46,000 and allows 1.5 times that | 51,254 at synthesis, 58,494 placed with the SRAMs (fill and taps aside) before the third repair round, which added 93 | tile run 11, sign-off size | size check passes; over the 23,000 estimate |
 | Top size, own cells | about 16,500 cells | about 23,000 placed (fill, taps and tiles aside) | top runs 11 and 13 | over plan |
 | Tile outline | 56% starting utilization | 192.240 x 189.000 um, 56.5% at the floorplan (floorplan check) | RTL freeze | met |
 | Top outline | 2:1, channels at most 10 um | 877.896 x 438.920 um (2.0001:1), channels 9.984 um, spine 9.952 um | top runs 8 to 13 | met |
-| Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; flat, through the tile pins: setup slack 296.0 ps at SS, hold -1.6 ps at SS and +1.1 ps at FF | flat, tile run 11 with three repair rounds and top run 17 | setup met; flat hold missed at SS |
+| Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; flat, through the tile pins: setup slack 278.1 ps at SS, hold -2.2 ps at SS and +0.4 ps at FF | flat, tile run 11 with three repair rounds and the top of record | setup met; flat hold missed at SS |
 | SLVT share | at most 32% | tile 19.55%, top 27.54%, 8 tiles and top 19.92% | `make slvt-share` (tile run 11 with two repair rounds, top run 17) | met |
 | Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top of record: no fault, every signal within M7 (sign-off's routing check on its own, `--only`, after the whole run's was ended by the out-of-memory killer) | tile run 11 with three repair rounds, top of record, sign-off | met |
-| IR drop | 1% tile, 2% top a rail | tile: 0.55% on the worst rail at 73.83 mW on the workload (SRAMs from their Liberty views, an estimate); top: VDD 1.50%, VSS 1.64%, each tile at 73.7 mW | tile run 11 with three repair rounds, top run 17, sign-off | met |
-| DRC, LVS | kit deck | tile: DRC and LVS pass (metal and vias traced to the cells' pins; the kit has no device deck); top run 17: LVS passes, DRC not finished (run 16: DRC passed on 775 of 3,872 windows) | tile run 11 with three repair rounds, top runs 16 and 17, sign-off | tile met; top DRC unchecked on run 17 |
+| IR drop | 1% tile, 2% top a rail | tile: 0.55% on the worst rail at 73.83 mW on the workload (SRAMs from their Liberty views, an estimate); top: 1.64% on the worst rail (11.5 mV), 595.1 mW with each tile at 73.7 mW | tile run 11 with three repair rounds, top of record, sign-off | met |
+| DRC, LVS | kit deck | tile: DRC and LVS pass (metal and vias traced to the cells' pins; the kit has no device deck); top of record: DRC passes on all 775 windows, LVS passes | tile run 11 with three repair rounds, top of record, sign-off | met |
 
 The tile is over its planned size because the function as specified needs
 40 multipliers, 3,200 accumulator flops and about 1,200 SRAM output
@@ -103,7 +103,8 @@ The tile is signed off (SIGNOFF PASS); the top is not.
   sign-off with `--record` (`build/signoff/inanga_voc`): setup -12.3 ps
   at SS at 2 endpoints (the beat path into top_beat[60]), hold passing,
   5 slew pins over 320 ps (worst 406.6 ps), clocks, LVS, IR drop, power,
-  bench, gatesim, mutants and equivalence passing; its routing check
+  bench, gatesim, mutants, equivalence, DRC (all 775 windows), levels
+  and the die-area goals passing (26 checks); its routing check
   was ended by the out-of-memory killer while the ECO ran beside it,
   and passed when run again on its own (`--only routing`,
   `build/signoff/inanga_voc_routing`, 25.6 min): the 62 markers of the
@@ -160,8 +161,6 @@ Open, each listed in `tb/pending` with its figure and cause:
   stage and bays, the repair round on run 16, the repair round on run
   17).
 - Flat hold at the tiles' pins: -2.2 ps at SS, -4.8 ps at FF.
-- DRC and levels of the top of record: see the record of the run
-  (`runs/top_route_8.rst`).
 - The top of record and the tile of record are not exactly what `make
   signoff` rebuilds from a clean checkout: the top's repair round ran
   with the settings of commit d04c182 and its sessions under successive
