@@ -184,6 +184,9 @@ nets rerouted in 13.6 minutes, one router violation left for the
 sessions; request-to-grant loop setup 327.6 ps before and 247.9 ps after
 on the flow's estimates. Rule-check sessions around the ECO's nets (box
 227 to 651 um by 192 to 212 um, 0.3 to 0.7 min a check): 60, 38, 23, 17,
-8 and 7 markers between a rerouted net and another; still running at the
-last commit of the working session, on CPUs shared with the local CI.
-Its fill, GDS, frozen-tile check and sign-off on this base have not run.
+8 and 7 markers between a rerouted net and another; then two routings in
+a row kept three router violations on the same six nets (shorts on M3
+and a cut spacing on V3 among the ECO's own nets in the arbiter's room,
+near 437, 196 um), where the spots kept out on M3 may crowd the room (not
+verified). The sessions ran on CPUs shared with the local CI. The ECO's
+fill, GDS, frozen-tile check and sign-off on this base have not run.

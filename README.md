@@ -132,9 +132,12 @@ The tile is signed off (SIGNOFF PASS); the top is not.
   (one router violation left, for the sessions); request-to-grant loop
   setup 327.6 ps before and 247.9 ps after on the flow's estimates. Its
   rule-check sessions took the markers between a rerouted net and
-  another from 60 to 38, 23 and 17 by the time of this commit, and were
-  still running; the ECO's finish, frozen-tile check and sign-off on
-  this base have not run. On run 17 the same ECO had its whole sign-off
+  another from 60 to 38, 23, 17, 8 and 7, and then two routings in a row
+  kept three router violations (shorts and a cut spacing on M3 and V3
+  among the ECO's own nets in the arbiter's room, near 437, 196 um),
+  where the spots kept out on M3 may crowd the room (not verified); the
+  ECO's finish, frozen-tile check and sign-off on this base have not
+  run. On run 17 the same ECO had its whole sign-off
   (`runs/top_route_7.rst`): frozen, equivalence, LVS and power passing,
   59 routing markers.
 
