@@ -280,15 +280,19 @@ proc rule_check { label } {
     }
     close $in
   }
-  set x0 1e15
-  set y0 1e15
-  set x1 -1e15
-  set y1 -1e15
+  # Each net's box, 2 um wider, and the box around them all
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set die [$block getDieArea]
+  set net_boxes {}
   dict for {name flag} $recent {
     set net [$block findNet $name]
     if { $net == "NULL" || [$net getWire] == "NULL" } {
       continue
     }
+    set nx0 1e15
+    set ny0 1e15
+    set nx1 -1e15
+    set ny1 -1e15
     set walker [odb::dbWirePathItr]
     $walker begin [$net getWire]
     set path [odb::dbWirePath]
@@ -296,31 +300,89 @@ proc rule_check { label } {
     while { [$walker getNextPath $path] } {
       while { [$walker getNextShape $piece] } {
         set shape [odb::dbWirePathShape_shape_get $piece]
-        set x0 [expr {min($x0, [$shape xMin])}]
-        set y0 [expr {min($y0, [$shape yMin])}]
-        set x1 [expr {max($x1, [$shape xMax])}]
-        set y1 [expr {max($y1, [$shape yMax])}]
+        set nx0 [expr {min($nx0, [$shape xMin])}]
+        set ny0 [expr {min($ny0, [$shape yMin])}]
+        set nx1 [expr {max($nx1, [$shape xMax])}]
+        set ny1 [expr {max($ny1, [$shape yMax])}]
+      }
+    }
+    if { $nx1 >= $nx0 } {
+      lappend net_boxes [list [expr {max([$die xMin], int($nx0) - $margin)}] [expr {max([$die yMin], int($ny0) - $margin)}] \
+                              [expr {min([$die xMax], int($nx1) + $margin)}] [expr {min([$die yMax], int($ny1) + $margin)}]]
+    }
+  }
+  if { $net_boxes == {} } {
+    utl::error FLW 909 "rule_check: no wire of the [dict size $recent] nets routed last"
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap b $net_boxes {lindex $b 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap b $net_boxes {lindex $b 1}]]
+  set x1 [tcl::mathfunc::max {*}[lmap b $net_boxes {lindex $b 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap b $net_boxes {lindex $b 3}]]
+  set box [list $x0 $y0 $x1 $y1]
+  # The check runs window by window (REPAIR_CHECK_WINDOW_UM square, on a
+  # grid over the box, each window 2 um wider than its cell of the grid),
+  # only where a net's box reaches: the router's check of the whole top
+  # took 32 GB (7.0 min), beside which a sign-off run was ended by the
+  # out-of-memory killer, and a window of 220 um took 21.7 GB (ended by
+  # the same killer beside a sign-off run). A marker that two windows both
+  # find is counted once.
+  set window_um 110
+  if { [env_var_exists_and_non_empty REPAIR_CHECK_WINDOW_UM] } {
+    set window_um $::env(REPAIR_CHECK_WINDOW_UM)
+  }
+  set step [expr {int($window_um * [$block getDbUnitsPerMicron])}]
+  set windows {}
+  for {set wx $x0} {$wx < $x1} {incr wx $step} {
+    for {set wy $y0} {$wy < $y1} {incr wy $step} {
+      set w [list [expr {max($x0, $wx - $margin)}] [expr {max($y0, $wy - $margin)}] \
+                  [expr {min($x1, $wx + $step + $margin)}] [expr {min($y1, $wy + $step + $margin)}]]
+      foreach b $net_boxes {
+        if { [lindex $b 0] <= [lindex $w 2] && [lindex $b 2] >= [lindex $w 0] \
+               && [lindex $b 1] <= [lindex $w 3] && [lindex $b 3] >= [lindex $w 1] } {
+          lappend windows $w
+          break
+        }
       }
     }
   }
-  if { $x1 < $x0 } {
-    utl::error FLW 909 "rule_check: no wire of the [dict size $recent] nets routed last"
-  }
-  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-  set die [$block getDieArea]
-  set box [list [expr {max([$die xMin], int($x0) - $margin)}] [expr {max([$die yMin], int($y0) - $margin)}] \
-                [expr {min([$die xMax], int($x1) + $margin)}] [expr {min([$die yMax], int($y1) + $margin)}]]
   set report $::env(REPORTS_DIR)/5_route_rule_check_$label.rpt
   file delete $report
   set started [clock seconds]
-  utl::info FLW 900 "$label: rule check over ([join [lmap v $box {format %.1f [expr {$v / double([$block getDbUnitsPerMicron])}]}] {, }]) um"
-  drt::check_drc -box $box -output_file $report -marker_name rule_check_$label
-  if { ![file exists $report] } {
-    utl::error FLW 907 "the rule check wrote no report $report"
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 900 "$label: rule check over ([join [lmap v $box {format %.1f [expr {$v / double($dbu)}]}] {, }]) um in [llength $windows] windows of $window_um um"
+  set seen [dict create]
+  set text ""
+  set index 0
+  foreach w $windows {
+    incr index
+    set part $report.window_$index
+    file delete $part
+    drt::check_drc -box $w -output_file $part -marker_name rule_check_${label}_$index
+    if { ![file exists $part] } {
+      utl::error FLW 907 "the rule check wrote no report $part"
+    }
+    set in [open $part]
+    set part_text [read $in]
+    close $in
+    file delete $part
+    set starts [regexp -all -indices -inline {violation type:} $part_text]
+    if { [regexp -all {srcs:} $part_text] != [llength $starts] } {
+      utl::error FLW 906 "rule check report $part: [llength $starts] markers but [regexp -all {srcs:} $part_text] source lines"
+    }
+    set bounds [lmap m $starts {lindex $m 0}]
+    lappend bounds [string length $part_text]
+    for {set i 0} {$i < [llength $starts]} {incr i} {
+      set entry [string range $part_text [lindex $bounds $i] [expr {[lindex $bounds [expr {$i + 1}]] - 1}]]
+      set entry "[string trimright $entry]\n"
+      if { ![dict exists $seen $entry] } {
+        dict set seen $entry 1
+        append text $entry
+      }
+    }
   }
-  set in [open $report]
-  set text [read $in]
-  close $in
+  set out [open $report w]
+  puts -nonewline $out $text
+  close $out
   close [open $::env(REPAIR_ROUTED_LIST).last w]
   set markers [regexp -all {violation type:} $text]
   set named 0

@@ -167,6 +167,9 @@ SIGNOFF_CORES ?= $(TOP_CORES)
 TOP_REPAIR_ROUNDS ?= 2
 TOP_REPAIR_FIRST  ?= 1
 TOP_REPAIR_TOML   ?= signoff/inanga_voc.toml
+# A sign-off run of the first round's input (its whole run, say) that the
+# first round reads instead of running its own extraction
+TOP_REPAIR_RC_FROM ?=
 TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
                  REPAIR_SDC=$(TOP_ROOT)/constraints/inanga_voc_flow.sdc \
                  REPAIR_CLOCK_SLEW_PS=57 REPAIR_HOLD_MARGIN=12 REPAIR_SETUP_MARGIN=8 \
@@ -184,6 +187,9 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # marker that names a net that the round routed. make fails if the check
 # is not clean by the last session.
 TOP_ROUTE_SESSIONS ?= 16
+# The first session's number, to go on after a stage that ran out of
+# sessions (its logs are kept)
+TOP_SESSION_FIRST ?= 1
 
 # The sessions alone, on a REPAIR_OUT that a held routing wrote with its
 # REPAIR_ROUTED_LIST (TOP_SESSION_LOG: the log names' stem)
@@ -191,7 +197,7 @@ TOP_SESSION_LOG ?= 5_2_route_sessions
 .PHONY: top-route-sessions
 top-route-sessions:
 	test -s $(TOP_RESULTS)/5_2_route.routed
-	for session in $$(seq 1 $(TOP_ROUTE_SESSIONS)); do \
+	for session in $$(seq $(TOP_SESSION_FIRST) $(TOP_ROUTE_SESSIONS)); do \
 	  log=$(TOP_SESSION_LOG)_$$session; \
 	  $(TOP_REPAIR_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_unrouted.tcl \
 	    RUN_LOG_NAME_STEM=$$log >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
@@ -214,8 +220,10 @@ top-repair:
 	  if [ $$round != 1 ]; then input=5_2_route_round_$$round.odb; \
 	    cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/$$input || exit 1; fi; \
 	  rc=$(TOP_REPAIR_RC)_$$round; \
+	  if [ -n "$(TOP_REPAIR_RC_FROM)" ] && [ $$round = $(TOP_REPAIR_FIRST) ]; then rc=$(TOP_REPAIR_RC_FROM); \
+	    test -s $$rc/parasitics/SS.spef || exit 1; else \
 	  ( cd $(TOP_ROOT) && $(TOP_PIN) signoff run $(TOP_REPAIR_TOML) --only parasitics,slack,clocks,electrical \
-	    -j $(SIGNOFF_CORES) --out $$rc ) > $$rc.log 2>&1 || test -s $$rc/parasitics/SS.spef || exit 1; \
+	    -j $(SIGNOFF_CORES) --out $$rc ) > $$rc.log 2>&1 || test -s $$rc/parasitics/SS.spef || exit 1; fi; \
 	  log=5_2_route_repair_r$$round; \
 	  $(TOP_REPAIR_ENV) REPAIR_IN=$$input REPAIR_SIGNOFF_DIR=$$rc $(TOP_ORFS) run \
 	    RUN_SCRIPT=$(TOP_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=$$log \
@@ -316,6 +324,13 @@ top-eco: top-eco-synth
 	$(TOP_ECO_ROUTE_ENV) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  > $(TOP_ECO_WORK)/eco.log 2>&1
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-eco-route-sessions
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-eco-finish
+
+# What follows the ECO's routing sessions, also on its own after sessions
+# that were resumed (TOP_SESSION_FIRST)
+.PHONY: top-eco-finish
+top-eco-finish:
+	grep -l FLW-0989 $(TOP_ECO_LOGS)/5_2_eco_route_*.log
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_loop.tcl RUN_LOG_NAME_STEM=5_2_eco_loop_base \
 	  ECO_LOOP_ODB=6_base.odb ECO_LOOP_LABEL=base >> $(TOP_ECO_WORK)/eco.log 2>&1
 	$(TOP_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds >> $(TOP_ECO_WORK)/eco.log 2>&1
@@ -338,7 +353,7 @@ TOP_ECO_LOGS = $(TOP_ECO_WORK)/logs/asap7/inanga_voc/eco
 .PHONY: top-eco-route-sessions
 top-eco-route-sessions:
 	test -s $(TOP_ECO_RESULTS)/5_2_route.routed
-	for session in $$(seq 1 $(TOP_ROUTE_SESSIONS)); do \
+	for session in $$(seq $(TOP_SESSION_FIRST) $(TOP_ROUTE_SESSIONS)); do \
 	  log=5_2_eco_route_$$session; \
 	  $(TOP_ECO_ROUTE_ENV) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_unrouted.tcl \
 	    RUN_LOG_NAME_STEM=$$log >> $(TOP_ECO_WORK)/eco.log 2>&1 || exit 1; \
