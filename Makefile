@@ -230,13 +230,25 @@ trace-reference:
 # finds it through ECO_DIR.
 ECO_DIR ?= $(BUILD)/eco
 
-.PHONY: eco-rtl eco-bench eco-function
+.PHONY: eco-rtl eco-bench eco-bench-selftest eco-function
 
 eco-rtl:
 	ECO_DIR=$(ECO_DIR) scripts/eco_rtl.sh
 
 eco-bench: eco-rtl
 	ECO_DIR=$(ECO_DIR) tb/run_eco_bench.sh
+
+# The bench's directed run on the base revision's RTL, which must fail on
+# the level-priority check (an urgent tile passed over in rotating order)
+eco-bench-selftest:
+	mkdir -p $(BUILD)/eco_selftest
+	BENCH_RTL=rtl BENCH_BUILD=$(BUILD)/eco_selftest/bench tb/run_eco_bench.sh uneven \
+	  > $(BUILD)/eco_selftest/bench.log 2>&1 \
+	  && { echo "ECO BENCH SELFTEST FAIL: the directed run passes on the base revision"; exit 1; }; \
+	grep -A1 '^test=.*case=uneven' $(BUILD)/eco_selftest/bench.log | grep -q 'arbiter: tile .* is granted' \
+	  || { cat $(BUILD)/eco_selftest/bench.log; echo "ECO BENCH SELFTEST FAIL: no level-priority failure on the base revision"; exit 1; }
+	@grep -A1 '^test=.*case=uneven' $(BUILD)/eco_selftest/bench.log | tail -1
+	@echo "ECO BENCH SELFTEST PASS: the directed run fails on the base revision's arbiter"
 
 eco-function: eco-rtl
 	ECO_DIR=$(ECO_DIR) signoff run signoff/inanga_voc_eco.toml --only $(FUNCTION_CHECKS)
@@ -411,4 +423,5 @@ handoff-manifest: handoff
 
 ci:
 	scripts/run_ci.sh model-tests four-state four-state-selftest function tile-bench trace-compare \
-	  trace-compare-selftest tile-gp early-tile top-early check-floorplan-tile check-floorplan-selftest
+	  trace-compare-selftest tile-gp early-tile top-early check-floorplan-tile check-floorplan-selftest \
+	  eco-bench eco-bench-selftest
