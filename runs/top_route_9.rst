@@ -1,0 +1,128 @@
+.. ===========================================================================
+.. top_route_9.rst  The ECO on the top of record, windowed rule check, second repair round
+.. ===========================================================================
+
+==============================================================================
+The ECO on the top of record, the rule check in windows, a second repair round
+==============================================================================
+
+This record continues ``top_route_8.rst``. It covers the ECO's rule-check
+sessions on the top of record taken to the end, with its fill, GDS,
+frozen-tile check, flat timing and sign-off; the router's rule check run
+in windows; and a second repair round on the top of record. Flows of
+commits b72db2b and later. The base top runs on eight threads on cores 0
+to 7, the ECO on six threads on cores 8 to 13.
+
+1. The ECO's rule-check sessions, to the end
+=============================================
+
+``make top-eco`` on the top of record had stopped after its sixteenth
+session (``top_route_8.rst``, section 5): the last two routings in a row
+had kept three router violations among the ECO's own nets in the
+arbiter's room, and the sixteenth routed those five nets clean, so the
+stage had run out of sessions, not stuck. The sessions went on from the
+seventeenth (``make top-eco-route-sessions TOP_SESSION_FIRST=17
+TOP_ROUTE_SESSIONS=40``, the logs of the first sixteen kept), and
+``make top-eco-finish`` did the rest of ``make top-eco``.
+
+Markers between a net that the ECO routed and another, by rule check
+(``build/flow/top_eco/logs/asap7/inanga_voc/eco/5_2_eco_route_N.log``):
+
+=======  =================================  =======================
+Session  Markers (all / routed net and      Routing between checks
+         another)
+=======  =================================  =======================
+1        80 / 60                            11.3 min
+3        58 / 38                            12.0, 3.5 min
+6        30 / 23                            8.9, 2.9 min
+9        31 / 17                            15.6 min
+11       26 / 8                             6.4 min
+13       23 / 7                             4.1, 3.5, 1.0 min (3, 3, 0
+                                            violations)
+17       27 / 10                            3.5 min
+19       19 / 6                             2.6 min
+21       21 / 8                             4.8 min
+23       17 / 4                             5.1, 1.6 min
+26       15 / 2                             3.1 min
+28       15 / 2                             3.1 min
+30       15 / 2                             2.3 min
+32       14 / 1                             2.1 min
+34       14 / 1                             1.8 min
+36       13 / 0, then 23 / 0 on every net   (FLW-0989)
+         that the ECO routed
+=======  =================================  =======================
+
+Sessions 1 to 16 took 77 minutes, 17 to 36 took 40. The markers left name
+one net each (six end-of-line keep-outs and one spacing against the
+net's own shapes or a cell's pin), as on the base. The late markers were
+corner spacings on M2 and M3 in the arbiter's room (around 436, 196 um),
+where the 133 added cells sit among the spare gates.
+
+The finish (fill, final report, GDS with the tiles merged, supply joins)
+took 12 minutes. The loop's figures on the flow's extraction
+(``flow/top/eco_loop.tcl``), at the grant pins of the eight tiles:
+
+========  ===================  ==================  =========================
+Database  Setup at SS, worst   Hold at FF, worst   Whole design on the flow's
+                                                   extraction (setup / hold)
+========  ===================  ==================  =========================
+base      308.4 ps (tile 0)    45.2 ps             -12.3 / -0.1 ps
+ECO       211.3 ps (tile 0)    68.6 ps             -9.9 / -2.0 ps
+========  ===================  ==================  =========================
+
+``scripts/eco_frozen_tiles.sh``: the tile's abstract, its three Liberty
+views and its GDS byte-identical to the base's (SHA-256), and the eight
+tile instances with the same master, status, place and orientation:
+ECO FROZEN TILES PASS.
+
+Sign-off of the ECO revision, one whole run with ``--record``
+(``signoff/inanga_voc_eco.toml``, ``build/signoff/inanga_voc_eco``, 1 h 24
+min on seven threads, beside the base top's second repair round):
+SIGNOFF FAIL, 28 checks passing, among them frozen (ports, pins, pin
+order, outline and clock tree against the base's routed database),
+equivalence of the routed ECO netlist with the synthesized ECO RTL,
+routing (no marker), DRC (5,058 s), LVS, IR drop, power, bench,
+coverage, gate-level simulation, mutants, rtl, levels and the goals on
+cells added (133) and moved (0). It fails on what the base revision
+carries:
+
+* slack: setup -9.9 ps at SS, 1 of 8,695 endpoints, the base's beat path
+  into u_bus_centre/top_beat[60] (-12.3 ps on the base);
+* electrical: the base's 5 slew pins at SS, worst
+  u_core_registers/wire2849/A 406.6 ps.
+
+Hold passes (worst +2.8 ps).
+
+Flat, the tile of record with the ECO top (``make flat-timing
+clock-skew``, ``build/flat_eco``, the flow's extraction): SS setup -9.9
+ps (top_beat[60]) and hold +2.2 ps; FF setup +227.0 ps and hold -5.6 ps
+(the tiles' beat pins into u_bus_centre/centre[84], -4.8 ps on the base);
+request to grant at SS: setup 119.6 ps, hold 20.3 ps. Core skew 99.6 ps
+at SS and 72.9 ps at FF (limit 100; base 98.1 and 72.6).
+
+2. The rule check in windows
+============================
+
+The router's rule check (``drt::check_drc``) over the whole top took 32
+GB. The second repair round's first check (section 3) ran over the whole
+die in 6.3 minutes beside the ECO's sessions; its next one, started
+beside the ECO's sign-off, was ended by the out-of-memory killer at 21.7
+GB in a first version that checked in windows of 220 um. The check now
+runs in windows of 110 um (``REPAIR_CHECK_WINDOW_UM``), on a grid over the
+box of the nets routed since the last check, only where one of those
+nets' boxes (2 um wider) reaches, each window 2 um wider than its cell of
+the grid; a marker found by two windows is counted once.
+
+=====================================  ==========  ===========  ==========
+Check                                  Windows     Time         Peak memory
+=====================================  ==========  ===========  ==========
+whole top, one box (run 17's round)    1           7.0 min      32 GB
+298 nets over the die, 220 um          8           ended        21.7 GB
+                                                   (killer)
+same nets, 110 um                      15          3.8 min      9.4 GB
+ECO's whole list, one box              1           0.6 min      --
+same, 40 um windows (trial)            11          2.4 min      3.5 GB
+=====================================  ==========  ===========  ==========
+
+On the ECO's whole list the 40 um windows gave the same 23 markers, line
+for line, as the one box (``build/flow/top_eco`` after session 36).
