@@ -581,6 +581,27 @@ if { [env_var_exists_and_non_empty REPAIR_TAP_PREFIX] } {
   utl::info FLW 967 "$tapped clock leaves delayed"
 }
 
+# Length in um of a net's wires on the given layers
+proc low_layer_um { net layers } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0.0
+  }
+  set length 0
+  set walker [odb::dbWirePathItr]
+  $walker begin $wire
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  while { [$walker getNextPath $path] } {
+    while { [$walker getNextShape $piece] } {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if { ![$shape isVia] && [[$shape getTechLayer] getName] in $layers } {
+        incr length [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  return [to_um $length]
+}
 # ---------------------------------------------------------------------------
 # 5. Slew pins behind a wire across a tile row (top)
 # ---------------------------------------------------------------------------
@@ -716,7 +737,44 @@ if { [env_var_exists_and_non_empty REPAIR_BAY_BUFFER] } {
       }
     }
     set driver_inst [$driver getInst]
-    if { $best ne "" } {
+    # A net that a bay repeater drives or loads, or that already runs
+    # REPAIR_WIDE_MIN_UM (100) um or more on M7, is widened in place of a
+    # bay: on the second repair round of top run 17 the nets to and from
+    # the bays in the middle channel ran 103 to 116 um on M3 and 31 to 62
+    # um on M2 (332 to 362 ps at the bays' and the sinks' pins), and a bay
+    # on the net of a bay would stand beside it; and 216 um of M7 from the
+    # spine to the north margin behind a BUFx12f or BUFx16f read 386 to
+    # 405 ps.
+    set widen_first 0
+    if { [env_var_exists_and_non_empty REPAIR_WIDE_LAYERS] } {
+      set wide_min [expr {[env_var_exists_and_non_empty REPAIR_WIDE_MIN_UM] ? $::env(REPAIR_WIDE_MIN_UM) : 100.0}]
+      foreach it [concat [list $driver] $loads] {
+        if { [regexp {^(repair_bay_|bay_repeater_)} [[$it getInst] getName]] } {
+          set widen_first 1
+        }
+      }
+      if { [low_layer_um $net {M7}] >= $wide_min } {
+        set widen_first 1
+      }
+    }
+    if { $widen_first } {
+      set master [[$driver_inst getMaster] getName]
+      set note ""
+      if { [regexp {^BUFx([0-9]+)} $master - drive] && $drive < 12 } {
+        $driver_inst swapMaster $bay_master
+        set note ", driver $master -> $::env(REPAIR_BAY_BUFFER)"
+        incr sized
+      }
+      if { [$block findNonDefaultRule repair_wide] == "NULL" } {
+        create_ndr -name repair_wide -width [list $::env(REPAIR_WIDE_LAYERS) *2] \
+          -spacing [list $::env(REPAIR_WIDE_LAYERS) *2]
+      }
+      assign_ndr -ndr repair_wide -net [$net getName]
+      dict set rewired [$net getName] $net
+      utl::info FLW 947 [format "slew pin %s: net %s (a bay's, or %.0f um on M7): routed at twice the width and spacing on %s%s" \
+        $pin_name [$net getName] [low_layer_um $net {M7}] $::env(REPAIR_WIDE_LAYERS) $note]
+      incr widened
+    } elseif { $best ne "" } {
       lassign $best cost bay far
       lassign $bay bx by
       set repeater [odb::dbInst_create $block $bay_master repair_bay_$bay_index]
@@ -774,26 +832,6 @@ if { [env_var_exists_and_non_empty REPAIR_BAY_BUFFER] } {
 # u_scheduler/_1693_, and 108 and 94 um of M3 either side of
 # bay_repeater_north_25. The held routing gives every net that it routes a
 # layer by resistance (REPAIR_CRITICAL_PERCENT).
-proc low_layer_um { net layers } {
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    return 0.0
-  }
-  set length 0
-  set walker [odb::dbWirePathItr]
-  $walker begin $wire
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  while { [$walker getNextPath $path] } {
-    while { [$walker getNextShape $piece] } {
-      set shape [odb::dbWirePathShape_shape_get $piece]
-      if { ![$shape isVia] && [[$shape getTechLayer] getName] in $layers } {
-        incr length [expr {max([$shape getDX], [$shape getDY])}]
-      }
-    }
-  }
-  return [to_um $length]
-}
 if { [env_var_exists_and_non_empty REPAIR_LOW_LAYER_UM] } {
   set low_layers [expr {[env_var_exists_and_non_empty REPAIR_LOW_LAYERS] ? $::env(REPAIR_LOW_LAYERS) : "M2 M3"}]
   set low_margin [expr {[env_var_exists_and_non_empty REPAIR_SETUP_MARGIN] ? $::env(REPAIR_SETUP_MARGIN) : 5.0}]

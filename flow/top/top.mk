@@ -137,7 +137,10 @@ top: top-route
 # (section 4 of the script), puts a repeater in a bay of the tile row for
 # each sign-off slew pin behind a wire across that row, or sizes up a weak
 # driver where the net crosses no bay, or else routes it at twice the
-# width and spacing on M7 and M8 (section 5), reroutes the nets of paths
+# width and spacing on M3 to M8; a net of a bay repeater, or one that
+# already runs 100 um on M7, is widened so in place of a bay (section 5:
+# the second round of top run 17 left bay nets 100 um on M3 in the
+# middle channel), reroutes the nets of paths
 # within the setup margin and of slew pins that run over 40 um on M2 and
 # M3 (section 5b), repairs hold and setup on those parasitics, reroutes
 # only the nets that it touched, with every other net held as fixed metal
@@ -174,7 +177,7 @@ TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
                  REPAIR_SDC=$(TOP_ROOT)/constraints/inanga_voc_flow.sdc \
                  REPAIR_CLOCK_SLEW_PS=57 REPAIR_HOLD_MARGIN=12 REPAIR_SETUP_MARGIN=8 \
                  REPAIR_TAP_PREFIX=register_clock_tap_ REPAIR_TAP_LATEST_PS=600 \
-                 REPAIR_BAY_BUFFER=BUFx12f_ASAP7_75t_R REPAIR_BAY_DETOUR=150 REPAIR_WIDE_LAYERS=M7:M8 \
+                 REPAIR_BAY_BUFFER=BUFx12f_ASAP7_75t_R REPAIR_BAY_DETOUR=150 REPAIR_WIDE_LAYERS=M3:M8 \
                  REPAIR_LOW_LAYER_UM=40 \
                  REPAIR_HOLD_UNTOUCHED=1 REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/top/layer_rc.tcl \
                  REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/route_layers.tcl \
@@ -185,8 +188,9 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # (flow/route_unrouted.tcl): each routes what the last one left without
 # wires, or checks the rules over the block and unroutes the nets of each
 # marker that names a net that the round routed. make fails if the check
-# is not clean by the last session.
-TOP_ROUTE_SESSIONS ?= 16
+# is not clean by the last session: the second round of top run 17 was
+# clean at its 25th session, the ECO on its result at its 36th.
+TOP_ROUTE_SESSIONS ?= 40
 # The first session's number, to go on after a stage that ran out of
 # sessions (its logs are kept)
 TOP_SESSION_FIRST ?= 1
