@@ -126,3 +126,63 @@ same, 40 um windows (trial)            11          2.4 min      3.5 GB
 
 On the ECO's whole list the 40 um windows gave the same 23 markers, line
 for line, as the one box (``build/flow/top_eco`` after session 36).
+
+3. A second repair round on the top of record
+==============================================
+
+``make top-repair`` with ``TOP_REPAIR_FIRST=2`` on a copy of the top of
+record (``build/flow/top_e``), reading the whole sign-off run of the top
+of record (``TOP_REPAIR_RC_FROM=build/signoff/inanga_voc``) in place of
+an extraction of its own; the held routing's sessions were resumed from
+the fourth after the out-of-memory end of section 2 (``make
+top-route-sessions TOP_SESSION_FIRST=4``), then ``make top-repair-finish``.
+Settings of ``make top-repair`` at commit b72db2b: hold repaired to 12
+ps, setup margin 8 ps, section 5b on.
+
+=========================================  ==========================================
+Step                                       Result
+=========================================  ==========================================
+slew pins of sign-off (5)                  3 bay repeaters (repair_bay_13 to 15 at
+                                           438.9, 304.4 um, the middle channel of
+                                           the north row), 1 driver sized up
+                                           (wire3002 BUFx6f to BUFx12f), 1 net at
+                                           twice the width on M7 and M8 (net3241)
+section 5b                                 37 nets on near-failing paths and at
+                                           slew pins, 11 rerouted for their M2/M3
+                                           runs (40 to 154 um)
+hold repair                                397 buffers (374 endpoints under 12 ps)
+slack before and after, flow's estimates   setup -12.31 -> +8.10 ps, hold
+                                           4.62 -> 12.02 ps
+held routing                               6,109 nets (400 cells added, 5,312 nets
+                                           of neighbouring cells), 35.2 min, 6
+                                           violations
+rule-check sessions                        25: markers between a routed net and
+                                           another 292, 97, 59, 31, 22, 12, 5, 4,
+                                           ..., 0 (clean on the whole list at the
+                                           25th); 101 min with the restart
+finish                                     9 min
+=========================================  ==========================================
+
+Sign-off, ``--only parasitics,slack,electrical,clocks``
+(``build/signoff/top_e_judge``, 2.1 min): setup -0.8 ps at SS, 1 of
+8,695 endpoints (the frame buffer's advance into
+u_bus_centre/top_beat[52]), hold passing, clocks passing; 11 slew pins
+at SS, worst wire3012/A 478.4 ps. The five pins of the top of record are
+gone; the new ones are
+
+* the bays' own nets: the driver to repair_bay_13, 14 and 15 and
+  repair_bay_2 and 8 to their sinks ran 103 to 116 um on M3 and 31 to 62
+  um on M2 in the middle channel (332 to 362 ps);
+* u_core_registers/wire2047, 2222, 2258 and 2484: 199 to 218 um of M7
+  from the spine to the north margin behind a BUFx12f or BUFx16f (367 to
+  405 ps), which were near the limit before;
+* wire3012: 199 um of M3 from the spine down the middle channel to the
+  south margin behind a BUFx16f (478 ps); wire2998: 198 um of M7 across
+  the south row behind a BUFx6f (378 ps).
+
+Widening such nets had worked where it was tried: net3241, routed at
+twice the width on M7 and M8, and the sized-up wire3002 are off the list.
+The round's rule for slew pins was changed for the next round (commit
+e507985): a net that a bay repeater drives or loads, or that already runs
+100 um on M7, is widened in place of a bay, and the wide rule covers M3
+to M8.

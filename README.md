@@ -39,11 +39,11 @@ and paths through the SRAMs on their typical-only views (estimates).
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, tile | 983.04 MHz (1017.25 ps) | setup +16.5 ps at SS; hold +15.6 ps at SS, +5.3 ps at FF | tile run 11 with three repair rounds, sign-off (`--record`) | met |
-| Core clock, top | 983.04 MHz (1017.25 ps) | setup -12.3 ps at SS (2 endpoints, frame buffer through the scheduler's source mux to top_beat[60]); hold passes at every corner | top run 17 with its repair round and rule-check sessions, sign-off (`--record`) | setup missed by 12.3 ps; hold met |
-| Core skew, tiles and top | at most 100 ps | 98.1 ps at SS, 72.6 ps at FF (flat, both routed; 95.0 and 70.1 ps on top run 17 before its repair round); each tile 79.8 ps at SS, the top's own registers 75.3 ps | tile run 11 with three repair rounds, top of record, `make clock-skew` | met |
-| Flat timing | clean at SS and FF | SS setup -12.3 ps (top_beat[60]), hold -2.2 ps (request to grant, arbiter first_mask[1]); FF setup +227.4 ps, hold -4.8 ps (tile beat pins into the centre register); inside the tiles FF hold +5.3 ps | tile run 11 with three repair rounds, top of record, `make flat-timing` | missed at the top |
+| Core clock, top | 983.04 MHz (1017.25 ps) | setup -12.3 ps at SS (2 endpoints, frame buffer through the scheduler's source mux to top_beat[60]); hold passes at every corner. A second repair round on it: -0.8 ps at 1 endpoint (top_beat[52]), hold passing (sign-off `--only`, no whole run) | top run 17 with its repair round and rule-check sessions, sign-off (`--record`); second round `runs/top_route_9.rst` | setup missed by 12.3 ps (0.8 ps after the second round); hold met |
+| Core skew, tiles and top | at most 100 ps | 98.1 ps at SS, 72.6 ps at FF (flat, both routed; 95.0 and 70.1 ps on top run 17 before its repair round); each tile 79.8 ps at SS, the top's own registers 75.3 ps; ECO revision 99.6 ps at SS, 72.9 ps at FF | tile run 11 with three repair rounds, top of record and its ECO, `make clock-skew` | met |
+| Flat timing | clean at SS and FF | SS setup -12.3 ps (top_beat[60]), hold -2.2 ps (request to grant, arbiter first_mask[1]); FF setup +227.4 ps, hold -4.8 ps (tile beat pins into the centre register); inside the tiles FF hold +5.3 ps. ECO revision: SS setup -9.9 ps, hold +2.2 ps; FF hold -5.6 ps | tile run 11 with three repair rounds, top of record and its ECO, `make flat-timing` | missed at the top |
 | Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 51.8 ps worst; top: passes | tile run 11 with three repair rounds, top of record, sign-off | met |
-| Signal slew | at most 320 ps (sign-off) | tile: passes; top: 5 pins over at SS, worst 406.6 ps (15 on run 17 before its repair round) | tile run 11 with three repair rounds, top of record, sign-off | top missed |
+| Signal slew | at most 320 ps (sign-off) | tile: passes; top: 5 pins over at SS, worst 406.6 ps (15 on run 17 before its repair round; 11 others, worst 478.4 ps, after a second round) | tile run 11 with three repair rounds, top of record, sign-off; second round `runs/top_route_9.rst` | top missed |
 | Port registers | within sign-off's window of the mean | tile: all within (port skew 23.6 ps); top: all within | tile run 11 with three repair rounds, top of record, sign-off | met |
 | Step length, every weight word in use | at most 12,000 cycles | 10,102 cycles (`FIGURE step_cycles`) | testbench run `test=workload` | met in simulation |
 | Coverage | 90% of lines and branches | top 100% of lines, 99.54% of branches; tile with its own bench 673 of 673 lines, 319 of 319 branches | bench, sign-off coverage | met |
@@ -67,7 +67,9 @@ cycles, above the 12,000-cycle goal.
 ## State
 
 Figures in this section come from the runs named and their records
-(`runs/tile_route_5.rst`, `runs/top_route_6.rst` to `runs/top_route_8.rst`):
+(`runs/tile_route_5.rst`, `runs/top_route_6.rst` to `runs/top_route_9.rst`;
+the ECO and the second repair round with flows of commits b72db2b to
+e507985):
 tile run 11 with its repair stage and three repair rounds (flows of
 commit 9d865cd), and top run 17 (RTL and flows of commit 3818020) with
 its repair round (commit d04c182) and rule-check sessions (commits
@@ -118,28 +120,40 @@ The tile is signed off (SIGNOFF PASS); the top is not.
   into the centre register); inside the tiles FF hold +5.3 ps. The
   repair round held the top alone to 5 ps of hold, which reads 6 to 7 ps
   less flat at the tiles' pins; `make top-repair` now repairs to 12 ps.
-- Top repair round (`make top-repair`, part of `make top`): now two
-  rounds, hold repaired to 12 ps (flat hold through the tiles' pins read
-  6 to 7 ps below the top alone), a section that reroutes the nets of
-  near-failing paths and slew pins that run over 40 um on M2 and M3 (31
-  nets on run 17, the beat path's among them), every routed net given
-  its layer by resistance, and the rule-check sessions. Its first round
-  on run 17 (`build/flow/top_d`) served to settle how the sessions treat
-  a marker and has no sign-off; the top of record was not made by it.
+- Top repair round (`make top-repair`, part of `make top`): two rounds,
+  hold repaired to 12 ps (flat hold through the tiles' pins read 6 to 7
+  ps below the top alone), a section that reroutes the nets of
+  near-failing paths and slew pins that run over 40 um on M2 and M3,
+  every routed net given its layer by resistance, and the rule-check
+  sessions, whose check now runs in windows of 110 um (at most 9.4 GB,
+  where one box over the whole top took 32 GB). A second round on a copy
+  of the top of record (`build/flow/top_e`, `runs/top_route_9.rst`): 397
+  hold buffers, 6,109 nets rerouted, 25 sessions to a clean check, and
+  on sign-off (`--only parasitics,slack,electrical,clocks`) setup -0.8 ps
+  at 1 endpoint, hold passing, the 5 slew pins gone and 11 others (worst
+  478.4 ps): the nets to and from the bay repeaters that the round added
+  ran about 100 um on M3 in the middle channel, and four long M7 nets
+  from the spine to the north margin rose over the limit. Widening had
+  worked on the nets where it was tried, so a slew pin's net that a bay
+  drives or loads, or that runs 100 um on M7, is now widened (twice the
+  width and spacing on M3 to M8) in place of a bay (commit e507985); a
+  third round with that rule runs on the second's result
+  (`build/flow/top_f`) and has no sign-off yet.
 - ECO revision: the scripted ECO (`make top-eco`) on the top of record
   (six threads on cores 8 to 13): 133 cells added, 25 spare gates used,
-  0 moved, 0 resized, 71 removed, 280 nets rerouted in 13.6 minutes
-  (one router violation left, for the sessions); request-to-grant loop
-  setup 327.6 ps before and 247.9 ps after on the flow's estimates. Its
-  rule-check sessions took the markers between a rerouted net and
-  another from 60 to 38, 23, 17, 8 and 7, and then two routings in a row
-  kept three router violations (shorts and a cut spacing on M3 and V3
-  among the ECO's own nets in the arbiter's room, near 437, 196 um),
-  where the spots kept out on M3 may crowd the room (not verified); the
-  ECO's finish, frozen-tile check and sign-off on this base have not
-  run. On run 17 the same ECO had its whole sign-off
-  (`runs/top_route_7.rst`): frozen, equivalence, LVS and power passing,
-  59 routing markers.
+  0 moved, 0 resized, 71 removed, 280 nets rerouted in 13.6 minutes;
+  36 rule-check sessions (about 2 hours) took the markers between a
+  rerouted net and another from 60 to 0; request-to-grant loop setup at
+  SS 308.4 ps before and 211.3 ps after on the flow's extraction, hold at
+  FF 45.2 and 68.6 ps; the tile's abstract, views and GDS byte-identical
+  to the base's. Whole sign-off with `--record`
+  (`build/signoff/inanga_voc_eco`, `runs/top_route_9.rst`): 28 checks
+  pass, frozen, equivalence with the ECO RTL, routing, DRC, LVS, IR,
+  power, bench, coverage, mutants and the goals on cells added (133) and
+  moved (0) among them; it fails only on the base's misses: setup -9.9 ps
+  at SS at top_beat[60], and the base's 5 slew pins. Flat with the tiles:
+  SS setup -9.9 ps and hold +2.2 ps, FF hold -5.6 ps; core skew 99.6 ps
+  at SS and 72.9 ps at FF.
 
 Closed: the specification, the reference model, the full RTL, the
 testbenches (top bench five runs, coverage 100% of lines and 99.54% of
@@ -150,28 +164,33 @@ top, both levels routed clean and streamed to GDS, the tile's sign-off,
 the top's clocks, static IR drop and power, and the project's own checks
 (scan shift simulation of every chain, four-state reset simulation of
 both levels, SLVT share, floorplan check, flat timing and flat skew,
-trace comparison, frozen tiles of the ECO, each with a self-test that
-plants a fault).
+trace comparison, frozen tiles of the ECO, the ECO bench's directed
+run, each with a self-test that plants a fault), and the ECO script on
+the top of record through its sign-off's frozen, equivalence, routing,
+DRC and LVS checks.
 
 Open, each listed in `tb/pending` with its figure and cause:
 
 - Top setup and slew: -12.3 ps at 2 endpoints and 5 slew pins on the top
-  of record (-31.5 ps and 15 pins on run 17 before its repair round).
-  The beat path and the slew pins are long wires between the spine and
-  the north margin, several of them on M2 and M3 (86 to 109 um on the
-  beat path); `make top-repair` now reroutes such nets by resistance,
-  but no sign-off of it exists yet. Three attempts made (sampler raw
-  stage and bays, the repair round on run 16, the repair round on run
-  17).
-- Flat hold at the tiles' pins: -2.2 ps at SS, -4.8 ps at FF.
+  of record (-31.5 ps and 15 pins on run 17 before its repair round);
+  a second repair round gives -0.8 ps at 1 endpoint and 11 other slew
+  pins (sign-off `--only`), and a third round with the changed slew rule
+  has no sign-off yet. Attempts: sampler raw stage and bays, the repair
+  round on run 16, the repair round on run 17, the second round on the
+  top of record.
+- Flat hold at the tiles' pins: -2.2 ps at SS, -4.8 ps at FF on the top
+  of record (the second round repairs hold to 12 ps; its flat timing has
+  not run).
+- The ECO revision fails sign-off only on the base's setup and slew
+  misses; it is run again once the base closes.
 - The top of record and the tile of record are not exactly what `make
-  signoff` rebuilds from a clean checkout: the top's repair round ran
-  with the settings of commit d04c182 and its sessions under successive
-  versions of the rule check, where `make top-repair` now runs two
-  rounds with the later settings; no `make signoff` from a clean
-  checkout has been run.
-- The ECO on the top of record, its sign-off, the hand-off (`make
-  handoff`, written, not yet run on signed-off levels) and release 1.0.
+  signoff` rebuilds from a clean checkout: the top's first repair round
+  ran with the settings of commit d04c182 and its sessions under
+  successive versions of the rule check, where `make top-repair` now
+  runs two rounds with the later settings; no `make signoff` from a
+  clean checkout has been run.
+- The hand-off (`make handoff`, written, not yet run on signed-off
+  levels) and release 1.0.
 - The bench takes 45.6 s for its five runs, above the 40 s asked for.
 
 `signoff` accepts one list of open items, so `tb/pending` also holds the
@@ -206,11 +225,11 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | Result |
 |---|---|
-| `make ci` | model unit tests, four-state simulation and its self-test, lock, design, bench, mutants and coverage, the tile bench, the trace comparison and its self-test, the tile through global placement, early sign-off at both levels, the floorplan check and its self-test (42 minutes on free cores; 102 minutes beside the flows) |
+| `make ci` | model unit tests, four-state simulation and its self-test, lock, design, bench, mutants and coverage, the tile bench, the trace comparison and its self-test, the tile through global placement, early sign-off at both levels, the floorplan check and its self-test, the ECO revision's bench and its self-test |
 | `make cases` | regenerates `tests/cases/` |
 | `make bench`, `make tile-bench` | builds the top's or the tile's testbench and runs every run |
 | `make trace-compare` | port trace of every bench run on `rtl/` against the RTL frozen at 0eadb68, cycle by cycle (`-selftest` delays `pcm_tvalid` a cycle) |
-| `make eco-rtl`, `make eco-bench` | the ECO revision's RTL as a patched copy of `rtl/`, and its bench with the level-priority checker |
+| `make eco-rtl`, `make eco-bench` | the ECO revision's RTL as a patched copy of `rtl/`, and its bench with the level-priority checker (`eco-bench-selftest`: the directed run must fail on the base revision) |
 | `make tile-place`, `make tile` | the tile through placement, or to GDS with the repair stage on the routed database |
 | `make tile-repair`, `make top-repair` | repair rounds on sign-off's parasitics of the routed level: three on the tile, the last with the skew step (the tile of record, in `make signoff`), two on the top, each with held routing and rule-check sessions (in `make top` and `make signoff`) |
 | `make top-route-sessions`, `make top-repair-finish` | the held routing and rule-check sessions alone on a work folder, and its fill, GDS and supply joins |
@@ -224,7 +243,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make signoff` | rebuilds every level from a clean build folder and runs sign-off and the own checks |
 | `make handoff`, `make handoff-manifest` | the hand-off views of both revisions with their manifest (`doc/handoff.rst`) |
-| `make top-eco`, `make top-eco-signoff` | the scripted ECO on the routed base top, and its sign-off |
+| `make top-eco`, `make top-eco-signoff` | the scripted ECO on the routed base top, and its sign-off (`make top-eco-route-sessions TOP_SESSION_FIRST=N` and `make top-eco-finish` resume it after its sessions ran out) |
 
 Each own check has a `-selftest` target that plants a fault and passes
 only when the check fails on it. `build/` holds every built file and is
