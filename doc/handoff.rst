@@ -36,7 +36,11 @@ File                                What it is
 ``base/inanga_voc.gds``             the top of the base revision, the tiles' layout merged
 ``base/inanga_voc.v``               its routed netlist, tiles as instances of ``voc_tile``
 ``base/inanga_voc_SS.spef``         its parasitics as sign-off extracted them, at SS; ``_TT``
-                                    and ``_FF`` at the other corners
+                                    and ``_FF`` at the other corners. The kit's extraction
+                                    rules hold one RC model, so sign-off writes the same
+                                    parasitics for every corner: the three files are the same
+                                    bytes (the manifest shows one SHA-256), and the corners
+                                    differ in the cells' Liberty only
 ``base/inanga_voc_func.sdc``        its constraints in the functional mode as sign-off read
                                     them (``constraints/inanga_voc.sdc`` resolved);
                                     ``_shift`` for scan shift
@@ -65,6 +69,15 @@ run records (``runs/``).
 
 See the README's targets table and state section for the figures, the run
 that made each and the commit its flows come from; the open items are
-listed there and in ``tb/pending``. The hand-off has not been built from
-a release run: ``runs/handoff_manifest.tsv`` is not yet committed, and
-release 1.0 is not recorded.
+listed there and in ``tb/pending``.
+
+``runs/handoff_manifest.tsv`` was written by ``make handoff-manifest`` on
+the levels of record at the commit that its first line names: the tile
+of record (tile run 11 with three repair rounds, SIGNOFF PASS), the top
+of record (top run 17 with its repair round and rule-check sessions) and
+its ECO (``runs/top_route_9.rst``), with the parasitics and SDC of their
+whole sign-off runs (``build/signoff/inanga_voc`` and
+``build/signoff/inanga_voc_eco``). Neither top revision is signed off:
+both fail on the base's setup (-12.3 and -9.9 ps at SS) and 5 slew pins,
+so these files are a preview of the hand-off, not a release. The hand-off
+has not been built from a release run, and release 1.0 is not recorded.

@@ -83,7 +83,7 @@ fi
 (
   cd "$out"
   printf 'path\tbytes\tsha256\n'
-  find . -type f ! -name MANIFEST.tsv | sed 's|^\./||' | LC_ALL=C sort | while read -r path; do
+  find . -type f ! -name 'MANIFEST.tsv*' | sed 's|^\./||' | LC_ALL=C sort | while read -r path; do
     printf '%s\t%s\t%s\n' "$path" "$(stat -c %s "$path")" "$(sha256sum "$path" | cut -d' ' -f1)"
   done
 ) > "$out/MANIFEST.tsv.new"
