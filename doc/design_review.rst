@@ -326,5 +326,28 @@ and a finding that is still open is listed in ``tb/pending``.
        between a routed net and another sends the routed net back without
        wires and keeps its spot out of the next routing
        (``flow/route_unrouted.tcl``, ``flow/route_held.tcl``).
-     - The top's repair round on run 17 (``runs/top_route_8.rst``); sign-off's
-       routing check.
+     - The top's repair round on run 17 (``runs/top_route_8.rst``) and the
+       ECO on its result (``runs/top_route_9.rst``, 36 sessions); sign-off's
+       routing check passes on both.
+   * - CR8
+     - The router's rule check over the whole top takes 32 GB; beside a
+       sign-off run a check was ended by the out-of-memory killer.
+     - lesser
+     - The check runs in windows of 110 um where the nets routed since
+       the last check reach, a marker found twice counted once (at most
+       9.4 GB).
+     - The second repair round on the top of record; the same 23 markers
+       as one box on the ECO's whole list (``runs/top_route_9.rst``,
+       section 2).
+   * - CR9
+     - A bay repeater's nets, routed from the spine up the middle channel,
+       ran about 100 um on M3 and 30 to 60 um on M2: the second repair
+       round traded the top's 5 slew pins for 11 others at the bays and on
+       long M7 nets near the limit.
+     - serious
+     - A slew pin's net that a bay drives or loads, or that runs 100 um
+       on M7, is routed at twice the width and spacing on M3 to M8 in
+       place of a new bay; weak drivers are sized up.
+     - The third repair round on the top of record (``runs/top_route_9.rst``,
+       section 4); open until its sign-off (``tb/pending``,
+       inanga_voc:electrical).
