@@ -93,6 +93,10 @@ carries:
 
 Hold passes (worst +2.8 ps).
 
+The routed ECO top is pictured in ``runs/inanga_voc_eco_layout.png``, the
+flow's routing view from its final report (``final_routing.webp.png`` of
+``build/flow/top_eco``), copied unchanged.
+
 Flat, the tile of record with the ECO top (``make flat-timing
 clock-skew``, ``build/flat_eco``, the flow's extraction): SS setup -9.9
 ps (top_beat[60]) and hold +2.2 ps; FF setup +227.0 ps and hold -5.6 ps
