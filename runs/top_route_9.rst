@@ -184,6 +184,11 @@ gone; the new ones are
   south margin behind a BUFx16f (478 ps); wire2998: 198 um of M7 across
   the south row behind a BUFx6f (378 ps).
 
+Sign-off's routing check on the second round's result (``--only
+routing``, ``build/signoff/top_e_routing``): passes, no marker, so the
+held routing with the windowed rule-check sessions left nothing that
+sign-off's check sees.
+
 Widening such nets had worked where it was tried: net3241, routed at
 twice the width on M7 and M8, and the sized-up wire3002 are off the list.
 The round's rule for slew pins was changed for the next round (commit
