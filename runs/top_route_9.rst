@@ -189,6 +189,12 @@ routing``, ``build/signoff/top_e_routing``): passes, no marker, so the
 held routing with the windowed rule-check sessions left nothing that
 sign-off's check sees.
 
+Flat, the tile of record with the second round's top (``make flat-timing``,
+``build/flat_e``): SS setup -0.8 ps (top_beat[52]) and hold +4.5 ps; FF
+setup +225.8 ps and hold +2.3 ps. The 12 ps of hold repaired at the top
+alone clears the flat hold misses of the top of record (-2.2 ps at SS,
+-4.8 ps at FF).
+
 Widening such nets had worked where it was tried: net3241, routed at
 twice the width on M7 and M8, and the sized-up wire3002 are off the list.
 The round's rule for slew pins was changed for the next round (commit
