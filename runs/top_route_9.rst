@@ -201,3 +201,32 @@ The round's rule for slew pins was changed for the next round (commit
 e507985): a net that a bay repeater drives or loads, or that already runs
 100 um on M7, is widened in place of a bay, and the wide rule covers M3
 to M8.
+
+4. A third repair round, with the changed slew rule
+====================================================
+
+``make top-repair`` with ``TOP_REPAIR_FIRST=3`` on a copy of the second
+round's result (``build/flow/top_f``), reading its sign-off run
+(``TOP_REPAIR_RC_FROM=build/signoff/top_e_judge``); flows of commit
+e507985.
+
+=========================================  ==========================================
+Step                                       Result
+=========================================  ==========================================
+slew pins of sign-off (11)                 11 nets widened (twice the width and
+                                           spacing on M3 to M8): the nets of the
+                                           five bays, four M7 nets of 199 to 218
+                                           um, wire2998's (198 um of M7) and
+                                           wire3012's (199 um of M3); 2 drivers
+                                           sized up to BUFx12f; no new bay
+section 5b                                 69 nets, 24 rerouted for their M2/M3
+                                           runs
+hold repair                                55 buffers
+slack before and after, flow's estimates   setup -0.82 -> +10.31 ps, hold
+                                           6.49 -> 12.00 ps
+held routing                               1,330 nets (55 cells added, 1,183
+                                           neighbours' nets), 19.3 min, 2
+                                           violations
+rule-check sessions                        markers between a routed net and
+                                           another 121, 48, 33, 14, ...
+=========================================  ==========================================
