@@ -79,3 +79,6 @@ tile_route_5 (run 11 repair round 3),voc_tile,6_final (sign-off),16.5,0,5.3,,0,
 top_route_7 (run 17 repair round),inanga_voc,6_final (sign-off --only),-15.6,-16.0,,,0,
 top_route_7 (run 17 ECO),inanga_voc_eco,6_final (sign-off),-31.4,-121.3,-9.4,,0,
 top_route_8 (run 17 repair round and rule-check sessions),inanga_voc,6_final (sign-off --record),-12.3,-13.3,,,,
+top_route_9 (ECO on the top of record),inanga_voc_eco,6_final (sign-off --record),-9.9,-9.9,2.8,,0,
+top_route_9 (second repair round on the top of record),inanga_voc,6_final (sign-off --only),-0.8,-0.8,,,0,
+top_route_9 (third repair round),inanga_voc,6_final (sign-off --only),-25.7,-32.4,,,,

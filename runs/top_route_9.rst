@@ -227,6 +227,45 @@ slack before and after, flow's estimates   setup -0.82 -> +10.31 ps, hold
 held routing                               1,330 nets (55 cells added, 1,183
                                            neighbours' nets), 19.3 min, 2
                                            violations
-rule-check sessions                        markers between a routed net and
-                                           another 121, 48, 33, 14, ...
+rule-check sessions                        18: markers between a routed net and
+                                           another 121, 48, 33, 14, 7, 4, 0 (clean
+                                           on the whole list at the 18th); 53 min
+finish                                     8 min; the round 1 h 22 min in all
 =========================================  ==========================================
+
+Sign-off, ``--only parasitics,slack,electrical,clocks``
+(``build/signoff/top_f_judge``): 4 slew pins at SS (11 before), worst
+wire3012/A 443.6 ps (478.4 before: twice the width on M3 took off 35 ps,
+and the net still runs 199 um on M3 down the middle channel), wire3007/A
+400.6 ps, repair_bay_6/A 338.2 ps and repair_bay_7/A 326.5 ps (bays of
+the first round, whose nets were not on the list); setup -25.7 ps at SS,
+2 endpoints, 32.4 ps in all, now at u_bus_centre/top_beat[21] (-0.8 ps at
+top_beat[52] before); hold and clocks pass.
+
+The three rounds on run 17 give, for the beat paths from the frame
+buffer's advance through the scheduler's source mux into the 64 top_beat
+registers:
+
+=========  ==============================  ===============  ==============
+Round      Worst setup at SS (sign-off)    Endpoint         Slew pins
+=========  ==============================  ===============  ==============
+first      -12.3 ps (whole run)            top_beat[60]     5, worst 406.6
+second     -0.8 ps (``--only``)            top_beat[52]     11, worst 478.4
+third      -25.7 ps (``--only``)           top_beat[21]     4, worst 443.6
+=========  ==============================  ===============  ==============
+
+Each round repairs the paths within its 8 ps margin and reroutes their
+nets, but it also reroutes the nets of every cell next to a changed
+cell (1,183 to 5,312 nets), among them other bits of the same beat
+family, which all run the same way from the west margin to the north
+margin and back to the spine; the worst bit moves from round to round
+and the family's spread is about 25 ps. What limits it is the family's
+route, not one net: the next attempt should take the whole family at
+once (every beat bit within 30 ps, its long M2/M3 nets rerouted on upper
+layers together), and keep the round's neighbours' nets held where their
+cells did not move. The one 199 um net down the middle channel on M3
+(wire3012) needs an upper layer, which widening on M3 did not give.
+
+The top of record stays top run 17 with its first round (whole sign-off
+with ``--record``); the second and third rounds' results are kept in
+``build/flow/top_e`` and ``build/flow/top_f``.
