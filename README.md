@@ -136,9 +136,15 @@ The tile is signed off (SIGNOFF PASS); the top is not.
   from the spine to the north margin rose over the limit. Widening had
   worked on the nets where it was tried, so a slew pin's net that a bay
   drives or loads, or that runs 100 um on M7, is now widened (twice the
-  width and spacing on M3 to M8) in place of a bay (commit e507985); a
-  third round with that rule runs on the second's result
-  (`build/flow/top_f`) and has no sign-off yet.
+  width and spacing on M3 to M8) in place of a bay (commit e507985). A
+  third round with that rule on the second's result (`build/flow/top_f`,
+  1 h 22 min): 4 slew pins (worst 443.6 ps, a 199 um net down the middle
+  channel on M3) and setup -25.7 ps at another beat bit (top_beat[21]).
+  Each round repairs the beat bits within its margin and reroutes the
+  nets of every neighbouring cell, other beat bits among them, so the
+  worst of the 64 bits moves (-12.3, -0.8, -25.7 ps); the second round's
+  result passes sign-off's routing check and, flat, clears hold (+4.5 ps
+  at SS, +2.3 ps at FF). The top of record stays the first round's.
 - ECO revision: the scripted ECO (`make top-eco`) on the top of record
   (six threads on cores 8 to 13): 133 cells added, 25 spare gates used,
   0 moved, 0 resized, 71 removed, 280 nets rerouted in 13.6 minutes;
@@ -174,13 +180,15 @@ Open, each listed in `tb/pending` with its figure and cause:
 - Top setup and slew: -12.3 ps at 2 endpoints and 5 slew pins on the top
   of record (-31.5 ps and 15 pins on run 17 before its repair round);
   a second repair round gives -0.8 ps at 1 endpoint and 11 other slew
-  pins (sign-off `--only`), and a third round with the changed slew rule
-  has no sign-off yet. Attempts: sampler raw stage and bays, the repair
-  round on run 16, the repair round on run 17, the second round on the
-  top of record.
+  pins, a third -25.7 ps and 4 pins (sign-off `--only`). Attempts:
+  sampler raw stage and bays, the repair round on run 16, three repair
+  rounds on run 17. What limits them: the 64 beat bits share one long
+  route, and the rounds move its worst bit; long nets in the 10 um
+  channels stay on M3. Next: the whole beat family at once on upper
+  layers.
 - Flat hold at the tiles' pins: -2.2 ps at SS, -4.8 ps at FF on the top
-  of record (the second round repairs hold to 12 ps; its flat timing has
-  not run).
+  of record; the second round's 12 ps hold repair clears it (+4.5 and
+  +2.3 ps), but that round is not the top of record.
 - The ECO revision fails sign-off only on the base's setup and slew
   misses; it is run again once the base closes.
 - The top of record and the tile of record are not exactly what `make
