@@ -193,7 +193,12 @@ Flat, the tile of record with the second round's top (``make flat-timing``,
 ``build/flat_e``): SS setup -0.8 ps (top_beat[52]) and hold +4.5 ps; FF
 setup +225.8 ps and hold +2.3 ps. The 12 ps of hold repaired at the top
 alone clears the flat hold misses of the top of record (-2.2 ps at SS,
--4.8 ps at FF).
+-4.8 ps at FF). Core skew (``make clock-skew``): 101.6 ps at SS, over the
+100 ps limit, and 73.2 ps at FF: the tiles' latest registers arrive 1.5
+ps later than on the top of record (615.3 ps at u_tile6; the round does
+not touch the clock tree, but it reroutes signal nets beside the trunk
+wires) against the top's earliest at 513.7 ps. The flat spread has under
+2 ps of margin on the top of record (98.1 ps), so any round can cross it.
 
 Widening such nets had worked where it was tried: net3241, routed at
 twice the width on M7 and M8, and the sized-up wire3002 are off the list.
