@@ -40,7 +40,7 @@ and paths through the SRAMs on their typical-only views (estimates).
 |---|---|---|---|---|
 | Core clock, tile | 983.04 MHz (1017.25 ps) | setup +16.5 ps at SS; hold +15.6 ps at SS, +5.3 ps at FF | tile run 11 with three repair rounds, sign-off (`--record`) | met |
 | Core clock, top | 983.04 MHz (1017.25 ps) | setup -12.3 ps at SS (2 endpoints, frame buffer through the scheduler's source mux to top_beat[60]); hold passes at every corner. A second repair round on it: -0.8 ps at 1 endpoint (top_beat[52]), hold passing (sign-off `--only`, no whole run) | top run 17 with its repair round and rule-check sessions, sign-off (`--record`); second round `runs/top_route_9.rst` | setup missed by 12.3 ps (0.8 ps after the second round); hold met |
-| Core skew, tiles and top | at most 100 ps | 98.1 ps at SS, 72.6 ps at FF (flat, both routed; 95.0 and 70.1 ps on top run 17 before its repair round); each tile 79.8 ps at SS, the top's own registers 75.3 ps; ECO revision 99.6 ps at SS, 72.9 ps at FF | tile run 11 with three repair rounds, top of record and its ECO, `make clock-skew` | met |
+| Core skew, tiles and top | at most 100 ps | 98.1 ps at SS, 72.6 ps at FF (flat, both routed; 95.0 and 70.1 ps on top run 17 before its repair round); each tile 79.8 ps at SS, the top's own registers 75.3 ps; ECO revision 99.6 ps at SS, 72.9 ps at FF; the second repair round's top 101.6 ps at SS (over) | tile run 11 with three repair rounds, top of record and its ECO, `make clock-skew` | met on the top of record, under 2 ps to spare |
 | Flat timing | clean at SS and FF | SS setup -12.3 ps (top_beat[60]), hold -2.2 ps (request to grant, arbiter first_mask[1]); FF setup +227.4 ps, hold -4.8 ps (tile beat pins into the centre register); inside the tiles FF hold +5.3 ps. ECO revision: SS setup -9.9 ps, hold +2.2 ps; FF hold -5.6 ps | tile run 11 with three repair rounds, top of record and its ECO, `make flat-timing` | missed at the top |
 | Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 51.8 ps worst; top: passes | tile run 11 with three repair rounds, top of record, sign-off | met |
 | Signal slew | at most 320 ps (sign-off) | tile: passes; top: 5 pins over at SS, worst 406.6 ps (15 on run 17 before its repair round; 11 others, worst 478.4 ps, after a second round) | tile run 11 with three repair rounds, top of record, sign-off; second round `runs/top_route_9.rst` | top missed |
@@ -188,7 +188,10 @@ Open, each listed in `tb/pending` with its figure and cause:
   layers.
 - Flat hold at the tiles' pins: -2.2 ps at SS, -4.8 ps at FF on the top
   of record; the second round's 12 ps hold repair clears it (+4.5 and
-  +2.3 ps), but that round is not the top of record.
+  +2.3 ps), but that round is not the top of record, and its flat core
+  skew is 101.6 ps at SS: the spread between the top's earliest
+  registers (513.7 ps) and the tiles' latest (615.3 ps) has under 2 ps
+  to spare on the top of record.
 - The ECO revision fails sign-off only on the base's setup and slew
   misses; it is run again once the base closes.
 - The top of record and the tile of record are not exactly what `make
