@@ -349,5 +349,6 @@ and a finding that is still open is listed in ``tb/pending``.
        on M7, is routed at twice the width and spacing on M3 to M8 in
        place of a new bay; weak drivers are sized up.
      - The third repair round on the top of record (``runs/top_route_9.rst``,
-       section 4); open until its sign-off (``tb/pending``,
-       inanga_voc:electrical).
+       section 4): 11 slew pins to 4; the 199 um net down the middle
+       channel stays on M3 (443.6 ps), and setup moved to another beat bit
+       (-25.7 ps). Open (``tb/pending``, inanga_voc:electrical).

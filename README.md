@@ -31,7 +31,9 @@ FF for hold, with 5% OCV and the specification's uncertainty. Sign-off
 figures come from `signoff run` on tile run 11 after its repair stage
 and three repair rounds (flows of commit 9d865cd), and on top run 17 after
 its repair round and rule-check sessions (RTL of commit 3818020, flows of
-commits d04c182 to 4774f62, `runs/top_route_8.rst`), with parasitics
+commits d04c182 to 4774f62, `runs/top_route_8.rst`), and on the ECO
+revision of that top and two further repair rounds on it (flows of
+commits b72db2b and e507985, `runs/top_route_9.rst`), with parasitics
 extracted by sign-off; the
 top's figures through a tile rest on the routed tile's Liberty views,
 and paths through the SRAMs on their typical-only views (estimates).
