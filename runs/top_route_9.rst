@@ -187,7 +187,13 @@ gone; the new ones are
 Sign-off's routing check on the second round's result (``--only
 routing``, ``build/signoff/top_e_routing``): passes, no marker, so the
 held routing with the windowed rule-check sessions left nothing that
-sign-off's check sees.
+sign-off's check sees. Its whole sign-off afterwards (a copy of the
+configuration that names ``build/flow/top_e``, without ``--record``;
+``build/signoff/top_e_whole``, 52 min on twelve threads): 27 checks pass,
+DRC on 775 windows, routing, LVS, IR, power, gatesim, equivalence,
+levels and the die-area goal among them; hold +6.5 ps at worst; it fails
+slack (-0.8 ps) and electrical (11 pins) as above, and record, since the
+copy's name has no row in ``runs/signoff.csv``.
 
 Flat, the tile of record with the second round's top (``make flat-timing``,
 ``build/flat_e``): SS setup -0.8 ps (top_beat[52]) and hold +4.5 ps; FF

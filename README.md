@@ -146,7 +146,9 @@ The tile is signed off (SIGNOFF PASS); the top is not.
   nets of every neighbouring cell, other beat bits among them, so the
   worst of the 64 bits moves (-12.3, -0.8, -25.7 ps); the second round's
   result passes sign-off's routing check and, flat, clears hold (+4.5 ps
-  at SS, +2.3 ps at FF). The top of record stays the first round's.
+  at SS, +2.3 ps at FF); its whole sign-off passes 27 checks, DRC on 775
+  windows, routing and LVS among them, and fails slack (-0.8 ps) and
+  electrical (11 pins). The top of record stays the first round's.
 - ECO revision: the scripted ECO (`make top-eco`) on the top of record
   (six threads on cores 8 to 13): 133 cells added, 25 spare gates used,
   0 moved, 0 resized, 71 removed, 280 nets rerouted in 13.6 minutes;
