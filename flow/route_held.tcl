@@ -184,7 +184,34 @@ proc route_held { label } {
   if { [env_var_exists_and_non_empty REPAIR_GRT_SETUP] } {
     source $::env(REPAIR_GRT_SETUP)
   }
+  # REPAIR_UPPER_LIST (written by flow/route_repair.tcl): the nets in it
+  # that are routed here take the clock nets' layer range in global routing
+  # (set_routing_layers -clock in REPAIR_GRT_SETUP; the global router gives
+  # it to a net of type CLOCK that drives no register clock pin), and are
+  # signal nets again before detailed routing, which follows their guides.
+  # On the second round of top run 17 the nets to and from the bays in the
+  # middle channel ran 100 to 200 um on M3 (36 ohm/um in the platform's
+  # table, 19 on M5 and 13 on M7): 330 to 478 ps of slew at sign-off.
+  set upper {}
+  if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] && [file exists $::env(REPAIR_UPPER_LIST)] } {
+    set in [open $::env(REPAIR_UPPER_LIST)]
+    foreach name [lsort -unique [split [read $in] "\n"]] {
+      set net [$block findNet $name]
+      if { $name eq "" || $net == "NULL" } {
+        continue
+      }
+      if { ![$net isSpecial] && [$net getWire] == "NULL" && [$net getSigType] eq "SIGNAL" } {
+        $net setSigType CLOCK
+        lappend upper $net
+      }
+    }
+    close $in
+    utl::info FLW 869 "$label: [llength $upper] nets routed on the clock nets' layers in global routing"
+  }
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_$label.rpt {*}$grt_args
+  foreach net $upper {
+    $net setSigType SIGNAL
+  }
   if { [env_var_exists_and_non_empty REPAIR_DRT_SETUP] } {
     source $::env(REPAIR_DRT_SETUP)
   }
@@ -220,9 +247,28 @@ proc route_held { label } {
     close $in
     set violations [regexp -all {violation type:} $text]
     foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+      # A violation against the supply's metal by a net with the clock
+      # tree's non-default rule (twice the spacing) loses that rule: on the
+      # third round of top run 17 the root net of a spine tap's tree,
+      # rerouted beside a new delay buffer, kept one M3 spacing violation
+      # against the VSS via shapes 0.11 um from its buffers' A pins in seven
+      # sessions in a row. The net is some 20 um long; the rule of a
+      # widened net (repair_wide) stays.
+      set supply 0
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        set net [$block findNet [string range $source 4 end]]
+        if { $net != "NULL" && [$net getSigType] in {POWER GROUND} } {
+          set supply 1
+        }
+      }
       foreach source [regexp -all -inline {net:\S+} $sources] {
         set net [$block findNet [string range $source 4 end]]
         if { $net != "NULL" } {
+          if { $supply && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] != "NULL" \
+                 && [[$net getNonDefaultRule] getName] ne "repair_wide" } {
+            utl::warn FLW 858 "$label: net [$net getName] loses its non-default rule [[$net getNonDefaultRule] getName] after a violation against the supply"
+            $net setNonDefaultRule NULL
+          }
           held_unroute $net
           incr unrouted
         }

@@ -581,6 +581,106 @@ if { [env_var_exists_and_non_empty REPAIR_TAP_PREFIX] } {
   utl::info FLW 967 "$tapped clock leaves delayed"
 }
 
+# ---------------------------------------------------------------------------
+# 4b. Earliest clock leaves (top)
+# ---------------------------------------------------------------------------
+
+# Where REPAIR_EARLY_LIFT_PS is set (with REPAIR_TAP_PREFIX), each clock
+# leaf of those trees whose earliest register arrives less than that many
+# ps after the block's earliest register clock pin gets as many delay
+# buffers (REPAIR_TAP_DELAY_CELL) in front of it as that shortfall needs at
+# REPAIR_TAP_STEP_PS a buffer, under the limits of section 4 (the setup
+# slack of the paths that its registers launch, and the latest arrival).
+# The flat core skew is the tiles' latest register less the top's earliest;
+# on the second repair round of top run 17 the top's earliest, the
+# sampler's registers (sign-off's late arrival 481 ps, 33 ps before the
+# top's next 300 registers), left it at 101.6 ps at SS, with the tiles'
+# latest 24.7 ps after the top's latest.
+if { [env_var_exists_and_non_empty REPAIR_EARLY_LIFT_PS] && [env_var_exists_and_non_empty REPAIR_TAP_PREFIX] } {
+  set leaves {}
+  set earliest_all 1e9
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![string match *$::env(REPAIR_TAP_PREFIX)* $name] || [string match *_delay_* $name] || \
+         ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set registers {}
+    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+      set master [[$sink getInst] getMaster]
+      if { [$sink isInputSignal] && ![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]] } {
+        lappend registers [[$sink getInst] getName]
+      }
+    }
+    if { $registers == {} } {
+      continue
+    }
+    set earliest 1e9
+    set latest  -1e9
+    set launch   1e9
+    foreach register $registers {
+      foreach iterm [[$block findInst $register] getITerms] {
+        set mterm [$iterm getMTerm]
+        if { [$mterm getSigType] in {POWER GROUND} || [$iterm getNet] == "NULL" } {
+          continue
+        }
+        set pin [get_pins -quiet "$register/[$mterm getName]"]
+        if { $pin == {} } {
+          continue
+        }
+        if { [$mterm getName] eq "CLK" } {
+          set value [get_property $pin arrival_max_rise]
+          set earliest [expr {min($earliest, $value)}]
+          set latest   [expr {max($latest, $value)}]
+          continue
+        }
+        if { [$iterm isOutputSignal] } {
+          set slack [get_property $pin slack_max]
+          if { $slack ne "" && $slack ne "INF" && $slack < 1e6 } {
+            set launch [expr {min($launch, $slack)}]
+          }
+        }
+      }
+    }
+    set earliest_all [expr {min($earliest_all, $earliest)}]
+    lappend leaves [list $inst $earliest $latest $launch [llength $registers]]
+  }
+  set bar [expr {$earliest_all + $::env(REPAIR_EARLY_LIFT_PS)}]
+  utl::info FLW 865 [format "%d register clock leaves, earliest register %.1f ps: leaves before %.1f ps lifted" \
+    [llength $leaves] $earliest_all $bar]
+  set lifted 0
+  foreach leaf $leaves {
+    lassign $leaf inst earliest latest launch count_registers
+    if { $earliest >= $bar } {
+      continue
+    }
+    set name [$inst getName]
+    set count [expr {int(ceil(($bar - $earliest) / $step))}]
+    while { $count > 0 && ($launch - $count * $step_max < $margin || \
+                           $latest + $count * $step_max > $latest_all) } {
+      incr count -1
+    }
+    if { $count == 0 } {
+      utl::warn FLW 866 [format "early leaf %s: earliest %.1f ps, launch %.1f ps, latest %.1f of %.1f ps: no delay fits" \
+        $name $earliest $launch $latest $latest_all]
+      continue
+    }
+    set tap_pin [get_pins $name/A]
+    lassign [[$inst findITerm A] getAvgXY] ok x y
+    for { set i 0 } { $i < $count } { incr i } {
+      insert_buffer -buffer_cell $tap_cell -load_pins $tap_pin \
+        -buffer_name repair_tap_delay_$tap_index -net_name repair_tap_delay_net_$tap_index \
+        -location [list [to_um $x] [to_um $y]]
+      [[$inst findITerm A] getNet] setSigType CLOCK
+      set tap_index [free_index $block repair_tap_delay repair_tap_delay_net $tap_index]
+    }
+    utl::info FLW 867 [format "early leaf %s (%d registers, %.1f to %.1f ps): launch %.1f ps: %d delay buffers" \
+      $name $count_registers $earliest $latest $launch $count]
+    incr lifted
+  }
+  utl::info FLW 868 "$lifted early clock leaves delayed"
+}
+
 # Length in um of a net's wires on the given layers
 proc low_layer_um { net layers } {
   set wire [$net getWire]
@@ -602,6 +702,22 @@ proc low_layer_um { net layers } {
   }
   return [to_um $length]
 }
+# Nets to be routed on the upper layers (REPAIR_UPPER_LIST, a file): the
+# held routing (flow/route_held.tcl) gives each of them the clock nets'
+# layer range in global routing (set_routing_layers -clock, M5 and up at
+# the top), so that their long runs leave M2 to M4.
+proc upper_mark { net } {
+  if { ![env_var_exists_and_non_empty REPAIR_UPPER_LIST] } {
+    return
+  }
+  set out [open $::env(REPAIR_UPPER_LIST) a]
+  puts $out [$net getName]
+  close $out
+}
+if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] } {
+  file delete $::env(REPAIR_UPPER_LIST)
+}
+
 # ---------------------------------------------------------------------------
 # 5. Slew pins behind a wire across a tile row (top)
 # ---------------------------------------------------------------------------
@@ -771,6 +887,7 @@ if { [env_var_exists_and_non_empty REPAIR_BAY_BUFFER] } {
       }
       assign_ndr -ndr repair_wide -net [$net getName]
       dict set rewired [$net getName] $net
+      upper_mark $net
       utl::info FLW 947 [format "slew pin %s: net %s (a bay's, or %.0f um on M7): routed at twice the width and spacing on %s%s" \
         $pin_name [$net getName] [low_layer_um $net {M7}] $::env(REPAIR_WIDE_LAYERS) $note]
       incr widened
@@ -807,6 +924,7 @@ if { [env_var_exists_and_non_empty REPAIR_BAY_BUFFER] } {
         }
         assign_ndr -ndr repair_wide -net [$net getName]
         dict set rewired [$net getName] $net
+        upper_mark $net
         utl::info FLW 958 "slew pin $pin_name: net [$net getName] crosses no bay row and its driver [$driver_inst getName] is $master: routed at twice the width and spacing on $::env(REPAIR_WIDE_LAYERS)"
         incr widened
       } else {
@@ -870,6 +988,9 @@ if { [env_var_exists_and_non_empty REPAIR_LOW_LAYER_UM] } {
     set length [low_layer_um $net $low_layers]
     if { $length > $::env(REPAIR_LOW_LAYER_UM) } {
       dict set rewired $name $net
+      if { [env_var_equals REPAIR_UPPER_LOW 1] } {
+        upper_mark $net
+      }
       utl::info FLW 898 [format "net %s: %.1f um on %s, rerouted" $name $length [join $low_layers /]]
       incr promoted
     }
@@ -939,7 +1060,12 @@ for { set round 1 } { $round <= 4 } { incr round } {
 }
 utl::info FLW 987 "$added delay buffers on hold endpoints that the repair left"
 
-repair_timing_helper -setup
+# REPAIR_SETUP_REPAIR=0 leaves setup to the sections above: on the top's
+# second round the setup repair's resizing took 5,312 neighbouring nets
+# into the reroute, and the worst beat bit moved.
+if { ![env_var_equals REPAIR_SETUP_REPAIR 0] } {
+  repair_timing_helper -setup
+}
 
 report_state "after the repair, before legalization (changed nets on global-route estimates)"
 

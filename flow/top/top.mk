@@ -183,6 +183,20 @@ TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
                  REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/route_layers.tcl \
                  REPAIR_ROUTE_HELD=$(TOP_ROOT)/flow/route_held.tcl \
                  REPAIR_ROUTED_LIST=$(TOP_RESULTS)/5_2_route.routed REPAIR_CRITICAL_PERCENT=100
+# The third round (on the second round's sign-off) changes little on
+# purpose: each of the first two rerouted 1,183 to 6,109 nets (hold
+# buffers, the setup repair's resizing and their neighbours), and the worst
+# beat bit moved each time (-12.3, then -0.8 ps at SS). It keeps setup to
+# the tap delays (REPAIR_SETUP_REPAIR=0), repairs hold only below 6 ps,
+# lets a delayed leaf reach 605 ps (flat, the top's latest register is
+# 24.7 ps before the tiles' latest after the second round), lifts the
+# clock leaves within 10 ps of the block's earliest register (section 4b:
+# the flat core skew was 101.6 ps at SS, the sampler's registers the
+# earliest), and routes its widened nets and the nets of paths within
+# the setup margin on M5 and up in global routing (REPAIR_UPPER_LIST).
+TOP_REPAIR_R3_ENV = REPAIR_SETUP_REPAIR=0 REPAIR_HOLD_MARGIN=6 REPAIR_TAP_LATEST_PS=605 \
+                    REPAIR_EARLY_LIFT_PS=10 REPAIR_UPPER_LOW=1 \
+                    REPAIR_UPPER_LIST=$(TOP_RESULTS)/5_2_route.upper
 TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # Sessions of held routing and rule check after each round's own
 # (flow/route_unrouted.tcl): each routes what the last one left without
@@ -198,12 +212,15 @@ TOP_SESSION_FIRST ?= 1
 # The sessions alone, on a REPAIR_OUT that a held routing wrote with its
 # REPAIR_ROUTED_LIST (TOP_SESSION_LOG: the log names' stem)
 TOP_SESSION_LOG ?= 5_2_route_sessions
+# Settings of the round whose sessions these are (the third round's:
+# TOP_SESSION_EXTRA='$(TOP_REPAIR_R3_ENV)')
+TOP_SESSION_EXTRA ?=
 .PHONY: top-route-sessions
 top-route-sessions:
 	test -s $(TOP_RESULTS)/5_2_route.routed
 	for session in $$(seq $(TOP_SESSION_FIRST) $(TOP_ROUTE_SESSIONS)); do \
 	  log=$(TOP_SESSION_LOG)_$$session; \
-	  $(TOP_REPAIR_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_unrouted.tcl \
+	  env $(TOP_REPAIR_ENV) $(TOP_SESSION_EXTRA) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_unrouted.tcl \
 	    RUN_LOG_NAME_STEM=$$log >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
 	  grep -q FLW-0989 $(TOP_LOGS)/$$log.log && break; \
 	  grep -qE 'FLW-09(50|57)' $(TOP_LOGS)/$$log.log || exit 1; \
@@ -229,14 +246,15 @@ top-repair:
 	  ( cd $(TOP_ROOT) && $(TOP_PIN) signoff run $(TOP_REPAIR_TOML) --only parasitics,slack,clocks,electrical \
 	    -j $(SIGNOFF_CORES) --out $$rc ) > $$rc.log 2>&1 || test -s $$rc/parasitics/SS.spef || exit 1; fi; \
 	  log=5_2_route_repair_r$$round; \
-	  $(TOP_REPAIR_ENV) REPAIR_IN=$$input REPAIR_SIGNOFF_DIR=$$rc $(TOP_ORFS) run \
+	  extra=""; if [ $$round = 3 ]; then extra="$(TOP_REPAIR_R3_ENV)"; fi; \
+	  env $(TOP_REPAIR_ENV) $$extra REPAIR_IN=$$input REPAIR_SIGNOFF_DIR=$$rc $(TOP_ORFS) run \
 	    RUN_SCRIPT=$(TOP_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=$$log \
 	    >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
 	  for session in $$(seq 1 $(TOP_ROUTE_SESSIONS)); do \
 	    grep -q FLW-0989 $(TOP_LOGS)/$$log.log && break; \
 	    grep -qE 'FLW-09(50|57)' $(TOP_LOGS)/$$log.log || exit 1; \
 	    log=5_2_route_repair_r$${round}_$$session; \
-	    $(TOP_REPAIR_ENV) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_unrouted.tcl \
+	    env $(TOP_REPAIR_ENV) $$extra $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_unrouted.tcl \
 	      RUN_LOG_NAME_STEM=$$log >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
 	  done; grep -q FLW-0989 $(TOP_LOGS)/$$log.log || exit 1; \
 	  $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
