@@ -436,6 +436,17 @@ proc rule_check { label } {
   set unrouted [dict create]
   set kinds [dict create]
   set keepouts {}
+  set spots {}
+  set new_spots {}
+  if { [file exists $::env(REPAIR_ROUTED_LIST).spots] } {
+    set in [open $::env(REPAIR_ROUTED_LIST).spots]
+    foreach line [split [read $in] "\n"] {
+      if { [llength $line] == 3 } {
+        lappend spots $line
+      }
+    }
+    close $in
+  }
   set entries [regexp -all -inline \
       {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
   if { [llength $entries] != 8 * $markers } {
@@ -487,6 +498,24 @@ proc rule_check { label } {
     if { !$both } {
       lappend keepouts [list $layer [expr {$bx0 - 0.04}] [expr {$by0 - 0.04}] [expr {$bx1 + 0.04}] [expr {$by1 + 0.04}]]
     }
+    # An M1 or M2 marker within 0.5 um of one that an earlier check found
+    # gives its nets twice the spacing on M2 and M3 (rule repair_spaced)
+    # for their next routing and after: on the third round of top run 17
+    # one corner-spacing marker between u_sampler/_1366_, _1370_ and
+    # _1371_ came back at (209.8, 405.7) um in six checks running, with
+    # both nets rerouted each time.
+    set repeat 0
+    if { $both } {
+      set cx [expr {($bx0 + $bx1) / 2.0}]
+      set cy [expr {($by0 + $by1) / 2.0}]
+      foreach spot $spots {
+        lassign $spot slayer sx sy
+        if { $slayer eq $layer && abs($sx - $cx) < 0.5 && abs($sy - $cy) < 0.5 } {
+          set repeat 1
+        }
+      }
+      lappend new_spots [list $layer $cx $cy]
+    }
     foreach name $nets {
       set net [$block findNet $name]
       if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} \
@@ -496,8 +525,22 @@ proc rule_check { label } {
       if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }
+      if { $repeat && [$net getNonDefaultRule] == "NULL" } {
+        if { [$block findNonDefaultRule repair_spaced] == "NULL" } {
+          create_ndr -name repair_spaced -spacing {M2:M3 *2}
+        }
+        assign_ndr -ndr repair_spaced -net $name
+        utl::warn FLW 857 "$label: net $name at a marker that came back on $layer: routed at twice the spacing on M2 and M3"
+      }
       dict set unrouted $name 1
     }
+  }
+  if { $new_spots != {} } {
+    set out [open $::env(REPAIR_ROUTED_LIST).spots a]
+    foreach spot $new_spots {
+      puts $out $spot
+    }
+    close $out
   }
   if { [regexp -all {srcs:} $text] != $markers } {
     utl::error FLW 906 "rule check report $report: $markers markers but [regexp -all {srcs:} $text] source lines"

@@ -1229,7 +1229,7 @@ if { [env_var_equals REPAIR_HOLD_UNTOUCHED 1] } {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
   source $::env(REPAIR_ROUTE_HELD)
   if { [env_var_exists_and_non_empty REPAIR_ROUTED_LIST] } {
-    file delete $::env(REPAIR_ROUTED_LIST) $::env(REPAIR_ROUTED_LIST).keepout $::env(REPAIR_ROUTED_LIST).last
+    file delete $::env(REPAIR_ROUTED_LIST) $::env(REPAIR_ROUTED_LIST).keepout $::env(REPAIR_ROUTED_LIST).last $::env(REPAIR_ROUTED_LIST).spots
   }
   set violations [route_held repair]
   if { $violations != 0 } {

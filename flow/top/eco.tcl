@@ -1063,7 +1063,7 @@ write_sdc -no_timestamp $results/5_1_grt.sdc
 # hold a routed net to end-of-line and corner rules against a held one, and
 # sign-off's routing check found 59 such markers on the ECO of top run 17.
 if { [env_var_exists_and_non_empty REPAIR_ROUTED_LIST] } {
-  file delete $::env(REPAIR_ROUTED_LIST).keepout
+  file delete $::env(REPAIR_ROUTED_LIST).keepout $::env(REPAIR_ROUTED_LIST).spots
   set out [open $::env(REPAIR_ROUTED_LIST) w]
   set last [open $::env(REPAIR_ROUTED_LIST).last w]
   foreach name [lsort [dict keys $touched]] {
