@@ -62,6 +62,24 @@ proc held_copy { net } {
   return $wire
 }
 
+# Length in um of a net's wires on M5, M6 and M7
+proc held_upper_um { net } {
+  set length 0
+  set walker [odb::dbWirePathItr]
+  $walker begin [$net getWire]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  while { [$walker getNextPath $path] } {
+    while { [$walker getNextShape $piece] } {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if { ![$shape isVia] && [[$shape getTechLayer] getName] in {M5 M6 M7} } {
+        incr length [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc held_release { net } {
   global route_held_nets
   if { ![dict exists $route_held_nets [$net getName]] } {
@@ -523,6 +541,14 @@ proc rule_check { label } {
         continue
       }
       if { [$net getWire] != "NULL" } {
+        # a held partner that ran far on M5 to M7 keeps to those layers
+        # (REPAIR_KEEP_UPPER_UM, as in flow/route_repair.tcl section 7)
+        if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] && [env_var_exists_and_non_empty REPAIR_KEEP_UPPER_UM] \
+               && [$net getSigType] eq "SIGNAL" && [held_upper_um $net] >= $::env(REPAIR_KEEP_UPPER_UM) } {
+          set out [open $::env(REPAIR_UPPER_LIST) a]
+          puts $out $name
+          close $out
+        }
         odb::dbWire_destroy [$net getWire]
       }
       if { $repeat && [$net getNonDefaultRule] == "NULL" } {

@@ -485,6 +485,15 @@ if { [env_var_exists_and_non_empty REPAIR_TAP_PREFIX] } {
   set step     [expr {[env_var_exists_and_non_empty REPAIR_TAP_STEP_PS] ? $::env(REPAIR_TAP_STEP_PS) : 15.0}]
   set step_max [expr {[env_var_exists_and_non_empty REPAIR_TAP_STEP_MAX_PS] ? $::env(REPAIR_TAP_STEP_MAX_PS) : 18.0}]
   set margin   [expr {[env_var_exists_and_non_empty REPAIR_SETUP_MARGIN] ? $::env(REPAIR_SETUP_MARGIN) : 5.0}]
+  # Hold at the delayed leaf's registers: each buffer may take
+  # REPAIR_TAP_HOLD_STEP_PS of it (where set), down to REPAIR_HOLD_MARGIN.
+  # The hold repair below sees a new buffer's wires only as estimates: on
+  # the third round's first attempt a delay buffer in front of a spine
+  # leaf took 21.7 ps at FF once routed and extracted, the repair had read
+  # hold +6.5 ps, and sign-off read -0.2 ps at top_beat[12]/SI (a scan
+  # hop from a register on the next leaf).
+  set hold_step   [expr {[env_var_exists_and_non_empty REPAIR_TAP_HOLD_STEP_PS] ? $::env(REPAIR_TAP_HOLD_STEP_PS) : 0.0}]
+  set hold_margin [expr {[env_var_exists_and_non_empty REPAIR_HOLD_MARGIN] ? $::env(REPAIR_HOLD_MARGIN) : 5.0}]
   set latest_all -1e9
   set register_pins [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
@@ -527,6 +536,7 @@ if { [env_var_exists_and_non_empty REPAIR_TAP_PREFIX] } {
     set capture 1e9
     set launch  1e9
     set latest  -1e9
+    set hold    1e9
     foreach register $below {
       foreach iterm [[$block findInst $register] getITerms] {
         set mterm [$iterm getMTerm]
@@ -540,6 +550,12 @@ if { [env_var_exists_and_non_empty REPAIR_TAP_PREFIX] } {
         if { [$mterm getName] eq "CLK" } {
           set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
           continue
+        }
+        if { ![$iterm isOutputSignal] } {
+          set slack [get_property $pin slack_min]
+          if { $slack ne "" && $slack ne "INF" && $slack < 1e6 } {
+            set hold [expr {min($hold, $slack)}]
+          }
         }
         set slack [get_property $pin slack_max]
         if { $slack eq "" || $slack eq "INF" || $slack > 1e6 } {
@@ -557,12 +573,13 @@ if { [env_var_exists_and_non_empty REPAIR_TAP_PREFIX] } {
     }
     set count [expr {int(ceil(($margin - $capture) / $step))}]
     while { $count > 0 && ($launch - $count * $step_max < $margin || \
-                           $latest + $count * $step_max > $latest_all) } {
+                           $latest + $count * $step_max > $latest_all || \
+                           ($hold_step > 0 && $hold - $count * $hold_step < $hold_margin)) } {
       incr count -1
     }
     if { $count == 0 } {
-      utl::warn FLW 965 [format "leaf %s: capture setup %.1f ps, launch %.1f ps, latest %.1f of %.1f ps: no delay fits" \
-        $name $capture $launch $latest $latest_all]
+      utl::warn FLW 965 [format "leaf %s: capture setup %.1f ps, hold %.1f ps, launch %.1f ps, latest %.1f of %.1f ps: no delay fits" \
+        $name $capture $hold $launch $latest $latest_all]
       continue
     }
     set tap_pin [get_pins $name/A]
@@ -574,8 +591,8 @@ if { [env_var_exists_and_non_empty REPAIR_TAP_PREFIX] } {
       [[$inst findITerm A] getNet] setSigType CLOCK
       set tap_index [free_index $block repair_tap_delay repair_tap_delay_net $tap_index]
     }
-    utl::info FLW 966 [format "leaf %s (%d registers, latest %.1f ps): capture setup %.1f ps, launch %.1f ps: %d delay buffers" \
-      $name [llength $below] $latest $capture $launch $count]
+    utl::info FLW 966 [format "leaf %s (%d registers, latest %.1f ps): capture setup %.1f ps, hold %.1f ps, launch %.1f ps: %d delay buffers" \
+      $name [llength $below] $latest $capture $hold $launch $count]
     incr tapped
   }
   utl::info FLW 967 "$tapped clock leaves delayed"
@@ -618,6 +635,7 @@ if { [env_var_exists_and_non_empty REPAIR_EARLY_LIFT_PS] && [env_var_exists_and_
     set earliest 1e9
     set latest  -1e9
     set launch   1e9
+    set hold     1e9
     foreach register $registers {
       foreach iterm [[$block findInst $register] getITerms] {
         set mterm [$iterm getMTerm]
@@ -639,30 +657,36 @@ if { [env_var_exists_and_non_empty REPAIR_EARLY_LIFT_PS] && [env_var_exists_and_
           if { $slack ne "" && $slack ne "INF" && $slack < 1e6 } {
             set launch [expr {min($launch, $slack)}]
           }
+        } else {
+          set slack [get_property $pin slack_min]
+          if { $slack ne "" && $slack ne "INF" && $slack < 1e6 } {
+            set hold [expr {min($hold, $slack)}]
+          }
         }
       }
     }
     set earliest_all [expr {min($earliest_all, $earliest)}]
-    lappend leaves [list $inst $earliest $latest $launch [llength $registers]]
+    lappend leaves [list $inst $earliest $latest $launch [llength $registers] $hold]
   }
   set bar [expr {$earliest_all + $::env(REPAIR_EARLY_LIFT_PS)}]
   utl::info FLW 865 [format "%d register clock leaves, earliest register %.1f ps: leaves before %.1f ps lifted" \
     [llength $leaves] $earliest_all $bar]
   set lifted 0
   foreach leaf $leaves {
-    lassign $leaf inst earliest latest launch count_registers
+    lassign $leaf inst earliest latest launch count_registers hold
     if { $earliest >= $bar } {
       continue
     }
     set name [$inst getName]
     set count [expr {int(ceil(($bar - $earliest) / $step))}]
     while { $count > 0 && ($launch - $count * $step_max < $margin || \
-                           $latest + $count * $step_max > $latest_all) } {
+                           $latest + $count * $step_max > $latest_all || \
+                           ($hold_step > 0 && $hold - $count * $hold_step < $hold_margin)) } {
       incr count -1
     }
     if { $count == 0 } {
-      utl::warn FLW 866 [format "early leaf %s: earliest %.1f ps, launch %.1f ps, latest %.1f of %.1f ps: no delay fits" \
-        $name $earliest $launch $latest $latest_all]
+      utl::warn FLW 866 [format "early leaf %s: earliest %.1f ps, hold %.1f ps, launch %.1f ps, latest %.1f of %.1f ps: no delay fits" \
+        $name $earliest $hold $launch $latest $latest_all]
       continue
     }
     set tap_pin [get_pins $name/A]
@@ -674,8 +698,8 @@ if { [env_var_exists_and_non_empty REPAIR_EARLY_LIFT_PS] && [env_var_exists_and_
       [[$inst findITerm A] getNet] setSigType CLOCK
       set tap_index [free_index $block repair_tap_delay repair_tap_delay_net $tap_index]
     }
-    utl::info FLW 867 [format "early leaf %s (%d registers, %.1f to %.1f ps): launch %.1f ps: %d delay buffers" \
-      $name $count_registers $earliest $latest $launch $count]
+    utl::info FLW 867 [format "early leaf %s (%d registers, %.1f to %.1f ps): hold %.1f ps, launch %.1f ps: %d delay buffers" \
+      $name $count_registers $earliest $latest $hold $launch $count]
     incr lifted
   }
   utl::info FLW 868 "$lifted early clock leaves delayed"
@@ -1209,6 +1233,22 @@ if { [env_var_exists_and_non_empty REPAIR_REROUTE_PINS] } {
   }
 }
 
+# A rerouted net that ran REPAIR_KEEP_UPPER_UM um or more on M5 to M7
+# keeps to those layers (REPAIR_UPPER_LIST): on the third round's first
+# attempt three beat nets from the north margin to the spine, rerouted
+# only as neighbours of a new delay buffer, went from 205 um of M7 to 205
+# um of M3 (586.7 ps of slew at top_beat[49]/D, setup -53.5 ps at SS), and
+# a 211 um net across the north row likewise.
+set kept_upper 0
+if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] && [env_var_exists_and_non_empty REPAIR_KEEP_UPPER_UM] } {
+  dict for {name net} $touched {
+    if { [$net getSigType] eq "SIGNAL" && [low_layer_um $net {M5 M6 M7}] >= $::env(REPAIR_KEEP_UPPER_UM) } {
+      upper_mark $net
+      incr kept_upper
+    }
+  }
+  utl::info FLW 859 "$kept_upper rerouted nets with $::env(REPAIR_KEEP_UPPER_UM) um or more on M5 to M7 keep to M5 and up"
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -193,9 +193,14 @@ TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
 # clock leaves within 10 ps of the block's earliest register (section 4b:
 # the flat core skew was 101.6 ps at SS, the sampler's registers the
 # earliest), and routes its widened nets and the nets of paths within
-# the setup margin on M5 and up in global routing (REPAIR_UPPER_LIST).
+# the setup margin on M5 and up in global routing (REPAIR_UPPER_LIST), as
+# it does every rerouted net that ran 50 um or more on M5 to M7 (its
+# first attempt, build/flow/top_g, put three 205 um beat nets that it
+# rerouted only as neighbours on M3: setup -53.5 ps). A delayed leaf keeps
+# 25 ps of hold a buffer (that attempt's spine buffer took 21.7 ps at FF
+# once extracted, and hold read -0.2 ps at FF).
 TOP_REPAIR_R3_ENV = REPAIR_SETUP_REPAIR=0 REPAIR_HOLD_MARGIN=6 REPAIR_TAP_LATEST_PS=605 \
-                    REPAIR_EARLY_LIFT_PS=10 REPAIR_UPPER_LOW=1 \
+                    REPAIR_EARLY_LIFT_PS=10 REPAIR_UPPER_LOW=1 REPAIR_KEEP_UPPER_UM=50 REPAIR_TAP_HOLD_STEP_PS=25 \
                     REPAIR_UPPER_LIST=$(TOP_RESULTS)/5_2_route.upper
 TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # Sessions of held routing and rule check after each round's own
