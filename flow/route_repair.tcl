@@ -666,15 +666,99 @@ if { [env_var_exists_and_non_empty REPAIR_EARLY_LIFT_PS] && [env_var_exists_and_
       }
     }
     set earliest_all [expr {min($earliest_all, $earliest)}]
-    lappend leaves [list $inst $earliest $latest $launch [llength $registers] $hold]
+    lappend leaves [list $inst $earliest $latest $launch [llength $registers] $hold $registers]
   }
   set bar [expr {$earliest_all + $::env(REPAIR_EARLY_LIFT_PS)}]
   utl::info FLW 865 [format "%d register clock leaves, earliest register %.1f ps: leaves before %.1f ps lifted" \
     [llength $leaves] $earliest_all $bar]
   set lifted 0
+  # REPAIR_EARLY_AT_TAP=1: the delay goes in front of the tap above the
+  # early leaves (register_clock_tap_NAME for clkbuf_..._register_clock_tap_NAME_net),
+  # so that every register of the tap moves together and only the paths
+  # that come from outside the tap lose hold; those paths' hold (worst at
+  # either corner) must keep REPAIR_TAP_HOLD_STEP_PS a buffer above
+  # REPAIR_HOLD_MARGIN. Per leaf, the third round's second attempt found
+  # 12.2 to 17.9 ps of hold at each of the 18 early leaves of tap north_1,
+  # on paths between the tap's own registers, and lifted none.
+  set early_taps [dict create]
+  if { [env_var_equals REPAIR_EARLY_AT_TAP 1] } {
+    foreach leaf $leaves {
+      lassign $leaf inst earliest latest launch count_registers hold registers
+      if { ![regexp "($::env(REPAIR_TAP_PREFIX)\\S+)_net\$" [$inst getName] - tap_name] } {
+        continue
+      }
+      if { ![dict exists $early_taps $tap_name] } {
+        dict set early_taps $tap_name [list 1e9 -1e9 1e9 {}]
+      }
+      lassign [dict get $early_taps $tap_name] t_earliest t_latest t_launch t_registers
+      dict set early_taps $tap_name [list [expr {min($t_earliest, $earliest)}] [expr {max($t_latest, $latest)}] \
+        [expr {min($t_launch, $launch)}] [concat $t_registers $registers]]
+    }
+    dict for {tap_name data} $early_taps {
+      lassign $data earliest latest launch registers
+      set tap_inst [$block findInst $tap_name]
+      if { $earliest >= $bar || $tap_inst == "NULL" } {
+        continue
+      }
+      set count [expr {int(ceil(($bar - $earliest) / $step))}]
+      # hold of the paths into the tap's registers from elsewhere
+      set own [dict create]
+      set pins {}
+      foreach register $registers {
+        dict set own $register 1
+        foreach iterm [[$block findInst $register] getITerms] {
+          set mterm [$iterm getMTerm]
+          if { [$iterm isInputSignal] && [$mterm getName] ne "CLK" && [$iterm getNet] != "NULL" \
+                 && [$mterm getSigType] ni {POWER GROUND} } {
+            set pin [get_pins -quiet "$register/[$mterm getName]"]
+            if { $pin != {} } {
+              lappend pins $pin
+            }
+          }
+        }
+      }
+      set hold_out 1e9
+      set paths 0
+      foreach path [find_timing_paths -path_delay min -to $pins -endpoint_path_count 20 -group_path_count 100000 \
+                      -slack_max [expr {$hold_margin + ($count + 1) * $hold_step}]] {
+        incr paths
+        set start [get_property $path startpoint]
+        set from ""
+        if { ![get_property $start is_port] } {
+          set from [[[sta::sta_to_db_pin $start] getInst] getName]
+        }
+        if { $from ne "" && [dict exists $own $from] } {
+          continue
+        }
+        set hold_out [expr {min($hold_out, [get_property $path slack])}]
+      }
+      while { $count > 0 && ($launch - $count * $step_max < $margin || \
+                             $latest + $count * $step_max > $latest_all || \
+                             ($hold_step > 0 && $hold_out - $count * $hold_step < $hold_margin)) } {
+        incr count -1
+      }
+      if { $count == 0 } {
+        utl::warn FLW 866 [format "early tap %s: earliest %.1f ps, hold from outside %.1f ps, launch %.1f ps, latest %.1f of %.1f ps: no delay fits" \
+          $tap_name $earliest $hold_out $launch $latest $latest_all]
+        continue
+      }
+      set tap_pin [get_pins $tap_name/A]
+      lassign [[$tap_inst findITerm A] getAvgXY] ok x y
+      for { set i 0 } { $i < $count } { incr i } {
+        insert_buffer -buffer_cell $tap_cell -load_pins $tap_pin \
+          -buffer_name repair_tap_delay_$tap_index -net_name repair_tap_delay_net_$tap_index \
+          -location [list [to_um $x] [to_um $y]]
+        [[$tap_inst findITerm A] getNet] setSigType CLOCK
+        set tap_index [free_index $block repair_tap_delay repair_tap_delay_net $tap_index]
+      }
+      utl::info FLW 867 [format "early tap %s (%d registers, %.1f to %.1f ps): hold from outside %.1f ps (%d paths read), launch %.1f ps: %d delay buffers" \
+        $tap_name [llength $registers] $earliest $latest $hold_out $paths $launch $count]
+      incr lifted
+    }
+  }
   foreach leaf $leaves {
     lassign $leaf inst earliest latest launch count_registers hold
-    if { $earliest >= $bar } {
+    if { $earliest >= $bar || [env_var_equals REPAIR_EARLY_AT_TAP 1] } {
       continue
     }
     set name [$inst getName]
@@ -702,7 +786,7 @@ if { [env_var_exists_and_non_empty REPAIR_EARLY_LIFT_PS] && [env_var_exists_and_
       $name $count_registers $earliest $latest $hold $launch $count]
     incr lifted
   }
-  utl::info FLW 868 "$lifted early clock leaves delayed"
+  utl::info FLW 868 "$lifted early clock leaves or taps delayed"
 }
 
 # Length in um of a net's wires on the given layers

@@ -167,7 +167,9 @@ SIGNOFF_CORES ?= $(TOP_CORES)
 # each on sign-off's extraction of the last GDS (TOP_REPAIR_RC_N).
 # TOP_REPAIR_TOML names the sign-off configuration whose [files] are the
 # work folder's (signoff/inanga_voc.toml for build/flow/top).
-TOP_REPAIR_ROUNDS ?= 2
+# Three rounds: the third (TOP_REPAIR_R3_ENV below) closed the top alone
+# and the flat core skew.
+TOP_REPAIR_ROUNDS ?= 3
 TOP_REPAIR_FIRST  ?= 1
 TOP_REPAIR_TOML   ?= signoff/inanga_voc.toml
 # A sign-off run of the first round's input (its whole run, say) that the
@@ -196,11 +198,14 @@ TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
 # the setup margin on M5 and up in global routing (REPAIR_UPPER_LIST), as
 # it does every rerouted net that ran 50 um or more on M5 to M7 (its
 # first attempt, build/flow/top_g, put three 205 um beat nets that it
-# rerouted only as neighbours on M3: setup -53.5 ps). A delayed leaf keeps
-# 25 ps of hold a buffer (that attempt's spine buffer took 21.7 ps at FF
-# once extracted, and hold read -0.2 ps at FF).
+# rerouted only as neighbours on M3: setup -53.5 ps). A delay buffer
+# counts 18 ps of hold (a BUFx4f of the tap chains takes 8.8 to 11.2 ps at
+# FF and 15.5 to 17.5 ps at SS once extracted; that attempt's buffer in
+# front of a spine leaf, placed some way off, took 21.7 ps at FF and hold
+# read -0.2 ps at FF), and the early leaves are lifted at their tap, so
+# that only paths from outside the tap lose hold.
 TOP_REPAIR_R3_ENV = REPAIR_SETUP_REPAIR=0 REPAIR_HOLD_MARGIN=6 REPAIR_TAP_LATEST_PS=605 \
-                    REPAIR_EARLY_LIFT_PS=10 REPAIR_UPPER_LOW=1 REPAIR_KEEP_UPPER_UM=50 REPAIR_TAP_HOLD_STEP_PS=25 \
+                    REPAIR_EARLY_LIFT_PS=10 REPAIR_UPPER_LOW=1 REPAIR_KEEP_UPPER_UM=50 REPAIR_TAP_HOLD_STEP_PS=18 REPAIR_EARLY_AT_TAP=1 \
                     REPAIR_UPPER_LIST=$(TOP_RESULTS)/5_2_route.upper
 TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # Sessions of held routing and rule check after each round's own
