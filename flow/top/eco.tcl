@@ -853,6 +853,14 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 939 "$neighbours nets of neighbouring cells routed again"
 
+# A rerouted net that ran REPAIR_KEEP_UPPER_UM um or more on M5 to M7 keeps
+# to those layers (REPAIR_UPPER_LIST, as in the base's third repair round,
+# flow/route_repair.tcl section 7): there, three 205 um beat nets rerouted
+# as neighbours went from M7 to M3 and setup fell by 68 ps.
+set upper_names {}
+if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] } {
+  file delete $::env(REPAIR_UPPER_LIST)
+}
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -861,9 +869,36 @@ foreach name [dict keys $touched] {
     continue
   }
   if { [$net getWire] != "NULL" } {
+    if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] && [env_var_exists_and_non_empty REPAIR_KEEP_UPPER_UM] \
+           && [$net getSigType] eq "SIGNAL" } {
+      set upper_length 0
+      set walker [odb::dbWirePathItr]
+      $walker begin [$net getWire]
+      set path [odb::dbWirePath]
+      set piece [odb::dbWirePathShape]
+      while { [$walker getNextPath $path] } {
+        while { [$walker getNextShape $piece] } {
+          set shape [odb::dbWirePathShape_shape_get $piece]
+          if { ![$shape isVia] && [[$shape getTechLayer] getName] in {M5 M6 M7} } {
+            incr upper_length [expr {max([$shape getDX], [$shape getDY])}]
+          }
+        }
+      }
+      if { $upper_length >= $::env(REPAIR_KEEP_UPPER_UM) * [$block getDbUnitsPerMicron] } {
+        lappend upper_names $name
+      }
+    }
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
+}
+if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] } {
+  set out [open $::env(REPAIR_UPPER_LIST) w]
+  foreach name $upper_names {
+    puts $out $name
+  }
+  close $out
+  utl::info FLW 856 "[llength $upper_names] rerouted nets with $::env(REPAIR_KEEP_UPPER_UM) um or more on M5 to M7 keep to M5 and up"
 }
 utl::info FLW 928 "[dict size $touched] nets to route, $destroyed wires removed"
 
@@ -972,10 +1007,28 @@ if { [env_var_equals ENABLE_RESISTANCE_AWARE 1] } {
 set drc_file $::env(REPORTS_DIR)/5_2_eco_drc.rpt
 set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
 set violations -1
-for { set round 1 } { $round <= 4 } { incr round } {
+# With REPAIR_ROUTED_LIST (make top-eco) one round only: the nets that its
+# violations name lose their wires and the sessions that follow
+# (flow/route_unrouted.tcl) route them, each in a session of its own. A
+# second detailed route in the same session stopped on DRT-0053
+# (updateGCWorker cannot find frNet) on the ECO of the third repair round's
+# top, as it had on top run 17's repair round.
+set eco_rounds [expr {[env_var_exists_and_non_empty REPAIR_ROUTED_LIST] ? 1 : 4}]
+for { set round 1 } { $round <= $eco_rounds } { incr round } {
   set routing_started [clock seconds]
   source $::env(VOC_ROOT)/flow/top/layer_rc.tcl
+  set upper {}
+  foreach name $upper_names {
+    set net [$block findNet $name]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] == "NULL" && [$net getSigType] eq "SIGNAL" } {
+      $net setSigType CLOCK
+      lappend upper $net
+    }
+  }
   global_route -congestion_report_file $::env(REPORTS_DIR)/5_2_eco_congestion.rpt {*}$grt_args
+  foreach net $upper {
+    $net setSigType SIGNAL
+  }
   utl::info FLW 929 "round $round, global route: [elapsed $routing_started]"
   source $::env(VOC_ROOT)/flow/top/route_layers.tcl
   set detailed_started [clock seconds]
@@ -1051,8 +1104,12 @@ foreach net [$block getNets] {
   }
 }
 if { [llength $unrouted] > 0 } {
-  write_db $results/5_2_route_unrouted.odb
-  utl::error FLW 931 "[llength $unrouted] nets left unrouted after the ECO's detailed routing: [lrange $unrouted 0 19]"
+  if { [env_var_exists_and_non_empty REPAIR_ROUTED_LIST] } {
+    utl::info FLW 879 "[llength $unrouted] nets left without wires for the sessions: [lrange $unrouted 0 19]"
+  } else {
+    write_db $results/5_2_route_unrouted.odb
+    utl::error FLW 931 "[llength $unrouted] nets left unrouted after the ECO's detailed routing: [lrange $unrouted 0 19]"
+  }
 }
 
 write_db $results/5_2_route.odb
