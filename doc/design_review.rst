@@ -348,7 +348,25 @@ and a finding that is still open is listed in ``tb/pending``.
      - A slew pin's net that a bay drives or loads, or that runs 100 um
        on M7, is routed at twice the width and spacing on M3 to M8 in
        place of a new bay; weak drivers are sized up.
-     - The third repair round on the top of record (``runs/top_route_9.rst``,
-       section 4): 11 slew pins to 4; the 199 um net down the middle
-       channel stays on M3 (443.6 ps), and setup moved to another beat bit
-       (-25.7 ps). Open (``tb/pending``, inanga_voc:electrical).
+     - The first form of a third repair round (``runs/top_route_9.rst``,
+       section 4): 11 slew pins to 4, the 199 um net down the middle
+       channel still on M3 (443.6 ps). The third round of record
+       (``runs/top_route_10.rst``) routes such nets on M5 and up: no slew
+       pin over the limit.
+   * - CR10
+     - Each repair round repaired setup and hold broadly and rerouted the
+       nets of every cell next to a changed one (1,183 to 6,109 nets); the
+       global router put rerouted long nets back on M2 and M3 (three 205 um
+       beat nets went from M7 to M3: setup -53.5 ps, 586.7 ps of slew), and
+       the worst of the 64 beat bits moved from round to round. A delay
+       buffer's hold cost was read on estimates (21.7 ps at FF once
+       extracted).
+     - serious
+     - The third round leaves setup to the layers and the tap delays: the
+       nets of paths within the setup margin that run far on M2/M3, the
+       widened slew nets and every rerouted net that ran 50 um on M5 to M7
+       take the clock nets' layer range (M5 and up) in global routing; the
+       earliest tap is lifted as a whole where the hold of paths from
+       outside it keeps 18 ps a buffer.
+     - The third repair round (``runs/top_route_10.rst``): sign-off of the
+       top of record; flat core skew 95.9 ps at SS.

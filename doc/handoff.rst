@@ -57,7 +57,7 @@ and the tile GDS to the base's by SHA-256.
 
 From a clean checkout, with the tools that the README lists::
 
-  make signoff     # tile (three repair rounds), top with two repair rounds,
+  make signoff     # tile (three repair rounds), top with three repair rounds,
                    # the ECO, sign-off of each, the project's own checks
   make handoff handoff-manifest
 
@@ -73,11 +73,13 @@ listed there and in ``tb/pending``.
 
 ``runs/handoff_manifest.tsv`` was written by ``make handoff-manifest`` on
 the levels of record at the commit that its first line names: the tile
-of record (tile run 11 with three repair rounds, SIGNOFF PASS), the top
-of record (top run 17 with its repair round and rule-check sessions) and
-its ECO (``runs/top_route_9.rst``), with the parasitics and SDC of their
-whole sign-off runs (``build/signoff/inanga_voc`` and
-``build/signoff/inanga_voc_eco``). Neither top revision is signed off:
-both fail on the base's setup (-12.3 and -9.9 ps at SS) and 5 slew pins,
-so these files are a preview of the hand-off, not a release. The hand-off
-has not been built from a release run, and release 1.0 is not recorded.
+of record (tile run 11 with three repair rounds, SIGNOFF PASS), the
+earlier top of record (top run 17 with its first repair round and
+rule-check sessions) and its ECO (``runs/top_route_9.rst``), with the
+parasitics and SDC of their whole sign-off runs. Neither of those top
+revisions signed off (setup -12.3 and -9.9 ps at SS, 5 slew pins), so
+those files are a preview of the hand-off, not a release. The top of
+record is now top run 17 with three repair rounds
+(``runs/top_route_10.rst``); the manifest has not been written again on
+it, the ECO revision is being redone on it, the hand-off has not been
+built from a release run, and release 1.0 is not recorded.

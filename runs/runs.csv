@@ -82,3 +82,6 @@ top_route_8 (run 17 repair round and rule-check sessions),inanga_voc,6_final (si
 top_route_9 (ECO on the top of record),inanga_voc_eco,6_final (sign-off --record),-9.9,-9.9,2.8,,0,
 top_route_9 (second repair round on the top of record),inanga_voc,6_final (sign-off --only),-0.8,-0.8,,,0,
 top_route_9 (third repair round),inanga_voc,6_final (sign-off --only),-25.7,-32.4,,,,
+top_route_10 (third repair round first attempt),inanga_voc,6_final (sign-off --only),-53.5,-53.5,-0.2,,,
+top_route_10 (third repair round second attempt),inanga_voc,6_final (sign-off --only),14.7,0,6.5,,,
+top_route_10 (third repair round third attempt; top of record),inanga_voc,6_final (sign-off --only),14.7,0,6.5,,,
