@@ -283,7 +283,7 @@ proc route_held { label } {
         set net [$block findNet [string range $source 4 end]]
         if { $net != "NULL" } {
           if { $supply && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] != "NULL" \
-                 && [[$net getNonDefaultRule] getName] ne "repair_wide" } {
+                 && ![string match repair_wide* [[$net getNonDefaultRule] getName]] } {
             utl::warn FLW 858 "$label: net [$net getName] loses its non-default rule [[$net getNonDefaultRule] getName] after a violation against the supply"
             $net setNonDefaultRule NULL
           }

@@ -846,6 +846,39 @@ if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] } {
 # has no bays, driven by a BUFx16f, 342 ps). The round's general slew repair
 # (REPAIR_SLEW_MARGIN) is left out at the top: it put such wires' buffers
 # over the tiles, and legalization moved them into the spine (top run 15).
+# The widening rule: REPAIR_WIDE_FACTOR times the width (2 where unset)
+# and twice the spacing on REPAIR_WIDE_LAYERS. Sign-off's rule check
+# forbids an M7 wire across its preferred direction whose width is an even
+# multiple of the minimum (M7.W.3): the third round's top of record, its
+# nets widened at twice the width, had 16 such markers at the short M7
+# jogs where those nets leave or join their via stacks. Three times the
+# width is an odd multiple. The rule is named after its factor
+# (repair_wide, repair_wide3), and where the factor is not 2, nets that an
+# earlier round widened at twice the width take the new rule and are
+# routed again.
+proc wide_rule { block } {
+  set factor [expr {[env_var_exists_and_non_empty REPAIR_WIDE_FACTOR] ? $::env(REPAIR_WIDE_FACTOR) : 2}]
+  set name [expr {$factor == 2 ? "repair_wide" : "repair_wide$factor"}]
+  if { [$block findNonDefaultRule $name] == "NULL" } {
+    create_ndr -name $name -width [list $::env(REPAIR_WIDE_LAYERS) *$factor] \
+      -spacing [list $::env(REPAIR_WIDE_LAYERS) *2]
+  }
+  return $name
+}
+if { [env_var_exists_and_non_empty REPAIR_WIDE_LAYERS] && [env_var_exists_and_non_empty REPAIR_WIDE_FACTOR] \
+       && $::env(REPAIR_WIDE_FACTOR) != 2 } {
+  set rewidened 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] != "NULL" && [[$net getNonDefaultRule] getName] eq "repair_wide" } {
+      assign_ndr -ndr [wide_rule $block] -net [$net getName]
+      dict set rewired [$net getName] $net
+      upper_mark $net
+      incr rewidened
+    }
+  }
+  utl::info FLW 854 "$rewidened nets of earlier rounds' twice-width rule take [wide_rule $block]"
+}
+
 if { [env_var_exists_and_non_empty REPAIR_BAY_BUFFER] } {
   set bay_master [[ord::get_db] findMaster $::env(REPAIR_BAY_BUFFER)]
   set detour [expr {round(([env_var_exists_and_non_empty REPAIR_BAY_DETOUR] ? $::env(REPAIR_BAY_DETOUR) : 150.0) * $dbu)}]
@@ -989,11 +1022,7 @@ if { [env_var_exists_and_non_empty REPAIR_BAY_BUFFER] } {
         set note ", driver $master -> $::env(REPAIR_BAY_BUFFER)"
         incr sized
       }
-      if { [$block findNonDefaultRule repair_wide] == "NULL" } {
-        create_ndr -name repair_wide -width [list $::env(REPAIR_WIDE_LAYERS) *2] \
-          -spacing [list $::env(REPAIR_WIDE_LAYERS) *2]
-      }
-      assign_ndr -ndr repair_wide -net [$net getName]
+      assign_ndr -ndr [wide_rule $block] -net [$net getName]
       dict set rewired [$net getName] $net
       upper_mark $net
       utl::info FLW 947 [format "slew pin %s: net %s (a bay's, or %.0f um on M7): routed at twice the width and spacing on %s%s" \
@@ -1026,11 +1055,7 @@ if { [env_var_exists_and_non_empty REPAIR_BAY_BUFFER] } {
         utl::info FLW 972 "slew pin $pin_name: net [$net getName] crosses no bay row, driver [$driver_inst getName] $master -> $::env(REPAIR_BAY_BUFFER)"
         incr sized
       } elseif { [env_var_exists_and_non_empty REPAIR_WIDE_LAYERS] } {
-        if { [$block findNonDefaultRule repair_wide] == "NULL" } {
-          create_ndr -name repair_wide -width [list $::env(REPAIR_WIDE_LAYERS) *2] \
-            -spacing [list $::env(REPAIR_WIDE_LAYERS) *2]
-        }
-        assign_ndr -ndr repair_wide -net [$net getName]
+        assign_ndr -ndr [wide_rule $block] -net [$net getName]
         dict set rewired [$net getName] $net
         upper_mark $net
         utl::info FLW 958 "slew pin $pin_name: net [$net getName] crosses no bay row and its driver [$driver_inst getName] is $master: routed at twice the width and spacing on $::env(REPAIR_WIDE_LAYERS)"

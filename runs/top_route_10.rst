@@ -157,3 +157,38 @@ copied unchanged.
 
 The earlier top of record (run 17 with its first round) is kept in
 ``build/flow/top_rec1``, its ECO in ``build/flow/top_eco_rec1``.
+
+4. Whole sign-off of the top of record
+=======================================
+
+``signoff run signoff/inanga_voc.toml --record`` on ``build/flow/top``
+(eight threads, 1 h 32 min, ``build/signoff/inanga_voc``): SIGNOFF FAIL
+with 28 checks passing, among them slack (setup +14.7 ps at SS, hold
++14.8 ps at SS and +6.5 ps at FF), electrical (no slew pin over 320 ps),
+clocks, routing (no marker), LVS, IR drop (VDD 1.50%, VSS 1.64%), power
+(595.1 mW at TT with each tile at 73.7 mW), equivalence, bench, gatesim,
+mutants, rtl, levels and the die-area goals. A first start was stopped
+at its electrical check, which asked for the open rows of the top's
+slack and electrical misses to go (nothing failed under them); they were
+taken out and the run started again.
+
+DRC fails on one rule, M7.W.3 (an M7 wire across its preferred direction
+whose width is an even multiple of the minimum): 16 markers in the 775
+windows that the deck ran, each 0.064 um wide, twice M7's 0.032 um, at
+x = 443.7 um and 491 to 504 um by the spine (y = 202 um) and the north
+margin (y = 416 to 418 um): the short M7 jogs where the nets widened at
+twice the width (section 5 of the round, and one net of the first round)
+leave or join their via stacks. The earlier top of record and the second
+round's result passed DRC on the same windows; this round routed eleven
+widened nets on M5 and up, where the first rounds' one widened net and
+the second round's bay nets ran lower.
+
+The widening rule is now three times the width (an odd multiple) and
+twice the spacing (``REPAIR_WIDE_FACTOR=3``), and a net that an earlier
+round widened at twice the width takes it and is routed again. The third
+round runs again with it on a copy of the second round's folder
+(``build/flow/top_j``); it had not been judged at this record's commit.
+The ECO on this top (``make top-eco``) first stopped on DRT-0053 in a
+second detailed route of one session (since fixed: one round, the rest
+in sessions), then ran its first routing clean and four rule-check
+sessions before it was stopped, the base being about to change.

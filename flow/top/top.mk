@@ -205,7 +205,7 @@ TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
 # read -0.2 ps at FF), and the early leaves are lifted at their tap, so
 # that only paths from outside the tap lose hold.
 TOP_REPAIR_R3_ENV = REPAIR_SETUP_REPAIR=0 REPAIR_HOLD_MARGIN=6 REPAIR_TAP_LATEST_PS=605 \
-                    REPAIR_EARLY_LIFT_PS=10 REPAIR_UPPER_LOW=1 REPAIR_KEEP_UPPER_UM=50 REPAIR_TAP_HOLD_STEP_PS=18 REPAIR_EARLY_AT_TAP=1 \
+                    REPAIR_EARLY_LIFT_PS=10 REPAIR_UPPER_LOW=1 REPAIR_KEEP_UPPER_UM=50 REPAIR_TAP_HOLD_STEP_PS=18 REPAIR_EARLY_AT_TAP=1 REPAIR_WIDE_FACTOR=3 \
                     REPAIR_UPPER_LIST=$(TOP_RESULTS)/5_2_route.upper
 TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # Sessions of held routing and rule check after each round's own
