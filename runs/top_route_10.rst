@@ -187,7 +187,11 @@ The widening rule is now three times the width (an odd multiple) and
 twice the spacing (``REPAIR_WIDE_FACTOR=3``), and a net that an earlier
 round widened at twice the width takes it and is routed again. The third
 round runs again with it on a copy of the second round's folder
-(``build/flow/top_j``); it had not been judged at this record's commit.
+(``build/flow/top_j``, cores 7 to 14): two nets of the first round's
+twice-width rule took the new one beside the eleven of this round; its
+held routing took 41.6 minutes and left 84 violations on 134 nets for the
+sessions (17.1 minutes and none at twice the width). It had not been
+judged at this record's commit.
 The ECO on this top (``make top-eco``) first stopped on DRT-0053 in a
 second detailed route of one session (since fixed: one round, the rest
 in sessions), then ran its first routing clean and four rule-check
