@@ -387,15 +387,26 @@ OWN_CHECKS ?= check-floorplan check-floorplan-selftest scan-shift-tile scan-shif
               scan-shift-selftest four-state four-state-selftest slvt-share slvt-share-selftest \
               flat-timing clock-skew flat-selftest
 
-# Rebuilds both levels and the ECO from a clean build folder, then runs the
-# sign-off command at every level and the project's own checks.
+# Rebuilds both levels and the ECO from committed files, runs the sign-off
+# command on the tile, the top and the ECO revision, then the project's own
+# checks. The rebuild takes longer than one working session, so it runs in
+# stages (scripts/signoff_all.sh): each stage leaves a stamp with the key
+# of the committed content that it read, and a later make signoff on the
+# same build folder goes on from the first stage whose key is not stamped.
+# In an empty build folder every stage runs. SIGNOFF_RUN_FLAGS passes
+# flags to the three sign-off runs (--record, say).
+.PHONY: signoff-stages signoff-clean
 signoff:
-	rm -rf $(BUILD)/flow
-	$(MAKE) tile-repair
-	$(MAKE) top top-eco TILE_ODB=$(TILE_RESULTS)/6_final.odb
-	signoff run signoff/voc_tile.toml
-	$(MAKE) top-signoff top-eco-signoff TILE_ODB=$(TILE_RESULTS)/6_final.odb
-	$(MAKE) $(OWN_CHECKS)
+	@status=0; SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff_all.sh || status=1; \
+	$(MAKE) --no-print-directory $(OWN_CHECKS) TILE_ODB=$(TILE_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+# Each stage's key and whether its stamp holds it
+signoff-stages:
+	@SIGNOFF_ALL_LIST=1 scripts/signoff_all.sh
+
+signoff-clean:
+	rm -rf $(BUILD)/stamps $(BUILD)/flow $(BUILD)/eco
 
 # ---------------------------------------------------------------------------
 # Hand-off

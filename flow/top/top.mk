@@ -175,6 +175,13 @@ TOP_REPAIR_TOML   ?= signoff/inanga_voc.toml
 # A sign-off run of the first round's input (its whole run, say) that the
 # first round reads instead of running its own extraction
 TOP_REPAIR_RC_FROM ?=
+# make signoff (scripts/signoff_all.sh) runs one round a stage and gives
+# each the key of the stage before it: a round that runs again (after a
+# stopped session, or a change to its own scripts) then keeps its input
+# database (5_2_route_round_N.odb) and its sign-off extraction when they
+# carry that key, since 5_2_route.odb and 6_final.odb may by then be a
+# later round's. Empty: each round copies and extracts anew.
+TOP_REPAIR_INPUT_KEY ?=
 TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
                  REPAIR_SDC=$(TOP_ROOT)/constraints/inanga_voc_flow.sdc \
                  REPAIR_CLOCK_SLEW_PS=57 REPAIR_HOLD_MARGIN=12 REPAIR_SETUP_MARGIN=8 \
@@ -247,14 +254,21 @@ top-repair-finish:
 top-repair:
 	test -f $(TOP_RESULTS)/5_2_route_first.odb
 	for round in $$(seq $(TOP_REPAIR_FIRST) $(TOP_REPAIR_ROUNDS)); do \
-	  input=5_2_route_first.odb; \
+	  input=5_2_route_first.odb; key="$(TOP_REPAIR_INPUT_KEY)"; \
 	  if [ $$round != 1 ]; then input=5_2_route_round_$$round.odb; \
-	    cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/$$input || exit 1; fi; \
+	    if [ -n "$$key" ] && [ -s $(TOP_RESULTS)/$$input ] && [ "$$(cat $(TOP_RESULTS)/$$input.key 2> /dev/null)" = "$$key" ]; then \
+	      echo "round $$round: kept input $$input"; else \
+	    cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/$$input || exit 1; \
+	    if [ -n "$$key" ]; then echo "$$key" > $(TOP_RESULTS)/$$input.key; fi; fi; fi; \
 	  rc=$(TOP_REPAIR_RC)_$$round; \
 	  if [ -n "$(TOP_REPAIR_RC_FROM)" ] && [ $$round = $(TOP_REPAIR_FIRST) ]; then rc=$(TOP_REPAIR_RC_FROM); \
-	    test -s $$rc/parasitics/SS.spef || exit 1; else \
+	    test -s $$rc/parasitics/SS.spef || exit 1; \
+	  elif [ -n "$$key" ] && [ -s $$rc/parasitics/SS.spef ] && [ "$$(cat $$rc.key 2> /dev/null)" = "$$key" ]; then \
+	    echo "round $$round: kept extraction $$rc"; else \
+	  rm -f $$rc.key; \
 	  ( cd $(TOP_ROOT) && $(TOP_PIN) signoff run $(TOP_REPAIR_TOML) --only parasitics,slack,clocks,electrical \
-	    -j $(SIGNOFF_CORES) --out $$rc ) > $$rc.log 2>&1 || test -s $$rc/parasitics/SS.spef || exit 1; fi; \
+	    -j $(SIGNOFF_CORES) --out $$rc ) > $$rc.log 2>&1 || test -s $$rc/parasitics/SS.spef || exit 1; \
+	  if [ -n "$$key" ]; then echo "$$key" > $$rc.key; fi; fi; \
 	  log=5_2_route_repair_r$$round; \
 	  extra=""; if [ $$round = 3 ]; then extra="$(TOP_REPAIR_R3_ENV)"; fi; \
 	  env $(TOP_REPAIR_ENV) $$extra REPAIR_IN=$$input REPAIR_SIGNOFF_DIR=$$rc $(TOP_ORFS) run \
