@@ -848,35 +848,51 @@ if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] } {
 # over the tiles, and legalization moved them into the spine (top run 15).
 # The widening rule: REPAIR_WIDE_FACTOR times the width (2 where unset)
 # and twice the spacing on REPAIR_WIDE_LAYERS. Sign-off's rule check
-# forbids an M7 wire across its preferred direction whose width is an even
-# multiple of the minimum (M7.W.3): the third round's top of record, its
+# forbids a short piece of M4 to M7 whose width is an even multiple of the
+# minimum (M7.W.3 and its like): the third round's top of record, its
 # nets widened at twice the width, had 16 such markers at the short M7
 # jogs where those nets leave or join their via stacks. Three times the
-# width is an odd multiple. The rule is named after its factor
-# (repair_wide, repair_wide3), and where the factor is not 2, nets that an
-# earlier round widened at twice the width take the new rule and are
-# routed again.
+# width on every layer left the router with 84 markers it could not clear
+# (RECTONLY on M4 and M5, shorts on M6), so REPAIR_WIDE_WIDTHS can give
+# the factor a layer range ("M3:M6x2,M7x3" for twice the width on M3 to
+# M6 and three times on M7). The rule
+# is named after its factor (repair_wide, repair_wide3) or repair_wide_layers,
+# and nets that an earlier round widened under another such rule take the
+# new one and are routed again.
 proc wide_rule { block } {
-  set factor [expr {[env_var_exists_and_non_empty REPAIR_WIDE_FACTOR] ? $::env(REPAIR_WIDE_FACTOR) : 2}]
-  set name [expr {$factor == 2 ? "repair_wide" : "repair_wide$factor"}]
+  if { [env_var_exists_and_non_empty REPAIR_WIDE_WIDTHS] } {
+    set name repair_wide_layers
+    set widths {}
+    foreach item [split $::env(REPAIR_WIDE_WIDTHS) ,] {
+      if { ![regexp {^(M[0-9]+(?::M[0-9]+)?)x([0-9]+)$} $item - layers factor] } {
+        utl::error FLW 847 "REPAIR_WIDE_WIDTHS item $item is not LAYERSxFACTOR"
+      }
+      lappend widths $layers *$factor
+    }
+  } else {
+    set factor [expr {[env_var_exists_and_non_empty REPAIR_WIDE_FACTOR] ? $::env(REPAIR_WIDE_FACTOR) : 2}]
+    set name [expr {$factor == 2 ? "repair_wide" : "repair_wide$factor"}]
+    set widths [list $::env(REPAIR_WIDE_LAYERS) *$factor]
+  }
   if { [$block findNonDefaultRule $name] == "NULL" } {
-    create_ndr -name $name -width [list $::env(REPAIR_WIDE_LAYERS) *$factor] \
-      -spacing [list $::env(REPAIR_WIDE_LAYERS) *2]
+    create_ndr -name $name -width $widths -spacing [list $::env(REPAIR_WIDE_LAYERS) *2]
   }
   return $name
 }
-if { [env_var_exists_and_non_empty REPAIR_WIDE_LAYERS] && [env_var_exists_and_non_empty REPAIR_WIDE_FACTOR] \
-       && $::env(REPAIR_WIDE_FACTOR) != 2 } {
+if { [env_var_exists_and_non_empty REPAIR_WIDE_LAYERS] && ([env_var_exists_and_non_empty REPAIR_WIDE_WIDTHS] \
+       || ([env_var_exists_and_non_empty REPAIR_WIDE_FACTOR] && $::env(REPAIR_WIDE_FACTOR) != 2)) } {
   set rewidened 0
+  set rule_name [wide_rule $block]
   foreach net [$block getNets] {
-    if { [$net getNonDefaultRule] != "NULL" && [[$net getNonDefaultRule] getName] eq "repair_wide" } {
-      assign_ndr -ndr [wide_rule $block] -net [$net getName]
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" && [string match repair_wide* [$rule getName]] && [$rule getName] ne $rule_name } {
+      assign_ndr -ndr $rule_name -net [$net getName]
       dict set rewired [$net getName] $net
       upper_mark $net
       incr rewidened
     }
   }
-  utl::info FLW 854 "$rewidened nets of earlier rounds' twice-width rule take [wide_rule $block]"
+  utl::info FLW 854 "$rewidened nets of earlier rounds' widening rules take $rule_name"
 }
 
 if { [env_var_exists_and_non_empty REPAIR_BAY_BUFFER] } {
