@@ -852,10 +852,11 @@ if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] } {
 # minimum (M7.W.3 and its like): the third round's top of record, its
 # nets widened at twice the width, had 16 such markers at the short M7
 # jogs where those nets leave or join their via stacks. Three times the
-# width on every layer left the router with 84 markers it could not clear
-# (RECTONLY on M4 and M5, shorts on M6), so REPAIR_WIDE_WIDTHS can give
-# the factor a layer range ("M3:M6x2,M7x3" for twice the width on M3 to
-# M6 and three times on M7). The rule
+# width, on every layer or on M7 alone, left the router with RECTONLY
+# markers on M4 and M5 at those nets' via stacks that its sessions did not
+# clear, so REPAIR_WIDE_WIDTHS gives the factor a layer range
+# ("M3:M6x2,M7x1" for twice the width on M3 to M6 and the minimum on M7,
+# the spacing staying twice on REPAIR_WIDE_LAYERS). The rule
 # is named after its factor (repair_wide, repair_wide3) or repair_wide_layers,
 # and nets that an earlier round widened under another such rule take the
 # new one and are routed again.

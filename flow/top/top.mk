@@ -211,12 +211,15 @@ TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
 # front of a spine leaf, placed some way off, took 21.7 ps at FF and hold
 # read -0.2 ps at FF), and the early leaves are lifted at their tap, so
 # that only paths from outside the tap lose hold. Widened nets take twice
-# the width on M3 to M6 and three times on M7: at twice the width on M7
-# their short jogs broke M7.W.3 at sign-off, and three times the width on
-# every layer left 84 router markers that its sessions did not clear
-# (build/flow/top_j).
+# the width on M3 to M6 and the minimum width on M7, with twice the
+# spacing throughout: at twice the width on M7 their short jogs broke
+# M7.W.3 at sign-off, and three times the width, on every layer or on M7
+# alone, left the router with RECTONLY markers on M4 and M5 at those nets'
+# via stacks (1,805 and 1,874 after the first pass, against 398 at twice
+# the width). At the minimum width on M7 a 200 um run adds about 35 ps of
+# slew at SS, and these receivers read 98 to 186 ps at twice the width.
 TOP_REPAIR_R3_ENV = REPAIR_SETUP_REPAIR=0 REPAIR_HOLD_MARGIN=6 REPAIR_TAP_LATEST_PS=605 \
-                    REPAIR_EARLY_LIFT_PS=10 REPAIR_UPPER_LOW=1 REPAIR_KEEP_UPPER_UM=50 REPAIR_TAP_HOLD_STEP_PS=18 REPAIR_EARLY_AT_TAP=1 REPAIR_WIDE_WIDTHS=M3:M6x2,M7x3,M8x2 \
+                    REPAIR_EARLY_LIFT_PS=10 REPAIR_UPPER_LOW=1 REPAIR_KEEP_UPPER_UM=50 REPAIR_TAP_HOLD_STEP_PS=18 REPAIR_EARLY_AT_TAP=1 REPAIR_WIDE_WIDTHS=M3:M6x2,M7x1,M8x2 \
                     REPAIR_UPPER_LIST=$(TOP_RESULTS)/5_2_route.upper
 TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # Sessions of held routing and rule check after each round's own
