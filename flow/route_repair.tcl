@@ -847,19 +847,18 @@ if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] } {
 # (REPAIR_SLEW_MARGIN) is left out at the top: it put such wires' buffers
 # over the tiles, and legalization moved them into the spine (top run 15).
 # The widening rule: REPAIR_WIDE_FACTOR times the width (2 where unset)
-# and twice the spacing on REPAIR_WIDE_LAYERS. Sign-off's rule check
-# forbids a short piece of M4 to M7 whose width is an even multiple of the
-# minimum (M7.W.3 and its like): the third round's top of record, its
-# nets widened at twice the width, had 16 such markers at the short M7
-# jogs where those nets leave or join their via stacks. Three times the
-# width, on every layer or on M7 alone, left the router with RECTONLY
-# markers on M4 and M5 at those nets' via stacks that its sessions did not
-# clear, so REPAIR_WIDE_WIDTHS gives the factor a layer range
-# ("M3:M6x2,M7x1" for twice the width on M3 to M6 and the minimum on M7,
-# the spacing staying twice on REPAIR_WIDE_LAYERS). The rule
-# is named after its factor (repair_wide, repair_wide3) or repair_wide_layers,
-# and nets that an earlier round widened under another such rule take the
-# new one and are routed again.
+# and twice the spacing on REPAIR_WIDE_LAYERS, or the factors a layer
+# range that REPAIR_WIDE_WIDTHS gives ("M7x1,M8x2": the minimum width on
+# M7, twice on M8). Sign-off's rule check forbids a short piece of M4 to
+# M7 whose width is an even multiple of the minimum (M7.W.3 and its like):
+# at twice the width on M7 the short jogs where the widened nets leave or
+# join their via stacks gave 16 such markers. Any widening of M3 to M6,
+# and three times the width on M7, left the router with RECTONLY markers
+# on M4 and M5 at those nets' via stacks (1,805 to 2,085 after its first
+# pass, against 398 with M7 and M8 alone widened). The rule is named after
+# its factor (repair_wide, repair_wide3) or repair_wide_layers, and nets
+# that an earlier round widened under another such rule take the new one
+# and are routed again.
 proc wide_rule { block } {
   if { [env_var_exists_and_non_empty REPAIR_WIDE_WIDTHS] } {
     set name repair_wide_layers
@@ -1042,8 +1041,8 @@ if { [env_var_exists_and_non_empty REPAIR_BAY_BUFFER] } {
       assign_ndr -ndr [wide_rule $block] -net [$net getName]
       dict set rewired [$net getName] $net
       upper_mark $net
-      utl::info FLW 947 [format "slew pin %s: net %s (a bay's, or %.0f um on M7): routed at twice the width and spacing on %s%s" \
-        $pin_name [$net getName] [low_layer_um $net {M7}] $::env(REPAIR_WIDE_LAYERS) $note]
+      utl::info FLW 947 [format "slew pin %s: net %s (a bay's, or %.0f um on M7): routed under %s on %s%s" \
+        $pin_name [$net getName] [low_layer_um $net {M7}] [wide_rule $block] $::env(REPAIR_WIDE_LAYERS) $note]
       incr widened
     } elseif { $best ne "" } {
       lassign $best cost bay far
@@ -1075,7 +1074,7 @@ if { [env_var_exists_and_non_empty REPAIR_BAY_BUFFER] } {
         assign_ndr -ndr [wide_rule $block] -net [$net getName]
         dict set rewired [$net getName] $net
         upper_mark $net
-        utl::info FLW 958 "slew pin $pin_name: net [$net getName] crosses no bay row and its driver [$driver_inst getName] is $master: routed at twice the width and spacing on $::env(REPAIR_WIDE_LAYERS)"
+        utl::info FLW 958 "slew pin $pin_name: net [$net getName] crosses no bay row and its driver [$driver_inst getName] is $master: routed under [wide_rule $block] on $::env(REPAIR_WIDE_LAYERS)"
         incr widened
       } else {
         utl::warn FLW 970 "slew pin $pin_name: net [$net getName] crosses no bay row and its driver [$driver_inst getName] is $master, left"

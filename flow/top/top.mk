@@ -136,8 +136,9 @@ top: top-route
 # register taps that capture setup misses where their launch paths allow
 # (section 4 of the script), puts a repeater in a bay of the tile row for
 # each sign-off slew pin behind a wire across that row, or sizes up a weak
-# driver where the net crosses no bay, or else routes it at twice the
-# width and spacing on M3 to M8; a net of a bay repeater, or one that
+# driver where the net crosses no bay, or else routes it with twice the
+# spacing on M7 and M8 (the minimum width on M7 and twice on M8, see the
+# widening rule in the script); a net of a bay repeater, or one that
 # already runs 100 um on M7, is widened so in place of a bay (section 5:
 # the second round of top run 17 left bay nets 100 um on M3 in the
 # middle channel), reroutes the nets of paths
@@ -186,7 +187,7 @@ TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
                  REPAIR_SDC=$(TOP_ROOT)/constraints/inanga_voc_flow.sdc \
                  REPAIR_CLOCK_SLEW_PS=57 REPAIR_HOLD_MARGIN=12 REPAIR_SETUP_MARGIN=8 \
                  REPAIR_TAP_PREFIX=register_clock_tap_ REPAIR_TAP_LATEST_PS=600 \
-                 REPAIR_BAY_BUFFER=BUFx12f_ASAP7_75t_R REPAIR_BAY_DETOUR=150 REPAIR_WIDE_LAYERS=M3:M8 \
+                 REPAIR_BAY_BUFFER=BUFx12f_ASAP7_75t_R REPAIR_BAY_DETOUR=150 REPAIR_WIDE_LAYERS=M7:M8 REPAIR_WIDE_WIDTHS=M7x1,M8x2 \
                  REPAIR_LOW_LAYER_UM=40 \
                  REPAIR_HOLD_UNTOUCHED=1 REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/top/layer_rc.tcl \
                  REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/route_layers.tcl \
@@ -210,16 +211,9 @@ TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
 # FF and 15.5 to 17.5 ps at SS once extracted; that attempt's buffer in
 # front of a spine leaf, placed some way off, took 21.7 ps at FF and hold
 # read -0.2 ps at FF), and the early leaves are lifted at their tap, so
-# that only paths from outside the tap lose hold. Widened nets take twice
-# the width on M3 to M6 and the minimum width on M7, with twice the
-# spacing throughout: at twice the width on M7 their short jogs broke
-# M7.W.3 at sign-off, and three times the width, on every layer or on M7
-# alone, left the router with RECTONLY markers on M4 and M5 at those nets'
-# via stacks (1,805 and 1,874 after the first pass, against 398 at twice
-# the width). At the minimum width on M7 a 200 um run adds about 35 ps of
-# slew at SS, and these receivers read 98 to 186 ps at twice the width.
+# that only paths from outside the tap lose hold.
 TOP_REPAIR_R3_ENV = REPAIR_SETUP_REPAIR=0 REPAIR_HOLD_MARGIN=6 REPAIR_TAP_LATEST_PS=605 \
-                    REPAIR_EARLY_LIFT_PS=10 REPAIR_UPPER_LOW=1 REPAIR_KEEP_UPPER_UM=50 REPAIR_TAP_HOLD_STEP_PS=18 REPAIR_EARLY_AT_TAP=1 REPAIR_WIDE_WIDTHS=M3:M6x2,M7x1,M8x2 \
+                    REPAIR_EARLY_LIFT_PS=10 REPAIR_UPPER_LOW=1 REPAIR_KEEP_UPPER_UM=50 REPAIR_TAP_HOLD_STEP_PS=18 REPAIR_EARLY_AT_TAP=1 \
                     REPAIR_UPPER_LIST=$(TOP_RESULTS)/5_2_route.upper
 TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # Sessions of held routing and rule check after each round's own

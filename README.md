@@ -231,7 +231,8 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make four-state`, `make slvt-share` | four-state reset simulation, SLVT share |
 | `make flat-timing`, `make clock-skew` | flat timing and clock arrival across both netlists at SS and FF |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
-| `make signoff` | rebuilds every level from a clean build folder and runs sign-off and the own checks |
+| `make signoff` | rebuilds both levels and the ECO from committed files and runs sign-off on the tile, the top and the ECO revision, then the own checks; it runs in stages that a later `make signoff` on the same build folder resumes (`scripts/signoff_all.sh`: a stage runs again only when the committed content that it reads changes) |
+| `make signoff-stages`, `make signoff-clean` | each stage's key and whether it is done, with its time and commit; an empty build folder for the next `make signoff` |
 | `make handoff`, `make handoff-manifest` | the hand-off views of both revisions with their manifest (`doc/handoff.rst`) |
 | `make top-eco`, `make top-eco-signoff` | the scripted ECO on the routed base top, and its sign-off (`make top-eco-route-sessions TOP_SESSION_FIRST=N` and `make top-eco-finish` resume it after its sessions ran out) |
 
