@@ -302,9 +302,12 @@ and a finding that is still open is listed in ``tb/pending``.
      - serious
      - Both levels pinned to their thread counts in the makefiles; the
        top's repair round joins ``make top`` (routing only its touched
-       nets, held routing a session at a time). Open: the top of record,
-       run 17, predates the round and the tile's third round, and no
-       ``make signoff`` from a clean checkout has run (``tb/pending``,
+       nets, held routing a session at a time). ``make signoff`` runs in
+       stages that a later session resumes, each stamped with the key of
+       the committed content that it read, since the whole rebuild takes
+       longer than one working session. Open: the top of record, run 17,
+       predates the round and the tile's third round, and no ``make
+       signoff`` from a clean checkout has finished (``tb/pending``,
        top_rebuild).
      - Top run 17 and its repair round (``runs/top_route_7.rst``).
    * - CR6
@@ -370,3 +373,17 @@ and a finding that is still open is listed in ``tb/pending``.
        outside it keeps 18 ps a buffer.
      - The third repair round (``runs/top_route_10.rst``): sign-off of the
        top of record; flat core skew 95.9 ps at SS.
+   * - CR11
+     - The widened nets broke M7.W.3 at their short M7 jogs (twice the
+       minimum width, an even multiple), and the widening setting of the
+       second round (M3 to M8) had never taken effect: the rule in the
+       database was the first round's, on M7 and M8 alone. Widening M3 to
+       M6, at any factor, gave the router RECTONLY markers at the widened
+       nets' via stacks that its sessions did not clear.
+     - serious
+     - The widening rule is set once for every round, on M7 and M8 alone,
+       with twice the spacing and M7 at its minimum width
+       (``REPAIR_WIDE_WIDTHS``); a rule of another name in the database
+       hands its nets to it.
+     - Three attempts and the round of record (``runs/top_route_11.rst``);
+       whole sign-off of the top of record.
