@@ -120,7 +120,7 @@ done_stage()    { [ "$(stamp_key "$1")" = "${KEY[$1]}" ]; }
 if [ "${SIGNOFF_ALL_LIST:-0}" = 1 ]; then
   for stage in "${STAGES[@]}"; do
     state=to-run; done_stage "$stage" && state="done $(stamp_verdict "$stage"), $(sed -n 3p "$STAMPS/$stage"), commit $(sed -n 4p "$STAMPS/$stage" | cut -c1-7)"
-    printf '%-16s %s  %s\n' "$stage" "${KEY[$stage]:0:16}" "$state"
+    printf '%-16s %s  %s\n' "$stage" "${KEY[$stage]}" "$state"
   done
   exit 0
 fi
@@ -130,12 +130,12 @@ mkdir -p "$STAMPS"
 
 # A kept build folder beside a checkout laid anew: date the tracked files
 # back, so that only the stamps decide what runs again
-if ls "$STAMPS"/* > /dev/null 2>&1; then
+if ls "$STAMPS"/* > /dev/null 2>&1; then  # stamps or started stages
   git ls-files -z | xargs -0 touch -h -d 2000-01-01T00:00:00 --
 fi
 
 status=0
-declare -A RAN
+declare -A RAN PARENT_RAN
 for stage in "${STAGES[@]}"; do
   parent=${PARENT[$stage]}
   if done_stage "$stage" && { [ -z "$parent" ] || [ -z "${RAN[$parent]:-}" ]; }; then
@@ -152,10 +152,20 @@ for stage in "${STAGES[@]}"; do
   esac
   RAN[$stage]=1
   rm -f "$STAMPS/$stage"
-  # shellcheck disable=SC2086
-  [ -z "${CLEAN[$stage]}" ] || rm -rf ${CLEAN[$stage]}
+  # A stage stopped part-way (a stopped session, the out-of-memory killer)
+  # goes on from its kept results when it started under the same key and
+  # its parent has not run again since; otherwise its results go first.
+  if [ "$(cat "$STAMPS/$stage.started" 2> /dev/null)" = "${KEY[$stage]}" ] \
+       && { [ -z "$parent" ] || [ -z "${PARENT_RAN[$parent]:-}" ]; }; then
+    echo "signoff_all: $stage goes on from its kept results"
+  else
+    # shellcheck disable=SC2086
+    [ -z "${CLEAN[$stage]}" ] || rm -rf ${CLEAN[$stage]}
+  fi
+  echo "${KEY[$stage]}" > "$STAMPS/$stage.started"
   echo "signoff_all: $stage starts $(date -u +%FT%TZ), key ${KEY[$stage]:0:16}: ${CMD[$stage]}"
   start=$(date +%s)
+  PARENT_RAN[$stage]=1
   bash -c "${CMD[$stage]}"; rc=$?
   minutes=$(( ($(date +%s) - start) / 60 ))
   case $stage in
