@@ -61,8 +61,12 @@ From a clean checkout, with the tools that the README lists::
                    # the ECO, sign-off of each, the project's own checks
   make handoff handoff-manifest
 
-``make signoff`` runs for hours; the stages and their times are in the
-run records (``runs/``).
+``make signoff`` runs for longer than one working session. It runs in
+stages, each stamped with the key of the committed content that it read
+(``scripts/signoff_all.sh``), and a later ``make signoff`` on the same
+build folder goes on from the first stage that is not done; ``make
+signoff-stages`` lists them. The stages and their times are in the run
+records (``runs/``).
 
 3. State at this commit
 =======================
@@ -77,9 +81,13 @@ of record (tile run 11 with three repair rounds, SIGNOFF PASS), the
 earlier top of record (top run 17 with its first repair round and
 rule-check sessions) and its ECO (``runs/top_route_9.rst``), with the
 parasitics and SDC of their whole sign-off runs. Neither of those top
-revisions signed off (setup -12.3 and -9.9 ps at SS, 5 slew pins), so
-those files are a preview of the hand-off, not a release. The top of
-record is now top run 17 with three repair rounds
-(``runs/top_route_10.rst``); the manifest has not been written again on
-it, the ECO revision is being redone on it, the hand-off has not been
-built from a release run, and release 1.0 is not recorded.
+revisions signed off, so those files are a preview of the hand-off, not a
+release.
+
+The top of record is now top run 17 with three repair rounds, SIGNOFF
+PASS in a whole run with ``--record`` (``runs/top_route_11.rst``). The
+ECO revision on it had not finished its rule-check sessions at this
+commit, and ``make handoff`` needs both revisions, so the manifest has
+not been written again. ``make signoff`` runs in stages that a later
+session resumes; its first run from a clean checkout (release run 1) had
+not finished, and release 1.0 is not recorded.

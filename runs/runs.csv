@@ -85,3 +85,7 @@ top_route_9 (third repair round),inanga_voc,6_final (sign-off --only),-25.7,-32.
 top_route_10 (third repair round first attempt),inanga_voc,6_final (sign-off --only),-53.5,-53.5,-0.2,,,
 top_route_10 (third repair round second attempt),inanga_voc,6_final (sign-off --only),14.7,0,6.5,,,
 top_route_10 (third repair round third attempt; top of record),inanga_voc,6_final (sign-off --only),14.7,0,6.5,,,
+top_route_11 (third round: three times the width on M3-M8; top_j),inanga_voc,5_2_route held routing,,,,,84,
+top_route_11 (third round: M3-M6 twice and M7 three times the width; top_k),inanga_voc,5_2_route held routing (3 passes),,,,,546,
+top_route_11 (third round: widening on M7 and M8 only; top of record),inanga_voc,6_final (sign-off --record),14.7,0,6.5,,0,
+top_route_11 (ECO on the top of record),inanga_voc_eco,5_2_eco rule-check session 9,,,,,36,

@@ -9,10 +9,10 @@ inanga_voc,hold_slack_ns,0.006489
 inanga_voc,max_delays_ns,1
 inanga_voc,period_ns,1.01725
 inanga_voc,power_mw,595.107
-inanga_voc,setup_slack_ns,0.014697
+inanga_voc,setup_slack_ns,0.014694
 inanga_voc,synth_cells,17732
 inanga_voc,timed_endpoints,17630
-inanga_voc,wire_length_um,424274
+inanga_voc,wire_length_um,424283
 inanga_voc_eco,bench_step_cycles,10102
 inanga_voc_eco,cell_area_um2,3778.55
 inanga_voc_eco,core_area_um2,382330

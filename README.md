@@ -9,11 +9,11 @@ identical hardened tiles (`voc_tile`, 13 SRAMs each) placed in a top
 (`inanga_voc`) that holds the result bus, the sampler, the wavefront
 scheduler, the AXI4-Stream feature and PCM ports and an AHB-Lite port.
 
-![Routed top](runs/inanga_voc_run17r3_layout.png)
+![Routed top](runs/inanga_voc_run17r3w_layout.png)
 
 The picture is the flow's routing view of the top of record, top run 17
 after its three repair rounds and their rule-check sessions
-(`runs/top_route_10.rst`): eight tiles in two rows of four, the spine
+(`runs/top_route_10.rst`, `runs/top_route_11.rst`): eight tiles in two rows of four, the spine
 between the rows, the top's units in the north margin (AHB slave, core
 registers, scheduler, sampler), the frame buffer in the west margin and
 the PCM unfolder in the east one. Signals stay within M7: the M7 wires
@@ -32,10 +32,10 @@ figures come from `signoff run` on tile run 11 after its repair stage
 and three repair rounds (flows of commit 9d865cd), and on top run 17 after
 its three repair rounds and their rule-check sessions (RTL of commit
 3818020; flows of commits d04c182 to 4774f62 for the first round, e507985
-for the second, e7ff1e7 for the third; `runs/top_route_8.rst` to
-`runs/top_route_10.rst`), whole runs with `--record`, with parasitics
+for the second, 8dc93f6 for the third; `runs/top_route_8.rst` to
+`runs/top_route_11.rst`), whole runs with `--record`, with parasitics
 extracted by sign-off; flat figures from `make flat-timing` and `make
-clock-skew` on the same two routed databases (`build/flat_rec3`). The
+clock-skew` on the same two routed databases (`build/flat_rec4`). The
 top's figures through a tile rest on the routed tile's Liberty views,
 and paths through the SRAMs on their typical-only views (estimates). The
 ECO revision's figures are on the earlier top of record (run 17 with its
@@ -44,9 +44,9 @@ first round, `runs/top_route_9.rst`); it is being redone on the new one.
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, tile | 983.04 MHz (1017.25 ps) | setup +16.5 ps at SS; hold +15.6 ps at SS, +5.3 ps at FF | tile run 11 with three repair rounds, sign-off (`--record`) | met |
-| Core clock, top | 983.04 MHz (1017.25 ps) | setup +14.7 ps at SS (frame buffer through the scheduler's source mux to top_beat[30]); hold +14.8 ps at SS, +6.5 ps at FF | top run 17 with three repair rounds, sign-off (`--record`) | met |
-| Core skew, tiles and top | at most 100 ps | 95.9 ps at SS, 73.7 ps at FF (flat, both routed); each tile 79.8 ps at SS, the top's own registers 66.7 ps (101.6 ps at SS after the second round, before the earliest tap was lifted) | tile run 11 with three repair rounds, top run 17 with three repair rounds, `make clock-skew` | met, 4.1 ps to spare |
-| Flat timing | clean at SS and FF | SS setup +9.0 ps (the tiles' scan ports), hold +3.5 ps; FF setup +225.9 ps, hold +1.1 ps (the tiles' FIFO level pins into the top); inside the tiles FF hold +5.3 ps | tile run 11 with three repair rounds, top run 17 with three repair rounds, `make flat-timing` | met |
+| Core clock, top | 983.04 MHz (1017.25 ps) | setup +14.7 ps at SS (frame buffer through the scheduler's source mux to top_beat[30]); hold +15.0 ps at SS, +6.5 ps at FF | top run 17 with three repair rounds, sign-off (`--record`, SIGNOFF PASS) | met |
+| Core skew, tiles and top | at most 100 ps | 96.3 ps at SS, 74.1 ps at FF (flat, both routed); each tile 79.8 ps at SS, the top's own registers 66.7 ps (101.6 ps at SS after the second round, before the earliest tap was lifted) | tile run 11 with three repair rounds, top run 17 with three repair rounds, `make clock-skew` (`build/flat_rec4`) | met, 3.7 ps to spare |
+| Flat timing | clean at SS and FF | SS setup +11.1 ps (the tiles' scan ports), hold +4.1 ps; FF setup +225.4 ps, hold +1.2 ps (the tiles' FIFO level pins into the top); inside the tiles FF hold +5.3 ps | tile run 11 with three repair rounds, top run 17 with three repair rounds, `make flat-timing` (`build/flat_rec4`) | met |
 | Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 51.8 ps worst; top: passes | tile run 11 with three repair rounds, top of record, sign-off | met |
 | Signal slew | at most 320 ps (sign-off) | tile: passes; top: no pin over, worst 319.7 ps (u_core_registers/wire2295/A, a net that no round touched); 15 pins on run 17 before its rounds | tile run 11 with three repair rounds, top of record, sign-off | met |
 | Port registers | within sign-off's window of the mean | tile: all within (port skew 23.6 ps); top: all within | tile run 11 with three repair rounds, top of record, sign-off | met |
@@ -56,11 +56,11 @@ first round, `runs/top_route_9.rst`); it is being redone on the new one.
 | Top size, own cells | about 16,500 cells | about 23,000 placed (fill, taps and tiles aside) | top runs 11 and 13 | over plan |
 | Tile outline | 56% starting utilization | 192.240 x 189.000 um, 56.5% at the floorplan (floorplan check) | RTL freeze | met |
 | Top outline | 2:1, channels at most 10 um | 877.896 x 438.920 um (2.0001:1), channels 9.984 um, spine 9.952 um | top runs 8 to 13 | met |
-| Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; flat, through the tile pins: setup slack 263.3 ps at SS, hold +12.2 ps at SS and +6.5 ps at FF | flat, tile run 11 with three repair rounds and the top of record | met |
+| Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; flat, through the tile pins: setup slack 263.7 ps at SS, hold +12.2 ps at SS and +6.6 ps at FF | flat, tile run 11 with three repair rounds and the top of record | met |
 | SLVT share | at most 32% | tile 19.53%, top 27.08%, 8 tiles and top 19.88% | `make slvt-share` (tile run 11 with three repair rounds, top run 17 with three repair rounds) | met |
 | Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top of record: no fault, every signal within M7 | tile run 11 with three repair rounds, top run 17 with three repair rounds, sign-off (`--record`) | met |
 | IR drop | 1% tile, 2% top a rail | tile: 0.55% on the worst rail at 73.83 mW on the workload (SRAMs from their Liberty views, an estimate); top: 1.64% on the worst rail (VSS, 11.5 mV), VDD 1.50%, 595.1 mW with each tile at 73.7 mW | tile run 11 with three repair rounds, top run 17 with three repair rounds, sign-off (`--record`) | met |
-| DRC, LVS | kit deck | tile: DRC and LVS pass (metal and vias traced to the cells' pins; the kit has no device deck); top of record: LVS passes, DRC fails one rule, 16 markers of M7.W.3 in 775 windows at the widened nets' M7 jogs (the earlier top of record and the second round's passed DRC) | tile run 11 with three repair rounds, top run 17 with three repair rounds, sign-off (`--record`) | tile met; top missed |
+| DRC, LVS | kit deck | tile and top: DRC (775 of the top's 3,872 windows, the deck's choice) and LVS pass (metal and vias traced to the cells' pins; the kit has no device deck); the 16 M7.W.3 markers of the widened nets' M7 jogs are gone with M7 at its minimum width on those nets | tile run 11 with three repair rounds, top run 17 with three repair rounds, sign-off (`--record`) | met |
 
 The tile is over its planned size because the function as specified needs
 40 multipliers, 3,200 accumulator flops and about 1,200 SRAM output
@@ -84,9 +84,9 @@ to it (`make trace-compare`). The tile outline is 192.240 x 189.000 um
 (36,333 um2, 56% at the floorplan); the top outline is 877.896 x 438.920
 um (385,327 um2, 2.0001:1) with the top's units in a 40 um north margin.
 Both meet the specification's die-area goals.
-The tile is signed off (SIGNOFF PASS). The top of record passes every
-sign-off check but one: DRC finds 16 markers of one rule at the M7 jogs
-of its widened nets (below); it is not signed off.
+Both levels are signed off (SIGNOFF PASS, whole runs with `--record`):
+the tile of record and the top of record below. They are not yet what a
+`make signoff` from a clean checkout rebuilds (below, and `tb/pending`).
 
 - Tile of record: tile run 11 after its repair stage and three repair
   rounds (`make tile-repair`). The third round brings the registers'
@@ -99,40 +99,34 @@ of its widened nets (below); it is not signed off.
   the round), clock slew 51.8 ps worst at TT, IR drop 0.55% at 73.83 mW,
   DRC and LVS passing. Its views were written again (`make top-views`).
 - Top of record: top run 17 with three repair rounds and their
-  rule-check sessions (`build/flow/top`, `runs/top_route_10.rst`). Each
-  round reroutes only the nets that it touches, every other net held as
-  a special wire, and sessions of the router's own rule check follow.
-  The third round, on the second's result and its sign-off, changes
-  little on purpose: no setup repair, hold repaired only below 6 ps; the
-  24 nets of the beat paths within the setup margin that ran over 40 um
-  on M2 and M3, the 11 widened slew nets and every rerouted net that ran
-  50 um on M5 to M7 take the clock nets' layer range (M5 and up) in
-  global routing; and the tap of the block's earliest registers (the
-  sampler's 320, tap north_1) gets one delay buffer, where the hold of
-  the paths from outside the tap allows it. 1 cell added, 123 nets
-  rerouted, clean at its seventh session, about 1 h in all. Setup went
-  from -0.8 to +14.7 ps at SS without a resized cell, and the 11 slew
-  pins to none. Two earlier attempts at the round are recorded: per leaf
-  without a layer rule for rerouted neighbours (three 205 um beat nets
-  fell from M7 to M3: setup -53.5 ps), and per leaf with a hold limit
-  (no leaf delayed: the sign-off passes, but flat skew stays 101.6 ps).
-  Whole sign-off with `--record` (`build/signoff/inanga_voc`):
-  SIGNOFF FAIL with 28 checks passing, among them slack (setup +14.7 ps
-  at SS, hold +14.8 ps at SS and +6.5 ps at FF), electrical (no slew pin
-  over 320 ps, worst 319.7 ps), clocks, routing (no marker), LVS, IR
-  drop, power, equivalence, bench, gatesim, mutants, rtl, levels and the
-  die-area goals. It fails DRC on one rule: 16 markers of M7.W.3 (an M7
-  wire across its preferred direction whose width is an even multiple of
-  the minimum) in the 775 windows that the deck ran, all at the short
-  jogs, 0.064 um wide, where the nets widened at twice the width leave or
-  join their via stacks. The widening rule is now three times the width
-  (an odd multiple), and earlier rounds' widened nets take it; the third
-  round runs again with it (`build/flow/top_j`, not judged at this
-  commit).
+  rule-check sessions (`build/flow/top`, `runs/top_route_10.rst` and
+  `runs/top_route_11.rst`). Each round reroutes only the nets that it
+  touches, every other net held as a special wire, and sessions of the
+  router's own rule check follow. The third round, on the second's
+  result and its sign-off, changes little on purpose: no setup repair,
+  hold repaired only below 6 ps; the nets of the beat paths within the
+  setup margin that ran over 40 um on M2 and M3, the 11 widened slew nets
+  and every rerouted net that ran 50 um on M5 to M7 take the clock nets'
+  layer range (M5 and up) in global routing; and the tap of the block's
+  earliest registers (the sampler's 320, tap north_1) gets one delay
+  buffer, where the hold of the paths from outside the tap allows it.
+  The widened nets keep twice the spacing on M7 and M8 and M7 at its
+  minimum width: at twice the width their short M7 jogs broke M7.W.3
+  (16 markers in the round's first form), and three attempts that widened
+  M3 to M6 or M7 at three times left the router with RECTONLY markers at
+  those nets' via stacks. 1 cell added, 125 nets rerouted, clean at the
+  eighth rule-check session, about 1 h. Whole sign-off with `--record`
+  (`build/signoff/inanga_voc`, 1 h 36 min beside the ECO run): SIGNOFF
+  PASS, 29 checks passing, among them slack (setup +14.7 ps at SS, hold
+  +15.0 ps at SS and +6.5 ps at FF), electrical (no slew pin over 320 ps,
+  worst 319.7 ps), clocks (clock slew 24.4 ps, port skew 29.5 ps), DRC
+  (775 windows), routing, LVS, IR drop (VDD 1.50%, VSS 1.64%), power
+  (595.1 mW), equivalence, bench, gatesim, mutants, rtl, levels and the
+  die-area goals.
 - Flat, both levels routed, the tile after its third round and the top
-  of record (`build/flat_rec3`): core skew 95.9 ps at SS and 73.7 ps at
-  FF (`make clock-skew`); flat timing SS setup +9.0 ps and hold +3.5 ps,
-  FF setup +225.9 ps and hold +1.1 ps (`make flat-timing`), clean at
+  of record (`build/flat_rec4`): core skew 96.3 ps at SS and 74.1 ps at
+  FF (`make clock-skew`); flat timing SS setup +11.1 ps and hold +4.1 ps,
+  FF setup +225.4 ps and hold +1.2 ps (`make flat-timing`), clean at
   both corners; inside the tiles FF hold +5.3 ps.
 - ECO revision: the scripted ECO (`make top-eco`) on the earlier top of
   record (run 17 with its first round; six threads on cores 8 to 13):
@@ -143,12 +137,21 @@ of its widened nets (below); it is not signed off.
   sign-off with `--record` (`build/signoff/inanga_voc_eco`,
   `runs/top_route_9.rst`) passed 28 checks, frozen, equivalence with the
   ECO RTL, routing, DRC, LVS and the goals on cells added (133) and moved
-  (0) among them, and failed only on that base's setup and slew misses.
-  On the new top of record, `make top-eco` stopped on DRT-0053 in a
-  second detailed route in one session; the ECO now routes once and
-  leaves the rest to the sessions (commit 1903d12), and runs again.
-  That run was stopped when the base's DRC miss showed that the base
-  changes again; the ECO runs once the base is final.
+  (0) among them, and failed only on that base's setup and slew misses,
+  which the top of record has closed. On the top of record, `make
+  top-eco` (six threads, cores 0 to 5) added 94 cells, used 25 spare
+  gates and removed 71 cells of the base arbiter, and routed its 315 nets
+  with no violation in its first pass (request to grant on placement
+  estimates 327.6 ps before, 247.9 ps after); its rule-check sessions
+  were still running at this commit (88, 55 and 36 markers in sessions
+  1, 4 and 9), so the ECO revision's sign-off has not run on this base
+  (`runs/top_route_11.rst`, section 5).
+- `make signoff` runs in stages that a later session resumes
+  (`scripts/signoff_all.sh`), since the whole rebuild takes longer than
+  one working session. Release run 1, a clean clone of commit a857a8e,
+  started it: its tile stage was ended once by the out-of-memory killer
+  beside the top's sign-off and went on from its routed tile; it had not
+  finished its tile stage at this commit.
 
 Closed: the specification, the reference model, the full RTL, the
 testbenches (top bench five runs, coverage 100% of lines and 99.54% of
@@ -156,8 +159,8 @@ branches, the mutants check passing; tile bench nine runs), the port
 trace comparison with the frozen RTL, the constraints by mode, scan at
 both levels, the clock trees of both levels, core skew across tiles and
 top, flat timing at SS and FF, both levels routed clean and streamed to
-GDS, the tile's sign-off, the top's timing, slew, clocks, routing, LVS and
-equivalence at sign-off, static IR drop and power, and the project's own
+GDS, the sign-off of both levels (SIGNOFF PASS, DRC and LVS included),
+static IR drop and power, and the project's own
 checks (scan shift simulation of every chain, four-state reset
 simulation of both levels, SLVT share, floorplan check, flat timing and
 flat skew, trace comparison, frozen tiles of the ECO, the ECO bench's
@@ -165,20 +168,14 @@ directed run, each with a self-test that plants a fault).
 
 Open, each listed in `tb/pending` with its figure and cause:
 
-- Top DRC: 16 markers of M7.W.3 at the M7 jogs of the nets that the
-  repair rounds widened at twice the width; fixed in the flow (three
-  times the width), the round run again and not yet judged, so the top
-  is not signed off.
-- The ECO revision on the new top of record: not run to the end (stopped
-  while the base changes again); its sign-off on the earlier base is the
-  last (its rows in `tb/pending` give that base's figures).
+- The ECO revision on the top of record: its rule-check sessions had not
+  finished at this commit, and its sign-off has not run on this base.
 - The top of record and the tile of record are not exactly what `make
   signoff` rebuilds from a clean checkout: the top's rounds ran one after
   another on copies, each from the last one's sign-off, the first under
   the settings of commit d04c182 and its sessions under successive
-  versions of the rule check; `make top-repair` now runs the three rounds
-  with the current settings, and no `make signoff` from a clean checkout
-  has been run.
+  versions of the rule check. Release run 1 of `make signoff` has not
+  finished.
 - The hand-off (`make handoff`, run only as a preview on the earlier
   levels) and release 1.0.
 - The bench takes 45.6 s for its five runs, above the 40 s asked for.
