@@ -156,8 +156,13 @@ violation (beside the top's sign-off and the release run); request to
 grant on placement estimates 327.6 ps before, 247.9 ps after. Its
 rule-check sessions found 88, 55 and 36 markers between a rerouted net
 and another in sessions 1, 4 and 9, as the ECO on the earlier top did
-(60, 38, 23, clean at session 36). They were still running at this
-record's commit, so the ECO's sign-off has not run on this base.
+(60, 38, 23, clean at session 36); session 14 found 60 again. The
+markers between two nets lie almost all at the spine's centre, x = 400 to
+500 um and y = 150 to 250 um, where the arbiter's new cells and the beat
+nets meet, on M3 and M4 (corner spacing and end-of-line rules), each
+session's rerouted nets landing on new spots beside the kept-out ones.
+The sessions were still running at this record's commit, so the ECO's
+sign-off has not run on this base.
 
 6. ``make signoff`` in stages: release run 1
 =============================================

@@ -39,7 +39,8 @@ clock-skew` on the same two routed databases (`build/flat_rec4`). The
 top's figures through a tile rest on the routed tile's Liberty views,
 and paths through the SRAMs on their typical-only views (estimates). The
 ECO revision's figures are on the earlier top of record (run 17 with its
-first round, `runs/top_route_9.rst`); it is being redone on the new one.
+first round, `runs/top_route_9.rst`); it is being redone on the top of
+record, whose ECO run had not finished at this commit.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -73,11 +74,11 @@ cycles, above the 12,000-cycle goal.
 
 Figures in this section come from the runs named and their records
 (`runs/tile_route_5.rst`, `runs/top_route_6.rst` to
-`runs/top_route_10.rst`): tile run 11 with its repair stage and three
+`runs/top_route_11.rst`): tile run 11 with its repair stage and three
 repair rounds (flows of commit 9d865cd), and top run 17 (RTL and flows of
 commit 3818020) with its first repair round (commit d04c182) and
 rule-check sessions (commits 7f42a9c to 4774f62), its second round
-(commit e507985) and its third (commit e7ff1e7). RTL
+(commit e507985) and its third (commit 8dc93f6). RTL
 freeze: the RTL of commit 0eadb68 is frozen; the one change since, the
 sampler's first stage, keeps the port trace of every bench run identical
 to it (`make trace-compare`). The tile outline is 192.240 x 189.000 um
