@@ -110,8 +110,11 @@ done
 # them as kept when they carry that round's key (flow/top/top.mk)
 for round in 1 2 3; do
   CMD[top-repair-$round]="$MAKE_CMD top-repair TOP_REPAIR_FIRST=$round TOP_REPAIR_ROUNDS=$round \
-TOP_REPAIR_INPUT_KEY=${KEY[${PARENT[top-repair-$round]}]} $TOP_ARGS $MAKE_ARGS"
+TOP_REPAIR_INPUT_KEY=${KEY[${PARENT[top-repair-$round]}]} TOP_REPAIR_ROUND_KEY=${KEY[top-repair-$round]} $TOP_ARGS $MAKE_ARGS"
 done
+# A round's and the ECO's rule-check sessions go on from their kept copies
+# when the stage runs again under its own key (flow/top/top.mk)
+CMD[top-eco]="$MAKE_CMD top-eco TOP_ECO_KEY=${KEY[top-eco]} $TOP_ARGS $MAKE_ARGS"
 
 stamp_key()     { [ -f "$STAMPS/$1" ] && sed -n 1p "$STAMPS/$1"; }
 stamp_verdict() { [ -f "$STAMPS/$1" ] && sed -n 2p "$STAMPS/$1"; }

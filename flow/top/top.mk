@@ -183,6 +183,18 @@ TOP_REPAIR_RC_FROM ?=
 # carry that key, since 5_2_route.odb and 6_final.odb may by then be a
 # later round's. Empty: each round copies and extracts anew.
 TOP_REPAIR_INPUT_KEY ?=
+# The key of the round itself (scripts/signoff_all.sh): after the round's
+# repair and after each of its sessions that leaves work for the next, its
+# database and net lists are copied to round_N.resume with the number of
+# the last finished session. A round that runs again under the same key
+# (a stopped session) takes them back and goes on with the next session,
+# instead of repairing and routing again: one round of release run 2 took
+# more than two hours of sessions. Sessions are separate processes that
+# read only these files, so the result is the one an unbroken round gives.
+# Empty: no copies, and each round starts from its repair.
+TOP_REPAIR_ROUND_KEY ?=
+TOP_RESUME_FILES = 5_2_route.odb 5_2_route.routed 5_2_route.routed.last 5_2_route.routed.keepout \
+                   5_2_route.routed.spots 5_2_route.upper
 TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
                  REPAIR_SDC=$(TOP_ROOT)/constraints/inanga_voc_flow.sdc \
                  REPAIR_CLOCK_SLEW_PS=57 REPAIR_HOLD_MARGIN=12 REPAIR_SETUP_MARGIN=8 \
@@ -272,12 +284,26 @@ top-repair:
 	  if [ -n "$$key" ]; then echo "$$key" > $$rc.key; fi; fi; \
 	  log=5_2_route_repair_r$$round; \
 	  extra=""; if [ $$round = 3 ]; then extra="$(TOP_REPAIR_R3_ENV)"; fi; \
-	  env $(TOP_REPAIR_ENV) $$extra REPAIR_IN=$$input REPAIR_SIGNOFF_DIR=$$rc $(TOP_ORFS) run \
-	    RUN_SCRIPT=$(TOP_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=$$log \
-	    >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
-	  for session in $$(seq 1 $(TOP_ROUTE_SESSIONS)); do \
+	  resume=$(TOP_RESULTS)/round_$$round.resume; rkey="$(TOP_REPAIR_ROUND_KEY)"; first=1; \
+	  if [ -n "$$rkey" ] && [ "$$(cat $$resume/key 2> /dev/null)" = "$$rkey" ] && [ -s $$resume/session ]; then \
+	    done_session=$$(cat $$resume/session); first=$$((done_session + 1)); \
+	    if [ $$done_session != 0 ]; then log=5_2_route_repair_r$${round}_$$done_session; fi; \
+	    grep -qE 'FLW-09(50|57)' $(TOP_LOGS)/$$log.log || exit 1; \
+	    for f in $(TOP_RESUME_FILES); do rm -f $(TOP_RESULTS)/$$f; \
+	      if [ -e $$resume/$$f ]; then cp $$resume/$$f $(TOP_RESULTS)/$$f || exit 1; fi; done; \
+	    echo "round $$round: kept repair and sessions to $$done_session ($$resume), on with session $$first"; \
+	  else \
+	    rm -rf $$resume; \
+	    env $(TOP_REPAIR_ENV) $$extra REPAIR_IN=$$input REPAIR_SIGNOFF_DIR=$$rc $(TOP_ORFS) run \
+	      RUN_SCRIPT=$(TOP_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=$$log \
+	      >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
+	  fi; \
+	  for session in $$(seq $$first $(TOP_ROUTE_SESSIONS)); do \
 	    grep -q FLW-0989 $(TOP_LOGS)/$$log.log && break; \
 	    grep -qE 'FLW-09(50|57)' $(TOP_LOGS)/$$log.log || exit 1; \
+	    if [ -n "$$rkey" ]; then rm -rf $$resume && mkdir -p $$resume || exit 1; \
+	      for f in $(TOP_RESUME_FILES); do if [ -e $(TOP_RESULTS)/$$f ]; then cp $(TOP_RESULTS)/$$f $$resume/ || exit 1; fi; done; \
+	      echo $$((session - 1)) > $$resume/session; echo "$$rkey" > $$resume/key; fi; \
 	    log=5_2_route_repair_r$${round}_$$session; \
 	    env $(TOP_REPAIR_ENV) $$extra $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_unrouted.tcl \
 	      RUN_LOG_NAME_STEM=$$log >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
@@ -365,12 +391,28 @@ top-eco-synth:
 # report, GDS with the tile's layout merged and the supply joins, as the
 # base top's route step does. The record is in
 # $(TOP_ECO_WORK)/reports/asap7/inanga_voc/eco/5_2_eco.rpt.
+# With TOP_ECO_KEY (the stage's key, scripts/signoff_all.sh) the sessions
+# keep copies of their inputs as a repair round's do (TOP_REPAIR_ROUND_KEY):
+# a stage that runs again under the same key goes on with the next session
+# instead of running the script again.
+TOP_ECO_KEY    ?=
+TOP_ECO_RESUME  = $(TOP_ECO_RESULTS)/eco.resume
 top-eco: top-eco-synth
 	test -f $(TOP_RESULTS)/6_final.odb
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_base.odb
-	$(TOP_ECO_ROUTE_ENV) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	  > $(TOP_ECO_WORK)/eco.log 2>&1
-	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-eco-route-sessions
+	if [ -n "$(TOP_ECO_KEY)" ] && [ "$$(cat $(TOP_ECO_RESUME)/key 2> /dev/null)" = "$(TOP_ECO_KEY)" ] \
+	     && [ -s $(TOP_ECO_RESUME)/session ] && [ -s $(TOP_ECO_RESULTS)/6_base.odb ]; then \
+	  done_session=$$(cat $(TOP_ECO_RESUME)/session); \
+	  for f in $(TOP_RESUME_FILES); do rm -f $(TOP_ECO_RESULTS)/$$f; \
+	    if [ -e $(TOP_ECO_RESUME)/$$f ]; then cp $(TOP_ECO_RESUME)/$$f $(TOP_ECO_RESULTS)/$$f || exit 1; fi; done; \
+	  echo "top-eco: kept the script's result and sessions to $$done_session, on with session $$((done_session + 1))"; \
+	  $(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-eco-route-sessions TOP_SESSION_FIRST=$$((done_session + 1)) || exit 1; \
+	else \
+	  rm -rf $(TOP_ECO_RESUME); \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_base.odb || exit 1; \
+	  $(TOP_ECO_ROUTE_ENV) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	    > $(TOP_ECO_WORK)/eco.log 2>&1 || exit 1; \
+	  $(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-eco-route-sessions || exit 1; \
+	fi
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-eco-finish
 
 # What follows the ECO's routing sessions, also on its own after sessions
@@ -402,6 +444,9 @@ top-eco-route-sessions:
 	test -s $(TOP_ECO_RESULTS)/5_2_route.routed
 	for session in $$(seq $(TOP_SESSION_FIRST) $(TOP_ROUTE_SESSIONS)); do \
 	  log=5_2_eco_route_$$session; \
+	  if [ -n "$(TOP_ECO_KEY)" ]; then rm -rf $(TOP_ECO_RESUME) && mkdir -p $(TOP_ECO_RESUME) || exit 1; \
+	    for f in $(TOP_RESUME_FILES); do if [ -e $(TOP_ECO_RESULTS)/$$f ]; then cp $(TOP_ECO_RESULTS)/$$f $(TOP_ECO_RESUME)/ || exit 1; fi; done; \
+	    echo $$((session - 1)) > $(TOP_ECO_RESUME)/session; echo "$(TOP_ECO_KEY)" > $(TOP_ECO_RESUME)/key; fi; \
 	  $(TOP_ECO_ROUTE_ENV) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/route_unrouted.tcl \
 	    RUN_LOG_NAME_STEM=$$log >> $(TOP_ECO_WORK)/eco.log 2>&1 || exit 1; \
 	  grep -q FLW-0989 $(TOP_ECO_LOGS)/$$log.log && break; \
