@@ -233,8 +233,11 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # wires, or checks the rules over the block and unroutes the nets of each
 # marker that names a net that the round routed. make fails if the check
 # is not clean by the last session: the second round of top run 17 was
-# clean at its 25th session, the ECO on its result at its 36th.
-TOP_ROUTE_SESSIONS ?= 40
+# clean at its 25th session, the ECO on its result at its 36th. The first
+# round of release run 2 rerouted 4,801 nets, and its checks at sessions 2,
+# 6, 12 and 16 named 301, 114, 95 and 55 markers between a rerouted net and
+# another, four or five sessions apart: at that pace it needs more than 40.
+TOP_ROUTE_SESSIONS ?= 60
 # The first session's number, to go on after a stage that ran out of
 # sessions (its logs are kept)
 TOP_SESSION_FIRST ?= 1
