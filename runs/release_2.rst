@@ -70,8 +70,17 @@ parasitics,slack,clocks`` on its final database
 (``build/signoff/tile_final_judge``) gave the tile of record's figures:
 setup +16.5 ps at SS, hold +15.6 ps at SS and +5.3 ps at FF, clock slew
 51.8 ps at TT, port skew 23.6 ps at SS. So ``make signoff`` rebuilds the
-tile of record from a clean checkout; its whole sign-off (the
-tile-signoff stage) has not run on it.
+tile of record from a clean checkout.
+
+Its whole sign-off, the tile-signoff stage of ``make signoff`` with
+``--record`` (``build/signoff/voc_tile`` in the clone, on commit 836fe5f,
+eight threads on cores 8 to 14, 121 minutes beside the top's first round
+and a local CI run), gave SIGNOFF PASS: 27 checks passed, and lock,
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge
+(the clone has no locked limits beside it). The 13 figures that it wrote
+to ``runs/signoff.csv`` are those of the tile of record, digit for digit
+(setup +16.5 ps, hold +5.3 ps, 73.83 mW); IR drop 0.55% (VSS), port skew
+23.6 ps at SS, clock slew 51.8 ps at TT.
 
 3. Preview of the mended top
 ============================
@@ -126,11 +135,117 @@ unlisted crossing, 9 crossings under the core-to-``hclk`` synchroniser
 entry, 8 under the tag bit. The whole runs of both revisions judge it on
 the routed tops.
 
-5. Not run
+5. The top's route stage
+========================
+
+The top's stages started at 02:49 on commit df49bea (cores 0 to 6, eight
+threads) and were ended by the session's stop during the bumps step after
+placement. The clone was brought to commit 836fe5f, which changes only
+records and the README (the top's stage keys stay those of df49bea), and
+``scripts/signoff_all.sh`` went on from the kept results at 03:41 on
+cores 0 to 7, eight threads: the tree, global and detailed routing, fill,
+final report, GDS and supply joins, 98 minutes.
+
+=====================================  ===================  ==================
+Item                                   Preview              Release run 2
+=====================================  ===================  ==================
+bay repeaters released before GRT      140                  140
+tree, setup at SS (estimates)          -26.5 ps             -26.6 ps
+tree, hold at FF (estimates)           -3.9 ps              +0.3 ps
+global route                           no overflow          no overflow
+repair after global route              --                   no setup miss,
+                                                            383 hold buffers
+detailed route, first pass             7,728 markers        7,652 markers
+detailed route, end                    1 marker, 80.8 min   0 markers at the
+                                                            5th pass, 72 min
+=====================================  ===================  ==================
+
+The tile of record (after its rounds) in place of the tile from ``make
+tile`` left no marker at the end of detailed routing: the M6 short at
+``u_tile6``'s edge of the preview is not there.
+
+The first repair round started at 05:19. Sign-off's extraction of the
+routed top (``top_repair_rc_1``, ``--only
+parasitics,slack,clocks,electrical``): setup -30.8 ps at SS
+(``u_frame_buffer/advance`` to ``u_bus_centre/top_beat[53]``, 3 of 8,695
+endpoints, -52.0 ps in all), hold +4.5 ps, clocks pass, 7 slew pins over
+320 ps at SS (worst ``u_bus_centre/u_arbiter/load_slew5245/A``, 430.1 ps,
+on ``tile_grant[7]``). The round delayed five clock leaves, sized up one
+driver, widened seven slew nets on M7 and M8, rerouted 13 nets for their
+wires on M2 and M3, and with the neighbours of 264 changed cells rerouted
+4,801 nets (33.6 minutes). Its sessions:
+
+=======  ==============================================================
+Session  Result
+=======  ==============================================================
+1        routing, 1.9 min, clean
+2        rule check: 556 markers, 301 between a rerouted net and another
+3 to 5   routing, 15.2, 2.7 and 1.4 min
+6        rule check: 373 markers, 114 between a rerouted net and another
+7 to 11  routing, 23.4 min (107 violations), then 15.3, 3.6, 3.3, 1.2 min
+12       rule check: 301 markers, 95 between a rerouted net and another
+13 to 15 routing, 19.7, 7.5 and 2.2 min
+16       rule check: 235 markers, 55 between a rerouted net and another
+17, 18   routing, 23.9 min (14 violations), 4.7 min
+19       rule check: 196 markers, 28 between a rerouted net and another
+20, 21   routing, 17.4 min (31 violations), 11.4 min (6 violations)
+=======  ==============================================================
+
+With the working session near its end, the round was stopped by hand at
+09:04, right after session 21 had written its database and before
+session 22 started, and its inputs for session 22 (the database and the
+net, keep-out and spot lists) were copied to ``round_1.resume`` with the
+round's key, as ``flow/top/top.mk`` does itself since commit b8f557f. A
+later ``make signoff`` on the same build folder goes on with session 22.
+
+6. The ECO on the preview
+=========================
+
+To learn before the ECO stage whether the ECO's rule-check sessions,
+which had not finished on the top of record (section 5 of
+``runs/top_route_11.rst``), end on a top with the mend, ``make top-eco``
+(six threads, cores 8 to 13) ran on the preview's routed top. It is not a
+level of record. The script added 113 cells, used 25 spare gates and
+removed 67 cells of the base arbiter; it routed 292 nets in 15.5 minutes
+and left the nets of 19 router violations for the sessions. The sessions'
+rule checks found these markers between a net that the ECO routed and
+another:
+
+==========  =======  ===============================================
+Session     Markers  Naming a routed net and another
+==========  =======  ===============================================
+2           81       58
+4           71       50
+6           52       27
+9           59       13
+11          26       6
+13          42       0 (clean; the 42 name no routed net, or one alone)
+==========  =======  ===============================================
+
+The markers lay at the spine's centre (x 410 to 500 um, y 196 to 211 um),
+mostly corner spacing on M2 and M3. The sessions took 2 hours 10 minutes,
+of which 25 minutes were a pause: session 5 was stopped (SIGSTOP) while
+another held routing ran on the same cores. That routing, a trial outside
+the flow, kept the 3,973 routed nets whose wires lie near the pins of the
+39 nets to route as regular nets, so that the router would hold them to
+every rule; it rerouted them all, and its violations went from 1,134 to
+280 and 262 over three passes, so it was ended and the flow's sessions
+stay as they are.
+
+After the sessions, the loop from request to grant on the flow's
+extraction: setup 289.1 ps at SS before and 183.0 ps after, hold 78.7 ps
+and 99.1 ps at FF; the design's worst hold on that extraction went from
++2.5 ps to -3.1 ps, at the scan input of the bus centre's register
+``centre[66]``: -3.1 ps at SS and -0.7 ps at FF, every other hold
+endpoint above +21 ps at SS and +5 ps at FF. The preview's base had no
+repair round, which repairs hold to 12 ps on sign-off's parasitics. The
+frozen tiles check passed.
+
+7. Not run
 ==========
 
-The top's stages of ``make signoff`` started at 02:49 on commit df49bea
-(cores 0 to 6, eight threads) and had not finished at this record's
-commit. The ECO, the three whole sign-off runs and ``make handoff`` have
-not run, and the top's abstract and Liberty views were written only on
-the trial top.
+The first repair round's sessions had not ended at this record's commit
+(section 5). Rounds two and three, the ECO on the rebuilt top, the top's
+and the ECO revision's whole sign-off runs, ``make block-views`` and
+``make handoff`` have not run on release run 2, and the top's abstract
+and Liberty views were written only on the trial top.

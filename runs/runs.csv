@@ -97,3 +97,8 @@ top preview (AHB slave mend; tile before its rounds),inanga_voc,4_cts,-26.5,-414
 top preview (AHB slave mend; tile before its rounds),inanga_voc,5_1_grt,3.3,,,0,,
 top preview (AHB slave mend; tile before its rounds),inanga_voc,5_2_route,,,,,1,
 top preview (AHB slave mend; tile before its rounds),inanga_voc,6_final (sign-off --only),0.5,0,1.8,,1,
+release_2 (top route; tile of record; AHB slave mend),inanga_voc,4_cts,-26.6,-295.5,0.3,,,
+release_2 (top route; tile of record; AHB slave mend),inanga_voc,5_1_grt,,,,0,,
+release_2 (top route; tile of record; AHB slave mend),inanga_voc,5_2_route,,,,,0,
+release_2 (top, before round 1),inanga_voc,6_final (sign-off --only),-30.8,-52.0,4.5,,,
+release_2 (tile, whole sign-off --record),voc_tile,6_final (sign-off),16.5,0,5.3,,0,

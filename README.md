@@ -160,15 +160,28 @@ clean checkout rebuilds (below, and `tb/pending`).
   (`scripts/signoff_all.sh`), since the whole rebuild takes longer than
   one working session. Release run 1, a clean clone of commit a857a8e,
   did not finish its tile stage. Release run 2, a clean clone of commit
-  15c60b7 on eight pinned cores, rebuilt the tile (139 min) and its three
-  repair rounds (181 min): sign-off's figures after each round and on the
-  final tile (`--only parasitics,slack,clocks`) equal the tile of
-  record's (setup +16.5 ps at SS, hold +5.3 ps at FF, port skew 23.6 ps);
-  its top stages, on commit df49bea with the AHB slave's mend, had not
-  finished at this commit. A preview of the mended top through routing,
-  on the tile before its rounds, gave setup +0.5 ps and hold +1.8 ps
-  before any repair round, 11 slew pins over 320 ps and one M6 marker at
-  a tile's edge (`runs/release_2.rst`).
+  15c60b7 on eight pinned cores, rebuilt the tile (139 min) and its
+  three repair rounds (181 min): sign-off's figures after each round and
+  on the final tile (`--only parasitics,slack,clocks`) equal the tile of
+  record's (setup +16.5 ps at SS, hold +5.3 ps at FF, port skew 23.6
+  ps). The tile's whole sign-off (the tile-signoff stage, `--record`, on commit
+  836fe5f, 121 min) gave SIGNOFF PASS, 27 checks passing, with every
+  recorded figure equal to the tile of record's (IR drop 0.55%, 73.83
+  mW). The run's top stages run with the AHB slave's mend (keys of commit
+  df49bea): the route stage routed the top with no marker (98 min from
+  the tree on; setup -26.6 ps at SS on the tree's estimates, no
+  overflow), and sign-off's extraction of it gave setup -30.8 ps at SS
+  at 3 endpoints, hold +4.5 ps and 7 slew pins over 320 ps, which the
+  repair rounds take up. The first round rerouted 4,801 nets and its
+  rule-check sessions had named 301, then 114, 95, 55 and 28 markers
+  between a rerouted net and another by session 21, where the round was
+  stopped for this commit with its inputs kept. A round or the ECO
+  stopped in its rule-check sessions now goes on from the next session
+  when `make signoff` runs again (commit b8f557f). The scripted ECO,
+  tried on a preview of the mended top (through routing on the tile
+  before its rounds), ended its rule-check sessions clean at the 13th
+  (58 markers between an ECO net and another at the first check, 0 at
+  the last; `runs/release_2.rst`).
 
 Closed: the specification, the reference model, the full RTL, the
 testbenches (top bench six runs, coverage 100% of lines and 99.54% of
