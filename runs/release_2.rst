@@ -197,6 +197,14 @@ session 22 started, and its inputs for session 22 (the database and the
 net, keep-out and spot lists) were copied to ``round_1.resume`` with the
 round's key, as ``flow/top/top.mk`` does itself since commit b8f557f. A
 later ``make signoff`` on the same build folder goes on with session 22.
+The clone was then brought to commit 2f2b45b and ``make signoff``'s
+round stages started again at 09:12: the round printed "kept repair and
+sessions to 21 ... on with session 22" and ran session 22, so the
+stopped round goes on where it was. The tile-signoff stage's stamp was
+given the key of that commit by hand: between commit 836fe5f, on which
+it ran, and 2f2b45b the content that its key reads differs only in
+``scripts/signoff_all.sh`` (the stage driver, which sign-off does not
+read) and in one open row of ``tb/pending`` whose name names no check.
 
 6. The ECO on the preview
 =========================
