@@ -630,7 +630,7 @@ and the ``hclk`` side may then take a slot for free. This is harmless,
 because every entry is dropped when the write pointer is cleared in step 3.
 Entries that are in the FIFO when the crossing reset begins are dropped, so a posted write
 answered shortly before a reset may be lost. A posted write has taken
-effect once a read issued after it has returned. While the core's reset is
+effect once a core-bound read issued after it has been answered OKAY. While the core's reset is
 seen, which ends at most 5 ``hclk`` cycles after ``rst_n`` is released,
 core-bound accesses end in ERROR; during steps 1 to 5 otherwise they
 wait (``ahb_hreadyout`` low) until step 5. With both clocks running the
