@@ -20,8 +20,8 @@
 # its own results.
 #
 # Not in the keys: the make recipes and their settings (Makefile,
-# flow/top/top.mk; the repair rounds' settings among them) and the
-# installed tools. After a change there, remove the stamps of the stages
+# flow/top/top.mk; the repair rounds' settings among them), this script
+# and the installed tools. After a change there, remove the stamps of the stages
 # that it changes (build/stamps/STAGE); each stamp names the commit that it
 # ran on, and make signoff-stages lists them.
 #
@@ -55,7 +55,7 @@ git rev-parse --git-dir > /dev/null 2>&1 || fail "not a Git checkout: the stage 
 STAGES=(tile tile-repair top-route top-repair-1 top-repair-2 top-repair-3 top-eco
         tile-signoff top-signoff top-eco-signoff)
 declare -A PARENT PATHS CMD CLEAN
-SIGNOFF_PATHS=":(exclude)doc :(exclude)runs :(exclude)README.md :(exclude)Makefile :(exclude)flow/top/top.mk :(exclude)scripts/handoff.sh :(exclude)scripts/block_views.tcl ."
+SIGNOFF_PATHS=":(exclude)doc :(exclude)runs :(exclude)README.md :(exclude)Makefile :(exclude)scripts/signoff_all.sh :(exclude)flow/top/top.mk :(exclude)scripts/handoff.sh :(exclude)scripts/block_views.tcl ."
 SIGNOFF_FLAGS=${SIGNOFF_RUN_FLAGS:-}
 REPAIR_PATHS="flow/route_repair.tcl flow/route_held.tcl flow/route_unrouted.tcl"
 PARENT[tile]=""
@@ -78,7 +78,7 @@ for round in 1 2 3; do
   CLEAN[top-repair-$round]=""
 done
 PARENT[top-eco]=top-repair-3
-PATHS[top-eco]="eco scripts/eco_rtl.sh scripts/eco_frozen_tiles.sh flow/top/eco.tcl flow/top/eco_loop.tcl flow/top/eco_netlist.tcl"
+PATHS[top-eco]="eco scripts/eco_rtl.sh scripts/eco_frozen_tiles.sh flow/top/eco.tcl flow/top/eco_loop.tcl flow/top/eco_netlist.tcl flow/top/eco_route_layers.tcl"
 CMD[top-eco]="$MAKE_CMD top-eco $TOP_ARGS $MAKE_ARGS"
 CLEAN[top-eco]="$BUILD/flow/top_eco $BUILD/eco"
 PARENT[tile-signoff]=tile-repair

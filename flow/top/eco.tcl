@@ -1030,7 +1030,7 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
     $net setSigType SIGNAL
   }
   utl::info FLW 929 "round $round, global route: [elapsed $routing_started]"
-  source $::env(VOC_ROOT)/flow/top/route_layers.tcl
+  source $::env(VOC_ROOT)/flow/top/eco_route_layers.tcl
   set detailed_started [clock seconds]
   file delete $drc_file
   set route_args [list -output_drc $drc_file -verbose 1 -droute_end_iter 9]

@@ -439,7 +439,7 @@ top-eco-finish:
 # session (flow/route_unrouted.tcl), as after the base's repair round
 TOP_ECO_ROUTE_ENV = REPAIR_OUT=5_2_route.odb REPAIR_IN_SDC=5_1_grt.sdc \
   REPAIR_ROUTE_HELD=$(TOP_ROOT)/flow/route_held.tcl REPAIR_ROUTED_LIST=$(TOP_ECO_RESULTS)/5_2_route.routed \
-  REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/top/layer_rc.tcl REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/route_layers.tcl \
+  REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/top/layer_rc.tcl REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/eco_route_layers.tcl \
   REPAIR_CRITICAL_PERCENT=100 REPAIR_UPPER_LIST=$(TOP_ECO_RESULTS)/5_2_route.upper REPAIR_KEEP_UPPER_UM=50
 TOP_ECO_LOGS = $(TOP_ECO_WORK)/logs/asap7/inanga_voc/eco
 .PHONY: top-eco-route-sessions
