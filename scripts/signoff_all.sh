@@ -74,7 +74,7 @@ PARENT[top-repair-1]=top-route
 PARENT[top-repair-2]=top-repair-1
 PARENT[top-repair-3]=top-repair-2
 for round in 1 2 3; do
-  PATHS[top-repair-$round]="$REPAIR_PATHS signoff/inanga_voc.toml signoff/inanga_voc.limits.toml"
+  PATHS[top-repair-$round]="$REPAIR_PATHS flow/route_repeated.tcl signoff/inanga_voc.toml signoff/inanga_voc.limits.toml"
   CLEAN[top-repair-$round]=""
 done
 PARENT[top-eco]=top-repair-3

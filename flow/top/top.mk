@@ -201,7 +201,7 @@ TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
                  REPAIR_TAP_PREFIX=register_clock_tap_ REPAIR_TAP_LATEST_PS=600 \
                  REPAIR_BAY_BUFFER=BUFx12f_ASAP7_75t_R REPAIR_BAY_DETOUR=150 REPAIR_WIDE_LAYERS=M7:M8 REPAIR_WIDE_WIDTHS=M7x1,M8x2 \
                  REPAIR_LOW_LAYER_UM=40 \
-                 REPAIR_HOLD_UNTOUCHED=1 REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/top/layer_rc.tcl \
+                 REPAIR_HOLD_UNTOUCHED=1 REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/route_repeated.tcl REPAIR_GRT_LAYERS=$(TOP_ROOT)/flow/top/layer_rc.tcl \
                  REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/route_layers.tcl \
                  REPAIR_ROUTE_HELD=$(TOP_ROOT)/flow/route_held.tcl \
                  REPAIR_ROUTED_LIST=$(TOP_RESULTS)/5_2_route.routed REPAIR_CRITICAL_PERCENT=100
@@ -439,7 +439,7 @@ top-eco-finish:
 # session (flow/route_unrouted.tcl), as after the base's repair round
 TOP_ECO_ROUTE_ENV = REPAIR_OUT=5_2_route.odb REPAIR_IN_SDC=5_1_grt.sdc \
   REPAIR_ROUTE_HELD=$(TOP_ROOT)/flow/route_held.tcl REPAIR_ROUTED_LIST=$(TOP_ECO_RESULTS)/5_2_route.routed \
-  REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/top/layer_rc.tcl REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/eco_route_layers.tcl \
+  REPAIR_GRT_SETUP=$(TOP_ROOT)/flow/route_repeated.tcl REPAIR_GRT_LAYERS=$(TOP_ROOT)/flow/top/layer_rc.tcl REPAIR_DRT_SETUP=$(TOP_ROOT)/flow/top/eco_route_layers.tcl \
   REPAIR_CRITICAL_PERCENT=100 REPAIR_UPPER_LIST=$(TOP_ECO_RESULTS)/5_2_route.upper REPAIR_KEEP_UPPER_UM=50
 TOP_ECO_LOGS = $(TOP_ECO_WORK)/logs/asap7/inanga_voc/eco
 .PHONY: top-eco-route-sessions
