@@ -206,6 +206,49 @@ it ran, and 2f2b45b the content that its key reads differs only in
 ``scripts/signoff_all.sh`` (the stage driver, which sign-off does not
 read) and in one open row of ``tb/pending`` whose name names no check.
 
+The round went on from session 22 (09:12) to the end of that working
+session, and from session 24 at 11:15 on commit 6ff3e8e (records only
+changed; the round's key stayed). Its sessions from 22:
+
+=======  ==============================================================
+Session  Result
+=======  ==============================================================
+22       routing, 3.9 min, clean
+23       rule check: 138 markers, 24 between a rerouted net and another
+24 to 26 routing, 15.9 min (24 violations), 13.2 min (12), 4.2 min
+27       rule check: 143 markers, 20 between a rerouted net and another
+28, 29   routing, 22.5 min (27 violations), 4.3 min
+30       rule check: 133 markers, 6 between a rerouted net and another
+31       routing, 2.5 min
+32       rule check: 41 markers, 2 between a rerouted net and another
+33 to 38 routing, 4 min each: 2 violations, then one M2 spacing violation
+         between ``u_ahb_slave/_1083_`` and ``u_ahb_slave/_1618_`` at
+         (495.895, 407.052) um in sessions 34 to 38, the reports equal
+         to the byte
+=======  ==============================================================
+
+Each session routes the nets that the last one left without wires
+against the same held metal, so from session 34 on it repeated itself and
+would have gone on to the cap of 60 sessions and failed. The round was
+stopped by hand during session 39 (13:00). Commit e396eb0 adds a rule to
+the sessions (``flow/route_repeated.tcl``): where the last two held
+routings left the same violations, the next session also routes every
+held signal net without a rule of its own, spanning at most 30 um, with a
+wire within 2 um of a violation. A session that follows two different
+reports, as every session of this round before 36 did, runs as before.
+The round's kept inputs (``round_1.resume``, the state after session 38)
+were given the new key of the round by hand, and the round went on from
+session 39 at 12:58: it routed the two nets and 106 held nets around
+them. A ``make signoff`` from a clean checkout would apply the rule at
+session 36 to the same state (sessions 36 to 38 started from the
+database that session 35 had left, and wrote the same), so from there its
+sessions are this round's less three. The tile-signoff stage's stamp was
+given the key of commit e396eb0 by hand as well: between commit 836fe5f,
+on which it ran, and e396eb0 the content that its key reads differs in
+the new session rule (used by the top's rounds only) and in one open row
+of ``tb/pending`` whose name names no check; the sign-off stages' keys no
+longer read ``scripts/signoff_all.sh`` (commit 18093ff).
+
 6. The ECO on the preview
 =========================
 
@@ -249,7 +292,24 @@ endpoint above +21 ps at SS and +5 ps at FF. The preview's base had no
 repair round, which repairs hold to 12 ps on sign-off's parasitics. The
 frozen tiles check passed.
 
-7. Not run
+7. The top's views on the preview
+=================================
+
+``scripts/block_views.tcl``, the script behind ``make block-views``, had
+run only on a placed trial top. It ran on the preview's routed top
+(``6_final.odb``) with the parasitics of the preview's sign-off
+extraction at SS, TT and FF and the tile views that the preview's flow
+read: three OpenROAD sessions, one a corner, two threads each on cores 8
+to 13, about a minute each, beside the first round's sessions. Each wrote
+its view with no error; the abstract (written in the SS session) is
+877.896 by 438.920 um with 405 signal pins (149 on M4, 256 on M5) and
+VDD and VSS on M9, and each Liberty view has the same 405 signal pins
+and VDD and VSS. The largest value
+in the timing tables is 1,086.8 ps at SS, 845.1 ps at TT and 705.5 ps at
+FF, so each view carries its own corner's delays. The preview is not a
+level of record, and these views are not handed off.
+
+8. Not run
 ==========
 
 The first repair round's sessions had not ended at this record's commit

@@ -237,7 +237,10 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # round of release run 2 rerouted 4,801 nets, and its checks at sessions 2,
 # 6, 12 and 16 named 301, 114, 95 and 55 markers between a rerouted net and
 # another, four or five sessions apart: at that pace it needs more than 40.
-TOP_ROUTE_SESSIONS ?= 60
+# Its check at session 44 still named 8 such markers (17, 12 and 8 at
+# sessions 40, 42 and 44), after sessions 34 to 38 had repeated one
+# violation, so it gets up to 80.
+TOP_ROUTE_SESSIONS ?= 80
 # The first session's number, to go on after a stage that ran out of
 # sessions (its logs are kept)
 TOP_SESSION_FIRST ?= 1
