@@ -249,6 +249,43 @@ the new session rule (used by the top's rounds only) and in one open row
 of ``tb/pending`` whose name names no check; the sign-off stages' keys no
 longer read ``scripts/signoff_all.sh`` (commit 18093ff).
 
+At session 44 the check still named 8 markers, so the cap went to 80
+sessions (commit 73c6d60, in ``flow/top/top.mk``, outside the keys); the
+round was stopped during session 45 and went on from it at 13:16. Its
+sessions from 39:
+
+=======  ==============================================================
+Session  Result
+=======  ==============================================================
+39       routing of the two nets and 106 held nets within 2 um of the
+         repeated violation, 3.2 min, clean
+40 to 44 rule checks naming 17, 12 and 8 markers between a rerouted net
+         and another, each followed by a clean routing
+45 to 56 routing (4, 2, 0 violations), check (6), routing (2, 0),
+         check (5), routing (6, 0), check (3), routing, check (2)
+57 to 64 routing (9, 1, 0), check (7), routing (1, 1, 0), check (3)
+65 to 69 routing (5, 0), check (1), routing, check: none, and the check
+         around every net that the round routed (6.0 min): none
+=======  ==============================================================
+
+From session 40 on, the markers between two nets lay in one spot of the
+AHB slave, x 479 to 511 um, y 400 to 428 um in the north margin, mostly
+corner spacing on M2 and M3. The round
+ended clean at session 69 and went on with fill, GDS and the supply
+joins: 105 minutes from the restart at session 45. The check around
+every net that the round routed found 247 markers, none between a
+routed net and another (78 name a routed net alone, 57 of them
+end-of-line keep-out; the rest name no routed net, as the routed
+database before the round had them).
+
+Sign-off's extraction of the result (``top_repair_rc_2``, the second
+round's input, ``--only parasitics,slack,clocks,electrical``): setup
+-8.4 ps at SS (``u_bus_centre/centre[76]`` to
+``u_core_registers/read_data[25]``, 14 of 8,695 endpoints, -45.5 ps in
+all), hold +4.2 ps, clocks pass, 15 slew pins over 320 ps at SS (worst
+``u_core_registers/wire2103/A``, 720.3 ps; 430.1 ps before the round).
+The second round started at 15:01.
+
 6. The ECO on the preview
 =========================
 
@@ -291,6 +328,40 @@ and 99.1 ps at FF; the design's worst hold on that extraction went from
 endpoint above +21 ps at SS and +5 ps at FF. The preview's base had no
 repair round, which repairs hold to 12 ps on sign-off's parasitics. The
 frozen tiles check passed.
+
+6.1 Cause of the scan input's hold
+----------------------------------
+
+The path to ``centre[66]/SI`` starts at the port ``scan_in[70]``, whose
+budget counts from a register of the west tap, and ends at a register of
+the spine tap: launch and capture sit on the two branches of the clock
+root net (``register_clock_root`` to the repeaters
+``register_clock_1_0_repeater`` and ``register_clock_1_1_repeater``).
+Timed with the ECO's flow's extraction (``flow/top/eco_loop.tcl``'s
+settings, one corner a report) on the base and on the ECO's result, its
+data path is the same to 0.1 ps, and the root net's load rose from 33.3
+fF to 39.6 fF: 8.4 fF of it is coupling to ``tile_grant[3]``, which the
+ECO routed for 75 um on M6 on the track next to the root net's M6 wire
+(y 209.2 um, x 439 to 515 um). The far branch's repeater then sees 5.8
+ps more wire delay and the near one 2.0 ps; the capturing register is
+clocked 9.7 ps later and the launching one 4.1 ps later, so the hold
+slack went from +2.5 ps to -3.1 ps at SS. The root net has the rule ``trunk_spacing``
+(twice the spacing on M5 to M8), but the ECO holds every net that it does
+not route as special wires of that net, and the router keeps only the
+layer's minimum spacing from special wires, whatever the net's rule.
+
+Commit 18093ff grows, before each detailed route of the ECO and its
+sessions, every M5 to M8 wire shape of a held net with a rule by the
+rule's spacing less the minimum, as another special shape of the same
+net that goes with the held copies (``flow/top/eco_route_layers.tcl``;
+593 shapes of 53 nets on the preview). The ECO's first route with it
+took 23.2 min (18 violations left for the sessions) and changed the same
+cells as before (113 added, 25 spares, 67 removed, 289 nets). Its
+sessions 18 to 20 repeated one M2 short between ``u_bus_centre/_0011_``
+and ``u_bus_centre/_0613_``, as the first round of release run 2 had
+(section 5); the trial was stopped and went on from session 21 with the
+rule of commit e396eb0, which routed 49 held nets around the short with
+it.
 
 7. The top's views on the preview
 =================================

@@ -102,3 +102,4 @@ release_2 (top route; tile of record; AHB slave mend),inanga_voc,5_1_grt,,,,0,,
 release_2 (top route; tile of record; AHB slave mend),inanga_voc,5_2_route,,,,,0,
 release_2 (top, before round 1),inanga_voc,6_final (sign-off --only),-30.8,-52.0,4.5,,,
 release_2 (tile, whole sign-off --record),voc_tile,6_final (sign-off),16.5,0,5.3,,0,
+release_2 (top, after round 1),inanga_voc,6_final (sign-off --only),-8.4,-45.5,4.2,,,
