@@ -172,16 +172,31 @@ clean checkout rebuilds (below, and `tb/pending`).
   the tree on; setup -26.6 ps at SS on the tree's estimates, no
   overflow), and sign-off's extraction of it gave setup -30.8 ps at SS
   at 3 endpoints, hold +4.5 ps and 7 slew pins over 320 ps, which the
-  repair rounds take up. The first round rerouted 4,801 nets and its
-  rule-check sessions had named 301, then 114, 95, 55 and 28 markers
-  between a rerouted net and another by session 21, where the round was
-  stopped for this commit with its inputs kept. A round or the ECO
-  stopped in its rule-check sessions now goes on from the next session
-  when `make signoff` runs again (commit b8f557f). The scripted ECO,
-  tried on a preview of the mended top (through routing on the tile
-  before its rounds), ended its rule-check sessions clean at the 13th
-  (58 markers between an ECO net and another at the first check, 0 at
-  the last; `runs/release_2.rst`).
+  repair rounds take up. The first round rerouted 4,801 nets; its
+  rule-check sessions named 301 markers between a rerouted net and
+  another at the first check and were clean at the 69th, over three
+  working sessions (a round or the ECO stopped in its sessions goes on
+  from the next one, commit b8f557f). Its sessions 34 to 38 repeated one
+  violation between two nets of the AHB slave; since commit e396eb0 a
+  session after two held routings with the same violations also routes
+  the held nets within 2 um of them, and the round's kept inputs and the
+  tile-signoff stamp were given the new keys by hand
+  (`runs/release_2.rst`, section 5). Sign-off's extraction after the
+  first round: setup -8.4 ps at SS at 14 endpoints, hold +4.2 ps, 15
+  slew pins (worst 720.3 ps), for the second round, which was running at
+  this commit. The scripted ECO, tried on a preview of the mended top
+  (through routing on the tile before its rounds), ended its rule-check
+  sessions clean at the 13th but took one scan input's hold to -3.1 ps
+  at SS: its grant wire `tile_grant[3]` ran 75 um beside the clock root
+  net (8.4 fF), because the ECO holds the nets that it does not route as
+  special wires, from which the router keeps only the minimum spacing,
+  not the root net's rule of twice the spacing. Since commit 18093ff the
+  ECO grows those held shapes by the rule's extra spacing
+  (`flow/top/eco_route_layers.tcl`); a second trial on the preview with
+  it was in its sessions at this commit (`runs/release_2.rst`, section
+  6). The script behind `make block-views` wrote the top's abstract and
+  three Liberty views on the preview's routed top with sign-off's
+  parasitics, one corner a session, with no error (section 7).
 
 Closed: the specification, the reference model, the full RTL, the
 testbenches (top bench six runs, coverage 100% of lines and 99.54% of
@@ -200,7 +215,11 @@ Open, each listed in `tb/pending` with its figure and cause:
 
 - Both revisions of the top with the AHB slave's mend: routed, signed
   off with `--record`, and their abstract and Liberty views written (`make
-  block-views`, tried so far only on a placed trial top).
+  block-views`, tried so far only on the preview's routed top, which is
+  not a level of record).
+- The repair rounds' held routing keeps only the minimum spacing from
+  held nets whose rule asks for more (the clock trunks); the ECO keeps
+  the rule's spacing, the rounds do not (`held_rule_spacing`).
 - The ECO revision on the top of record: its rule-check sessions did not
   finish, and its sign-off has not run on this base.
 - The top of record and the tile of record are not exactly what `make
