@@ -284,7 +284,14 @@ round's input, ``--only parasitics,slack,clocks,electrical``): setup
 ``u_core_registers/read_data[25]``, 14 of 8,695 endpoints, -45.5 ps in
 all), hold +4.2 ps, clocks pass, 15 slew pins over 320 ps at SS (worst
 ``u_core_registers/wire2103/A``, 720.3 ps; 430.1 ps before the round).
-The second round started at 15:01.
+The second round started at 15:01. It delayed three clock leaves of tap
+``north_4``, put three slew pins behind bay repeaters, widened 12 nets on
+M7 and M8, rerouted 14 nets off M2 and M3, added 140 cells and with
+their neighbours rerouted 2,703 nets (25.9 minutes, 1 violation left).
+Its rule checks at sessions 2, 4 and 7 named 211, 65 and 29 markers
+between a rerouted net and another; its sessions were running when this
+record was written, and the working session's stop ends them with their
+inputs kept.
 
 6. The ECO on the preview
 =========================
@@ -363,6 +370,14 @@ and ``u_bus_centre/_0613_``, as the first round of release run 2 had
 rule of commit e396eb0, which routed 49 held nets around the short with
 it.
 
+The trial's database after its 26th session (a few nets still to route)
+was timed as in the first trial: the root net's load is 33.5 fF (33.3
+fF on the base), none of it from a grant wire, and the hold of
+``centre[66]/SI`` is +2.4 ps at SS and +4.2 ps at FF (+2.5 ps at SS on
+the base; -3.1 and -0.7 ps after the first trial). The trial's sessions
+were still running when this record was written (violations 54, 19, 11,
+9, 5 and 5 in sessions 23 to 29).
+
 7. The top's views on the preview
 =================================
 
@@ -383,8 +398,9 @@ level of record, and these views are not handed off.
 8. Not run
 ==========
 
-The first repair round's sessions had not ended at this record's commit
-(section 5). Rounds two and three, the ECO on the rebuilt top, the top's
-and the ECO revision's whole sign-off runs, ``make block-views`` and
-``make handoff`` have not run on release run 2, and the top's abstract
-and Liberty views were written only on the trial top.
+The second repair round's sessions had not ended at this record's commit
+(section 5). Round three, the ECO on the rebuilt top, the top's and the
+ECO revision's whole sign-off runs, ``make block-views`` and ``make
+handoff`` have not run on release run 2; the top's abstract and Liberty
+views were written only on the trial top and on the preview (section 7),
+and the second ECO trial on the preview had not finished its sessions.

@@ -193,8 +193,9 @@ clean checkout rebuilds (below, and `tb/pending`).
   not the root net's rule of twice the spacing. Since commit 18093ff the
   ECO grows those held shapes by the rule's extra spacing
   (`flow/top/eco_route_layers.tcl`); a second trial on the preview with
-  it was in its sessions at this commit (`runs/release_2.rst`, section
-  6). The script behind `make block-views` wrote the top's abstract and
+  it was in its sessions at this commit; after its 26th session the root
+  net carried no grant wire's coupling and that scan input's hold was
+  +2.4 ps at SS (`runs/release_2.rst`, section 6.1). The script behind `make block-views` wrote the top's abstract and
   three Liberty views on the preview's routed top with sign-off's
   parasitics, one corner a session, with no error (section 7).
 
