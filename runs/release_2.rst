@@ -375,8 +375,13 @@ was timed as in the first trial: the root net's load is 33.5 fF (33.3
 fF on the base), none of it from a grant wire, and the hold of
 ``centre[66]/SI`` is +2.4 ps at SS and +4.2 ps at FF (+2.5 ps at SS on
 the base; -3.1 and -0.7 ps after the first trial). The trial's sessions
-were still running when this record was written (violations 54, 19, 11,
-9, 5 and 5 in sessions 23 to 29).
+were still running when this record was written: the routings of
+sessions 23 to 36 left 54, 19, 11, 9, 5, 5, 5, 7, 4, 4, 3, 3, 4 and 0
+violations, and the rule check of session 37 named 64 markers between a
+routed net and another (83 in all; corner spacing on M2 to M4 and
+end-of-line on M3 and M4, x 435 to 498 um), where the first trial's
+checks had named 58, 50, 27, 13, 6 and 0. Whether its sessions end within
+the cap, with the held trunks' shapes grown, is open.
 
 7. The top's views on the preview
 =================================

@@ -195,7 +195,9 @@ clean checkout rebuilds (below, and `tb/pending`).
   (`flow/top/eco_route_layers.tcl`); a second trial on the preview with
   it was in its sessions at this commit; after its 26th session the root
   net carried no grant wire's coupling and that scan input's hold was
-  +2.4 ps at SS (`runs/release_2.rst`, section 6.1). The script behind `make block-views` wrote the top's abstract and
+  +2.4 ps at SS, but its check at session 37 still named 64 markers
+  between an ECO net and another, more than the first trial's, so
+  whether its sessions end is open (`runs/release_2.rst`, section 6.1). The script behind `make block-views` wrote the top's abstract and
   three Liberty views on the preview's routed top with sign-off's
   parasitics, one corner a session, with no error (section 7).
 
