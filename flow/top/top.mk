@@ -168,9 +168,10 @@ SIGNOFF_CORES ?= $(TOP_CORES)
 # each on sign-off's extraction of the last GDS (TOP_REPAIR_RC_N).
 # TOP_REPAIR_TOML names the sign-off configuration whose [files] are the
 # work folder's (signoff/inanga_voc.toml for build/flow/top).
-# Three rounds: the third (TOP_REPAIR_R3_ENV below) closed the top alone
-# and the flat core skew.
-TOP_REPAIR_ROUNDS ?= 3
+# Four rounds: the third (TOP_REPAIR_R3_ENV below) closed top run 17 and
+# the flat core skew; the fourth (TOP_REPAIR_R4_ENV) takes up a slew pin
+# that the third left behind a logic gate.
+TOP_REPAIR_ROUNDS ?= 4
 TOP_REPAIR_FIRST  ?= 1
 TOP_REPAIR_TOML   ?= signoff/inanga_voc.toml
 # A sign-off run of the first round's input (its whole run, say) that the
@@ -227,6 +228,13 @@ TOP_REPAIR_ENV = REPAIR_IN_SDC=5_1_grt.sdc REPAIR_OUT=5_2_route.odb \
 TOP_REPAIR_R3_ENV = REPAIR_SETUP_REPAIR=0 REPAIR_HOLD_MARGIN=6 REPAIR_TAP_LATEST_PS=605 \
                     REPAIR_EARLY_LIFT_PS=10 REPAIR_UPPER_LOW=1 REPAIR_KEEP_UPPER_UM=50 REPAIR_TAP_HOLD_STEP_PS=18 REPAIR_EARLY_AT_TAP=1 \
                     REPAIR_UPPER_LIST=$(TOP_RESULTS)/5_2_route.upper
+# The fourth round (flow/top/slew_driver.tcl in place of the round's
+# script) puts a repeater beside each logic gate that drives a slew pin
+# of the third round's sign-off, and changes nothing else: after the third
+# round of release run 2, the arbiter's AND5x1 drove the grant wire to
+# tile 7, widened by that round, at 420.5 ps of slew (347.2 ps before it).
+# Its sessions keep the third round's upper-layer settings.
+TOP_REPAIR_R4_ENV = REPAIR_KEEP_UPPER_UM=50 REPAIR_UPPER_LIST=$(TOP_RESULTS)/5_2_route.upper
 TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # Sessions of held routing and rule check after each round's own
 # (flow/route_unrouted.tcl): each routes what the last one left without
@@ -290,6 +298,8 @@ top-repair:
 	  if [ -n "$$key" ]; then echo "$$key" > $$rc.key; fi; fi; \
 	  log=5_2_route_repair_r$$round; \
 	  extra=""; if [ $$round = 3 ]; then extra="$(TOP_REPAIR_R3_ENV)"; fi; \
+	  script=$(TOP_ROOT)/flow/route_repair.tcl; \
+	  if [ $$round = 4 ]; then extra="$(TOP_REPAIR_R4_ENV)"; script=$(TOP_ROOT)/flow/top/slew_driver.tcl; fi; \
 	  resume=$(TOP_RESULTS)/round_$$round.resume; rkey="$(TOP_REPAIR_ROUND_KEY)"; first=1; \
 	  if [ -n "$$rkey" ] && [ "$$(cat $$resume/key 2> /dev/null)" = "$$rkey" ] && [ -s $$resume/session ]; then \
 	    done_session=$$(cat $$resume/session); first=$$((done_session + 1)); \
@@ -301,7 +311,7 @@ top-repair:
 	  else \
 	    rm -rf $$resume; \
 	    env $(TOP_REPAIR_ENV) $$extra REPAIR_IN=$$input REPAIR_SIGNOFF_DIR=$$rc $(TOP_ORFS) run \
-	      RUN_SCRIPT=$(TOP_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=$$log \
+	      RUN_SCRIPT=$$script RUN_LOG_NAME_STEM=$$log \
 	      >> $(TOP_WORK)/route_repair.log 2>&1 || exit 1; \
 	  fi; \
 	  for session in $$(seq $$first $(TOP_ROUTE_SESSIONS)); do \
