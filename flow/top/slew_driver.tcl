@@ -27,6 +27,21 @@
 # A grant wire's repeater outside the arbiter is what flow/top/eco.tcl
 # keeps in front of a tile's grant pin, so the ECO drives the repeater's
 # input.
+#
+# REPAIR_TILE_PIN_SLEW_PS (the fifth round) adds the tiles' input pins
+# whose slew at SS on sign-off's parasitics is over that limit. Sign-off
+# judges slew at the cells' pins by their Liberty limits, and the tile's
+# Liberty views give its pins none, so it passed the top after the fourth
+# round while 123 of the tiles' 808 input pins read over 320 ps (up to
+# 949 ps at u_tile5/scan_in[1]), and flat timing, which times through the
+# tile's own first cells, missed setup by 55.0 ps at SS on the scan path
+# from scan_in[47] into u_tile5. Each such pin's net gets: for a buffer
+# weaker than REPAIR_BAY_BUFFER, that buffer in its place (the scan inputs'
+# port buffers are BUFx3 and BUFx4 driving 200 um of M3); for an inverter
+# or a logic gate, the repeater above; and in every case a new route with
+# the clock nets' layer range in global routing (M5 and up, as the rounds
+# route their widened nets), since the nets ran up to 200 um on M2 and M3
+# (rx_tag and rx_data to tiles 3 and 7 from INVx4 and BUFx16f drivers).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
@@ -78,6 +93,31 @@ while { [gets $in line] >= 0 } {
 }
 close $in
 set slew_pins [lsort -unique $slew_pins]
+set tile_pins {}
+if { [env_var_exists_and_non_empty REPAIR_TILE_PIN_SLEW_PS] } {
+  set pin_limit $::env(REPAIR_TILE_PIN_SLEW_PS)
+  set counted 0
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend blocks [$inst getName]
+    }
+  }
+  if { $blocks == {} } {
+    utl::error FLW 717 "REPAIR_TILE_PIN_SLEW_PS: no hardened block in the database"
+  }
+  foreach pin [get_pins -of_objects [get_cells $blocks] -filter "direction==input"] {
+    incr counted
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if { $slew > $pin_limit } {
+      lappend tile_pins [get_full_name $pin]
+    }
+  }
+  if { $counted == 0 } {
+    utl::error FLW 714 "REPAIR_TILE_PIN_SLEW_PS: no input pin of a hardened block found"
+  }
+  utl::info FLW 715 "[llength $tile_pins] of $counted input pins of the hardened blocks over $pin_limit ps at SS"
+}
 
 set index 0
 proc free_index { block start } {
@@ -88,9 +128,19 @@ proc free_index { block start } {
   return $index
 }
 set added {}
+set sized {}
+set rerouted 0
 set touched [dict create]
 set done_nets {}
-foreach pin_name $slew_pins {
+proc upper_mark { net } {
+  if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] } {
+    set out [open $::env(REPAIR_UPPER_LIST) a]
+    puts $out [$net getName]
+    close $out
+  }
+}
+foreach pin_name [concat $slew_pins $tile_pins] {
+  set at_tile [expr {[lsearch -exact $tile_pins $pin_name] >= 0 && [lsearch -exact $slew_pins $pin_name] < 0}]
   set pin [get_pins -quiet $pin_name]
   if { $pin == {} } {
     utl::warn FLW 704 "slew pin $pin_name not found"
@@ -116,7 +166,27 @@ foreach pin_name $slew_pins {
   }
   set gate [$driver getInst]
   set gate_master [[$gate getMaster] getName]
-  if { [regexp {^(BUF|INV)} $gate_master] } {
+  if { $at_tile && [regexp {^BUFx([0-9]+)} $gate_master - drive] } {
+    if { $drive < 12 } {
+      $gate swapMaster $master
+      lappend sized $gate
+      foreach it [$gate getITerms] {
+        set n [$it getNet]
+        if { $n != "NULL" && ![$n isSpecial] } {
+          dict set touched [$n getName] $n
+        }
+      }
+      set note "$gate_master -> $::env(REPAIR_BAY_BUFFER)"
+    } else {
+      dict set touched [$net getName] $net
+      set note "$gate_master kept"
+      incr rerouted
+    }
+    upper_mark $net
+    utl::info FLW 716 "tile pin $pin_name: net [$net getName] from [$gate getName], $note, routed again on M5 and up"
+    continue
+  }
+  if { [regexp {^(BUF|INV)} $gate_master] && !($at_tile && [regexp {^INV} $gate_master]) } {
     utl::info FLW 706 "slew pin $pin_name: net [$net getName] is driven by $gate_master [$gate getName], left to the rounds' own rules"
     continue
   }
@@ -158,16 +228,13 @@ foreach pin_name $slew_pins {
     $pin_name [$net getName] $gate_master [$gate getName] [to_um $dx] [to_um $dy] [$repeater getName] $far [llength $close] \
     [expr {$rule == "NULL" ? "" : ", rule [$rule getName] kept"}]]
   # the long net keeps to M5 and up in global routing, as the rounds' widened nets do
-  if { [env_var_exists_and_non_empty REPAIR_UPPER_LIST] } {
-    set out [open $::env(REPAIR_UPPER_LIST) a]
-    puts $out [$net getName]
-    close $out
-  }
+  upper_mark $net
 }
-utl::info FLW 709 "[llength $slew_pins] slew pins in sign-off: [llength $added] repeaters beside their logic drivers"
-if { $added == {} } {
-  utl::error FLW 710 "no slew pin with a logic driver: nothing for this round to do"
+utl::info FLW 709 "[llength $slew_pins] slew pins in sign-off, [llength $tile_pins] tile pins: [llength $added] repeaters beside their drivers, [llength $sized] drivers sized up, $rerouted nets only routed again"
+if { $added == {} && $sized == {} && $rerouted == 0 } {
+  utl::error FLW 710 "no slew pin that this round changes: nothing for it to do"
 }
+set added [concat $added $sized]
 
 # Legalize the repeaters alone
 set locked {}

@@ -168,10 +168,11 @@ SIGNOFF_CORES ?= $(TOP_CORES)
 # each on sign-off's extraction of the last GDS (TOP_REPAIR_RC_N).
 # TOP_REPAIR_TOML names the sign-off configuration whose [files] are the
 # work folder's (signoff/inanga_voc.toml for build/flow/top).
-# Four rounds: the third (TOP_REPAIR_R3_ENV below) closed top run 17 and
+# Five rounds: the third (TOP_REPAIR_R3_ENV below) closed top run 17 and
 # the flat core skew; the fourth (TOP_REPAIR_R4_ENV) takes up a slew pin
-# that the third left behind a logic gate.
-TOP_REPAIR_ROUNDS ?= 4
+# that the third left behind a logic gate, the fifth the tiles' input pins
+# over the cells' slew limit.
+TOP_REPAIR_ROUNDS ?= 5
 TOP_REPAIR_FIRST  ?= 1
 TOP_REPAIR_TOML   ?= signoff/inanga_voc.toml
 # A sign-off run of the first round's input (its whole run, say) that the
@@ -235,6 +236,13 @@ TOP_REPAIR_R3_ENV = REPAIR_SETUP_REPAIR=0 REPAIR_HOLD_MARGIN=6 REPAIR_TAP_LATEST
 # tile 7, widened by that round, at 420.5 ps of slew (347.2 ps before it).
 # Its sessions keep the third round's upper-layer settings.
 TOP_REPAIR_R4_ENV = REPAIR_KEEP_UPPER_UM=50 REPAIR_UPPER_LIST=$(TOP_RESULTS)/5_2_route.upper
+# The fifth round (the same script) takes up the tiles' input pins over
+# 320 ps at SS, the limit of the cells' own pins, which sign-off does not
+# judge at a hardened block's pins: after the fourth round of release run
+# 2, 123 of 808 read over it (up to 949 ps on the scan inputs from the
+# ports' BUFx3 buffers), and flat timing missed setup by 55.0 ps at SS on
+# the scan path from scan_in[47] into u_tile5.
+TOP_REPAIR_R5_ENV = REPAIR_TILE_PIN_SLEW_PS=320 $(TOP_REPAIR_R4_ENV)
 TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # Sessions of held routing and rule check after each round's own
 # (flow/route_unrouted.tcl): each routes what the last one left without
@@ -300,6 +308,7 @@ top-repair:
 	  extra=""; if [ $$round = 3 ]; then extra="$(TOP_REPAIR_R3_ENV)"; fi; \
 	  script=$(TOP_ROOT)/flow/route_repair.tcl; \
 	  if [ $$round = 4 ]; then extra="$(TOP_REPAIR_R4_ENV)"; script=$(TOP_ROOT)/flow/top/slew_driver.tcl; fi; \
+	  if [ $$round = 5 ]; then extra="$(TOP_REPAIR_R5_ENV)"; script=$(TOP_ROOT)/flow/top/slew_driver.tcl; fi; \
 	  resume=$(TOP_RESULTS)/round_$$round.resume; rkey="$(TOP_REPAIR_ROUND_KEY)"; first=1; \
 	  if [ -n "$$rkey" ] && [ "$$(cat $$resume/key 2> /dev/null)" = "$$rkey" ] && [ -s $$resume/session ]; then \
 	    done_session=$$(cat $$resume/session); first=$$((done_session + 1)); \
