@@ -107,7 +107,7 @@ VDD, VSS                        inputs without arcs, as in the tile's views
 
 From a clean checkout, with the tools that the README lists::
 
-  make signoff     # tile (three repair rounds), top with three repair rounds,
+  make signoff     # tile (three repair rounds), top with five repair rounds,
                    # the ECO, sign-off of each, the project's own checks
   make handoff handoff-manifest   # the top's views (make block-views), then
                                   # the collection and its manifest
@@ -135,12 +135,12 @@ parasitics and SDC of their whole sign-off runs. Neither of those top
 revisions signed off, so those files are a preview of the hand-off, not a
 release. The manifest does not list the top's abstract and Liberty views.
 
-No level of record holds the AHB slave as it is now (the crossing holds
-its state at every edge that samples ``hresetn`` low). Both revisions of
-the top are rebuilt with it by ``make signoff``, whose stages run over
-more than one session, and ``make handoff`` then writes the top's views
-and the manifest again. ``scripts/block_views.tcl`` has run only on a
-trial top (placed, and after its clock tree, on views of a placed tile,
-with parasitics estimated from placement), which shows that the views are
-written and carry the pins and blockages above but gives none of their
-figures. Release 1.0 is not recorded.
+Release run 2's top, rebuilt by ``make signoff`` with the AHB slave as
+it is now, is signed off (SIGNOFF PASS, ``--record``) after its fourth
+repair round, and its abstract and Liberty views were written from it
+(405 signal pins; the pins, blockages and supply pins above). Its flat
+timing at SS and the tiles' input pin slews are open (README), and a
+fifth round is under way, so these views are not handed off yet. The
+ECO revision has no routed top on this RTL, so ``make handoff`` stops
+on its missing views and the manifest above is unchanged. Release 1.0
+is not recorded.

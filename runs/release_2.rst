@@ -288,10 +288,139 @@ The second round started at 15:01. It delayed three clock leaves of tap
 ``north_4``, put three slew pins behind bay repeaters, widened 12 nets on
 M7 and M8, rerouted 14 nets off M2 and M3, added 140 cells and with
 their neighbours rerouted 2,703 nets (25.9 minutes, 1 violation left).
-Its rule checks at sessions 2, 4 and 7 named 211, 65 and 29 markers
-between a rerouted net and another; its sessions were running when this
-record was written, and the working session's stop ends them with their
-inputs kept.
+Its rule checks at sessions 2, 4, 7, 10 and 17 named 211, 65, 29, 10
+and 4 markers between a rerouted net and another, and both checks of
+session 19 (0.2 min around the nets routed since the last check, 3.6
+min around every net that the round routed) named none. A working
+session's stop came during the round's fill and GDS steps, with the
+inputs of session 19 kept (``round_2.resume``); the next ``make
+signoff`` (from 17:40 the next day, clone at commit 73c6d60) ran session
+19 again, clean, and the finish: 12 minutes.
+
+5.1 Rounds three and four
+-------------------------
+
+Sign-off's extraction after the second round (``top_repair_rc_3``, the
+third round's input): setup -13.2 ps at SS
+(``u_frame_buffer/advance`` to ``u_bus_centre/top_beat[37]``, 3 of
+8,695 endpoints, -21.2 ps in all), hold +4.2 ps, clocks pass, 4 slew
+pins over 320 ps at SS (worst ``wire3210/A``, 444.3 ps, then
+``scan_out_repeater_69_4/A`` 351.6 ps and
+``u_bus_centre/u_arbiter/load_slew5245/A`` 347.2 ps). The last leg of
+the setup path, ``bay_repeater_north_48`` to the beat register, ran
+108.8 um on M2 and M3 (148.7 ps of slew at the D pin).
+
+The third round (settings of ``TOP_REPAIR_R3_ENV``, no setup repair)
+delayed no clock leaf (the capturing leaf of the -13.2 ps path has 12.4
+ps of hold and its latest register at 594.3 of 605 ps: no delay fits),
+put one delay buffer each in front of the early taps ``north_1`` and
+``north_3``, widened the nets of the 4 slew pins on M7 and M8 (their
+drivers crossed no bay row and were no weaker buffer), rerouted 24 nets
+of setup paths within the margin off M2 and M3 (the beat path's 108.8 um
+net among them), added 4 cells, and routed 125 nets in 9.4 minutes with
+no violation. Its check at session 1 named 26 markers between a routed
+net and another, session 2 routed them clean, and both checks of session
+3 named none: 34 minutes for the round with its finish.
+
+Sign-off after the third round (``--only
+parasitics,slack,clocks,electrical``, ``build/signoff/top_r3_judge``):
+slack passes (30 of 30 items; setup +17.5 ps at SS, hold +7.1 ps), clocks
+pass (16 of 16), and electrical fails on one pin at SS:
+``u_bus_centre/u_arbiter/load_slew5245/A`` at 420.5 ps, where it had
+read 347.2 ps before the round. Its net is the grant wire
+``tile_grant[7]``, which the arbiter's ``AND5x1`` gate drives from the
+spine's centre to tile 7; the round's rule for a slew pin behind no bay
+row (a stronger buffer, else twice the width on M8) had widened it, and
+for a gate that weak the wider wire is more load. The fourth round
+(commit cbeee68, ``flow/top/slew_driver.tcl``, stage ``top-repair-4``)
+puts a ``BUFx12f`` beside each logic gate that drives a slew pin of
+sign-off's report, which then drives the net, with its name and its
+rule, to the loads more than 20 um away, and changes nothing else. On
+the third round's result it added ``repair_driver_0`` at (434.65,
+201.42) um beside ``u_bus_centre/u_arbiter/_074_``, which keeps the
+arbiter's own buffer ``load_slew5245`` 1 um away; 34 nets (32 of cells
+beside the new one) were routed in 3.0 minutes with no violation. Its
+check at session 1 named 4 markers between a routed net and another,
+session 2 routed them clean and both checks of session 3 named none: 19
+minutes with the finish. Sign-off with ``--only
+parasitics,slack,clocks,electrical`` (``build/signoff/top_r4_judge``)
+then passed all four (electrical 13 of 13 items); its routing check was
+stopped to start the whole run.
+
+5.2 Whole sign-off of the rebuilt top
+-------------------------------------
+
+The top-signoff stage with ``--record`` on commit 33a10e4 (cores 0 to
+7, 68 minutes, beside the ECO on cores 8 to 13): SIGNOFF PASS, 28 checks
+passed (lock, frozen, antenna, rebuilt, faults and record not
+applicable). Figures, with the earlier top of record's (top run 17) for
+comparison:
+
+=============================  ==========================  ==================
+Figure                         release run 2, round 4      top run 17
+=============================  ==========================  ==================
+setup at SS                    +17.6 ps                    +14.7 ps
+hold at SS, TT, FF             +25.2, +15.7, +7.1 ps       +15.0, --, +6.5 ps
+worst signal slew (cell pins)  307.1 ps (``_234_/A2``)     319.7 ps
+clock slew at TT               33.4 ps                     24.4 ps
+port skew (core clock, SS)     25.4 ps                     29.5 ps
+IR drop VDD, VSS               1.50%, 1.64%                1.50%, 1.64%
+power                          595.1 mW                    595.1 mW
+synthesised cells              17,720                      17,732
+wire length                    424,332 um                  424,283 um
+DRC                            775 windows, pass           775 windows, pass
+=============================  ==========================  ==================
+
+Its 14 recorded figures went to ``runs/signoff.csv`` (the ECO
+revision's rows there are still those of top run 17's ECO). The top's
+abstract and Liberty views were then written from it with the base rule
+of ``make block-views`` (one OpenROAD session a corner, four threads):
+405 signal pins, outline 877.896 by 438.920 um, largest table value
+1,268.7 ps at SS, 958.4 ps at TT and 796.6 ps at FF. The layout picture
+``runs/inanga_voc_release2_layout.png`` is the flow's final report image
+of this database.
+
+5.3 Flat timing, skew and SLVT share
+------------------------------------
+
+``make flat-timing`` on the release clone's routed tile and top
+(``build/flat_r2``): FF passes (setup +214.3 ps, hold +5.3 ps inside the
+tiles; through the tile pins, request to grant +529.9 ps setup and +30.0
+ps hold), SS fails: setup -55.0 ps (2 endpoints, -59.0 ps in all) at
+``u_tile5/u_store/g_vector[0].held[24]``'s scan input, from the port
+``scan_in[47]``, hold +24.3 ps. On that path the port's buffer
+``input273`` (``BUFx3``) drives 53.6 fF of wire straight to tile 5's scan
+pin: 290.5 ps of wire delay and 884.3 ps of slew at the tile's first
+cell. Sign-off passed the same layout because it judges slew at cell pins
+by their Liberty limits, and the tile's views give its pins none. A
+script on sign-off's SS parasitics and the tile's slow view (not part of
+the flow) read the slew at each of the tiles' 808 input pins: 123 over
+320 ps, up to 949.0 ps at ``u_tile5/scan_in[1]``; the scan inputs (port
+``BUFx3`` or ``BUFx4``, about 200 um of M3 each), ``rx_tag`` bits to tiles
+3 and 7 (``INVx4``, up to 155 um of M2) and ``rx_data`` bits (``BUFx16f``,
+up to 199 um of M2).
+
+The ``make clock-skew`` script on the same views (one thread, core 14):
+SKEW FAIL at SS, core clock arrivals spread over 103.7 ps (limit 100):
+each tile 533.3 to 617.4 ps (79.8 ps), the top's own registers 513.7 to
+596.7 ps (83.0 ps). The FF run had not finished when this was written.
+``make slvt-share``'s script: tile 19.53%, top 26.55%, block 19.86%
+(limit 32%).
+
+5.4 The fifth round
+-------------------
+
+The fifth round (commit 70ddf59; ``flow/top/slew_driver.tcl`` with
+``REPAIR_TILE_PIN_SLEW_PS=320``) reads the same 123 pins from sign-off's
+extraction of the fourth round's GDS and, for each net, puts a
+``BUFx12f`` in place of a weaker driving buffer (60 nets, the ports'
+scan buffers), a repeater beside an inverter or gate (9), or keeps a
+``BUFx16f`` (23), and routes every one of them on M5 and up in global
+routing; with the nets of cells beside the changed ones, 549 nets. The
+change to ``slew_driver.tcl`` acts only under that setting, so the
+fourth round's stamp was carried to its new key by hand (old stamp
+kept). The message ``69 cells added`` of this round counts the 9
+repeaters and the 60 resized buffers.
 
 6. The ECO on the preview
 =========================
@@ -380,8 +509,50 @@ sessions 23 to 36 left 54, 19, 11, 9, 5, 5, 5, 7, 4, 4, 3, 3, 4 and 0
 violations, and the rule check of session 37 named 64 markers between a
 routed net and another (83 in all; corner spacing on M2 to M4 and
 end-of-line on M3 and M4, x 435 to 498 um), where the first trial's
-checks had named 58, 50, 27, 13, 6 and 0. Whether its sessions end within
-the cap, with the held trunks' shapes grown, is open.
+checks had named 58, 50, 27, 13, 6 and 0. The routings of sessions 38
+to 43 then left 40, 50, 34, 40, 29 and 39 violations (11 to 17 minutes
+each), nearly all Metal Spacing and shorts on M2 and M3 among the ECO's
+own nets in the cluster of new arbiter cells at x 437 to 440 um, y 195
+to 197 um (``eco_net_9``, ``eco_net_27`` to ``eco_net_30``,
+``tile_request[2]``), several of them routed at twice the spacing on M2
+and M3 after an earlier marker came back there (29 nets had taken that
+rule by session 37) and 216 rule-check spots kept out. The trial was
+ended at session 44, without converging, when the release run's ECO
+needed its cores. Which of the grown shapes, the doubled spacing and
+the kept-out spots keeps these sessions from ending is not established;
+the first trial, with none of the grown shapes, ended at its 13th
+session with the same cells.
+
+6.2 The ECO on release run 2's top
+----------------------------------
+
+The ECO stage (``make top-eco`` through ``scripts/signoff_all.sh``, six
+threads on cores 8 to 13) started at 18:53 on the fourth round's routed
+top. It added 125 cells, used 25 spare gates and removed 71 cells of the
+base arbiter, opened its room of new cells at (435.29, 184.68) to
+(442.58, 199.26) um, grew 593 shapes of 65 held nets with a rule, and
+routed 277 nets in 8.8 minutes with no violation (request to grant on
+placement estimates 328.2 ps before, 251.1 ps after). Its sessions:
+
+=========  ==============================================================
+Session    Result
+=========  ==============================================================
+1 to 10    checks naming 58, 34, 32, 24 and 21 markers between an ECO
+           net and another at sessions 1, 3, 5, 8, 10; routings in
+           between clean but one (29 violations at session 6)
+11 to 19   routing (7, 0), check (21, session 13), routings leaving
+           114, 4, 11, 7 and 0 violations, check (40, session 19)
+20, 21     routings leaving 106 and 15 violations
+=========  ==============================================================
+
+The routers' violations lie nearly all at x 430 to 440 um, y 190 to 200
+um, on M2 and M3, Metal Spacing and shorts among the ECO's own nets and
+``u_bus_centre/net3056``, ``net3136`` and ``tile_request[2]``: in and
+beside the ECO's room, 7.3 by 14.6 um for the new cells. The second
+preview trial failed the same way. Since the base is to change with the
+fifth round, the ECO is to be redone on it; whether the room's density,
+the grown shapes or the doubled spacing of returning nets keeps these
+sessions from ending is not established.
 
 7. The top's views on the preview
 =================================
@@ -403,9 +574,10 @@ level of record, and these views are not handed off.
 8. Not run
 ==========
 
-The second repair round's sessions had not ended at this record's commit
-(section 5). Round three, the ECO on the rebuilt top, the top's and the
-ECO revision's whole sign-off runs, ``make block-views`` and ``make
-handoff`` have not run on release run 2; the top's abstract and Liberty
-views were written only on the trial top and on the preview (section 7),
-and the second ECO trial on the preview had not finished its sessions.
+The fifth round of the top had not finished at this record's commit, so
+neither its sign-off nor flat timing and skew on it have run. The ECO's
+sessions on the fourth round's top had not ended and the ECO is to be
+redone on the fifth round's; the ECO revision's sign-off, its views
+(``make block-views``' ECO rule) and ``make handoff`` have not run on
+release run 2. The FF run of the skew script on the fourth round's views
+had not finished.

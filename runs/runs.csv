@@ -103,3 +103,7 @@ release_2 (top route; tile of record; AHB slave mend),inanga_voc,5_2_route,,,,,0
 release_2 (top, before round 1),inanga_voc,6_final (sign-off --only),-30.8,-52.0,4.5,,,
 release_2 (tile, whole sign-off --record),voc_tile,6_final (sign-off),16.5,0,5.3,,0,
 release_2 (top, after round 1),inanga_voc,6_final (sign-off --only),-8.4,-45.5,4.2,,,
+release_2 (top, after round 2),inanga_voc,6_final (sign-off --only),-13.2,-21.2,4.2,,,
+release_2 (top, after round 3),inanga_voc,6_final (sign-off --only),17.5,0,7.1,,,
+release_2 (top, after round 4, whole sign-off --record),inanga_voc,6_final (sign-off),17.6,0,7.1,,0,
+release_2 (tile and top after round 4, flat SS),inanga_voc,flat (make flat-timing),-55.0,-59.0,24.3,,,

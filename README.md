@@ -9,17 +9,19 @@ identical hardened tiles (`voc_tile`, 13 SRAMs each) placed in a top
 (`inanga_voc`) that holds the result bus, the sampler, the wavefront
 scheduler, the AXI4-Stream feature and PCM ports and an AHB-Lite port.
 
-![Routed top](runs/inanga_voc_run17r3w_layout.png)
+![Routed top](runs/inanga_voc_release2_layout.png)
 
-The picture is the flow's routing view of the top of record, top run 17
-after its three repair rounds and their rule-check sessions
-(`runs/top_route_10.rst`, `runs/top_route_11.rst`): eight tiles in two rows of four, the spine
-between the rows, the top's units in the north margin (AHB slave, core
-registers, scheduler, sampler), the frame buffer in the west margin and
-the PCM unfolder in the east one. Signals stay within M7: the M7 wires
-(pink) over the tiles join the spine to the north and south margins. The
-small boxes halfway up the three channels beside the north row are the
-repeater bays, where the nets that cross that row get a repeater.
+The picture is the flow's own routing view (the final report's
+`final_routing` image, copied from the build) of the top of record,
+release run 2's top after its four repair rounds (`runs/release_2.rst`):
+eight tiles in two rows of four, the spine between the rows, the top's
+units in the north margin (AHB slave, core registers, scheduler,
+sampler), the frame buffer in the west margin and the PCM unfolder in
+the east one. Signals stay within M7: the M7 wires (pink) over the tiles
+join the spine to the north and south margins. The small boxes halfway
+up the channels beside the north row are the repeater bays, where the
+nets that cross that row get a repeater. The earlier top of record, top
+run 17, is `runs/inanga_voc_run17r3w_layout.png`.
 The routed tile of tile run 11 is `runs/voc_tile_run11_layout.png`.
 
 ## Targets and results
@@ -29,39 +31,38 @@ figures. Each figure names the run that made it (records in `runs/`,
 table in `runs/runs.csv`). Timing is at SS (0.63 V, 100 C) for setup and
 FF for hold, with 5% OCV and the specification's uncertainty. Sign-off
 figures come from `signoff run` on tile run 11 after its repair stage
-and three repair rounds (flows of commit 9d865cd), and on top run 17 after
-its three repair rounds and their rule-check sessions (RTL of commit
-3818020; flows of commits d04c182 to 4774f62 for the first round, e507985
-for the second, 8dc93f6 for the third; `runs/top_route_8.rst` to
-`runs/top_route_11.rst`), whole runs with `--record`, with parasitics
-extracted by sign-off; flat figures from `make flat-timing` and `make
-clock-skew` on the same two routed databases (`build/flat_rec4`). The
-top's figures through a tile rest on the routed tile's Liberty views,
-and paths through the SRAMs on their typical-only views (estimates). The
-ECO revision's figures are on the earlier top of record (run 17 with its
-first round, `runs/top_route_9.rst`); it is being redone on the top of
-record, whose ECO run had not finished at this commit.
+and three repair rounds (flows of commit 9d865cd; release run 2 rebuilt
+it with the same figures), and on release run 2's top after its four
+repair rounds (RTL of commit c382637; stage keys of commits df49bea,
+73c6d60 and cbeee68; whole run on commit 33a10e4, `runs/release_2.rst`),
+whole runs with `--record`, with parasitics extracted by sign-off; flat
+figures from `make flat-timing` and the `make clock-skew` script on release run
+2's routed tile and top (`build/flat_r2`). The top's figures through a
+tile rest on the routed tile's Liberty views, and paths through the
+SRAMs on their typical-only views (estimates). The ECO revision's
+figures are on the earlier top of record's first round
+(`runs/top_route_9.rst`); it is being redone on release run 2's top.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, tile | 983.04 MHz (1017.25 ps) | setup +16.5 ps at SS; hold +15.6 ps at SS, +5.3 ps at FF | tile run 11 with three repair rounds, sign-off (`--record`) | met |
-| Core clock, top | 983.04 MHz (1017.25 ps) | setup +14.7 ps at SS (frame buffer through the scheduler's source mux to top_beat[30]); hold +15.0 ps at SS, +6.5 ps at FF | top run 17 with three repair rounds, sign-off (`--record`, SIGNOFF PASS) | met |
-| Core skew, tiles and top | at most 100 ps | 96.3 ps at SS, 74.1 ps at FF (flat, both routed); each tile 79.8 ps at SS, the top's own registers 66.7 ps (101.6 ps at SS after the second round, before the earliest tap was lifted) | tile run 11 with three repair rounds, top run 17 with three repair rounds, `make clock-skew` (`build/flat_rec4`) | met, 3.7 ps to spare |
-| Flat timing | clean at SS and FF | SS setup +11.1 ps (the tiles' scan ports), hold +4.1 ps; FF setup +225.4 ps, hold +1.2 ps (the tiles' FIFO level pins into the top); inside the tiles FF hold +5.3 ps | tile run 11 with three repair rounds, top run 17 with three repair rounds, `make flat-timing` (`build/flat_rec4`) | met |
-| Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 51.8 ps worst; top: passes | tile run 11 with three repair rounds, top of record, sign-off | met |
-| Signal slew | at most 320 ps (sign-off) | tile: passes; top: no pin over, worst 319.7 ps (u_core_registers/wire2295/A, a net that no round touched); 15 pins on run 17 before its rounds | tile run 11 with three repair rounds, top of record, sign-off | met |
-| Port registers | within sign-off's window of the mean | tile: all within (port skew 23.6 ps); top: all within | tile run 11 with three repair rounds, top of record, sign-off | met |
+| Core clock, top | 983.04 MHz (1017.25 ps) | setup +17.6 ps at SS (frame buffer through the scheduler to top_beat[17]); hold +25.2 ps at SS, +7.1 ps at FF | release run 2's top with four repair rounds, sign-off (`--record`, SIGNOFF PASS) | met |
+| Core skew, tiles and top | at most 100 ps | 103.7 ps at SS (flat, both routed): tiles 533.3 to 617.4 ps, the top's own registers from 513.7 ps; each tile 79.8 ps, the top's own 83.0 ps | release run 2's tile and top with four repair rounds, `make clock-skew` script (`build/flat_r2`) | not met, 3.7 ps over (top run 17 with the old AHB slave: 96.3 ps) |
+| Flat timing | clean at SS and FF | SS setup -55.0 ps (port scan_in[47] into u_tile5: a port's BUFx3 drives 200 um of M3 to the tile's pin, 884 ps of slew there), hold +24.3 ps; FF setup +214.3 ps, hold +5.3 ps (inside the tiles) | release run 2's tile and top with four repair rounds, `make flat-timing` (`build/flat_r2`) | not met at SS; a fifth round (commit 70ddf59) takes up the tiles' slow input pins |
+| Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 51.8 ps worst; top 33.4 ps worst | tile run 11 with three repair rounds, release run 2's top, sign-off | met |
+| Signal slew | at most 320 ps (sign-off) | tile: passes; top: no cell pin over, worst 307.1 ps (_234_/A2); but 123 of the tiles' 808 input pins over 320 ps at SS (up to 949.0 ps), which sign-off does not judge since the tile's Liberty views give its pins no limit | tile run 11 with three repair rounds, release run 2's top, sign-off; tile pins from a script on sign-off's parasitics | met at the cells' pins; not at the tiles' pins (fifth round running) |
+| Port registers | within sign-off's window of the mean | tile: all within (port skew 23.6 ps); top: all within (port skew 25.4 ps at SS) | tile run 11 with three repair rounds, release run 2's top, sign-off | met |
 | Step length, every weight word in use, the same number of words of each layer in every tile | at most 12,000 cycles | 10,102 cycles (`FIGURE step_cycles`) | testbench run `test=workload` | met in simulation |
 | Coverage | 90% of lines and branches | top 100% of lines, 99.54% of branches; tile with its own bench 673 of 673 lines, 319 of 319 branches | bench, sign-off coverage | met |
 | Tile size | about 23,000 cells; sign-off plans 46,000 and allows 1.5 times that | 51,254 at synthesis, 58,494 placed with the SRAMs (fill and taps aside) before the third repair round, which added 93 | tile run 11, sign-off size | size check passes; over the 23,000 estimate |
-| Top size, own cells | about 16,500 cells | about 23,000 placed (fill, taps and tiles aside) | top runs 11 and 13 | over plan |
+| Top size, own cells | about 16,500 cells | 17,720 at synthesis; 24,804 placed (sign-off's placement count, tiles aside) | release run 2's top, sign-off | over plan |
 | Tile outline | 56% starting utilization | 192.240 x 189.000 um, 56.5% at the floorplan (floorplan check) | RTL freeze | met |
 | Top outline | 2:1, channels at most 10 um | 877.896 x 438.920 um (2.0001:1), channels 9.984 um, spine 9.952 um | top runs 8 to 13 | met |
-| Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; flat, through the tile pins: setup slack 263.7 ps at SS, hold +12.2 ps at SS and +6.6 ps at FF | flat, tile run 11 with three repair rounds and the top of record | met |
-| SLVT share | at most 32% | tile 19.53%, top 27.08%, 8 tiles and top 19.88% | `make slvt-share` (tile run 11 with three repair rounds, top run 17 with three repair rounds) | met |
-| Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top of record: no fault, every signal within M7 | tile run 11 with three repair rounds, top run 17 with three repair rounds, sign-off (`--record`) | met |
-| IR drop | 1% tile, 2% top a rail | tile: 0.55% on the worst rail at 73.83 mW on the workload (SRAMs from their Liberty views, an estimate); top: 1.64% on the worst rail (VSS, 11.5 mV), VDD 1.50%, 595.1 mW with each tile at 73.7 mW | tile run 11 with three repair rounds, top run 17 with three repair rounds, sign-off (`--record`) | met |
-| DRC, LVS | kit deck | tile and top: DRC (775 of the top's 3,872 windows, the deck's choice) and LVS pass (metal and vias traced to the cells' pins; the kit has no device deck); the 16 M7.W.3 markers of the widened nets' M7 jogs are gone with M7 at its minimum width on those nets | tile run 11 with three repair rounds, top run 17 with three repair rounds, sign-off (`--record`) | met |
+| Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; flat, through the tile pins: setup slack 283.1 ps at SS, hold +51.7 ps at SS and +30.0 ps at FF | flat, release run 2's tile and top (`build/flat_r2`) | met |
+| SLVT share | at most 32% | tile 19.53%, top 26.55%, 8 tiles and top 19.86% | `make slvt-share` script on release run 2's tile and top with four repair rounds | met |
+| Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top: no fault, 25,601 signal nets, none open, none above M7 | tile run 11 with three repair rounds, release run 2's top, sign-off (`--record`) | met |
+| IR drop | 1% tile, 2% top a rail | tile: 0.55% on the worst rail at 73.83 mW on the workload (SRAMs from their Liberty views, an estimate); top: 1.64% on the worst rail (VSS, 11.5 mV), VDD 1.50%, 595.1 mW with each tile at 73.7 mW | tile run 11 with three repair rounds, release run 2's top, sign-off (`--record`) | met |
+| DRC, LVS | kit deck | tile and top: DRC (775 of the top's 3,872 windows, the deck's choice) and LVS pass (metal and vias traced to the cells' pins; the kit has no device deck) | tile run 11 with three repair rounds, release run 2's top, sign-off (`--record`) | met |
 
 The tile is over its planned size because the function as specified needs
 40 multipliers, 3,200 accumulator flops and about 1,200 SRAM output
@@ -74,11 +75,13 @@ cycles, above the 12,000-cycle goal.
 
 Figures in this section come from the runs named and their records
 (`runs/tile_route_5.rst`, `runs/top_route_6.rst` to
-`runs/top_route_11.rst`): tile run 11 with its repair stage and three
-repair rounds (flows of commit 9d865cd), and top run 17 (RTL and flows of
-commit 3818020) with its first repair round (commit d04c182) and
-rule-check sessions (commits 7f42a9c to 4774f62), its second round
-(commit e507985) and its third (commit 8dc93f6). RTL
+`runs/top_route_11.rst`, `runs/release_2.rst`): tile run 11 with its
+repair stage and three repair rounds (flows of commit 9d865cd), rebuilt
+by release run 2 with the same figures, and release run 2's top (RTL of
+commit c382637 with the AHB slave's mend; its route stage under the
+stage keys of commit df49bea, its first three repair rounds under those
+of commit 73c6d60 and its fourth of commit cbeee68, whole sign-off on
+commit 33a10e4). RTL
 freeze: the RTL of commit 0eadb68 is frozen. Two changes follow it. The
 sampler's first stage keeps the port trace of every bench run identical
 to it. The AHB slave's crossing (commit c382637) holds its FIFO entry,
@@ -90,13 +93,11 @@ changes the AHB read data of the two runs in which `hresetn` cuts such a write
 (36,333 um2, 56% at the floorplan); the top outline is 877.896 x 438.920
 um (385,327 um2, 2.0001:1) with the top's units in a 40 um north margin.
 Both meet the specification's die-area goals.
-Both levels are signed off (SIGNOFF PASS, whole runs with `--record`):
-the tile of record and the top of record below. The top of record holds
-the AHB slave as it was before commit c382637, so its netlist is not the
-RTL of this commit, and neither revision of the top is signed off on it.
-`make signoff` rebuilds both revisions with it (release run 2, below).
-The levels of record are also not exactly what a `make signoff` from a
-clean checkout rebuilds (below, and `tb/pending`).
+Both levels are signed off on the RTL of this commit (SIGNOFF PASS, whole
+runs with `--record`): the tile of record and release run 2's top below.
+Flat timing across the levels fails at SS on release run 2's top (a scan
+path into tile 5, below), and the ECO revision has not been rebuilt on it
+yet, so the ECO revision is not signed off on this RTL.
 
 - Tile of record: tile run 11 after its repair stage and three repair
   rounds (`make tile-repair`). The third round brings the registers'
@@ -108,107 +109,80 @@ clean checkout rebuilds (below, and `tb/pending`).
   +16.5 ps at SS, hold +5.3 ps at FF, clock skew 74.1 ps (93.6 ps before
   the round), clock slew 51.8 ps worst at TT, IR drop 0.55% at 73.83 mW,
   DRC and LVS passing. Its views were written again (`make top-views`).
-- Top of record: top run 17 with three repair rounds and their
-  rule-check sessions (`build/flow/top`, `runs/top_route_10.rst` and
-  `runs/top_route_11.rst`). Each round reroutes only the nets that it
-  touches, every other net held as a special wire, and sessions of the
-  router's own rule check follow. The third round, on the second's
-  result and its sign-off, changes little on purpose: no setup repair,
-  hold repaired only below 6 ps; the nets of the beat paths within the
-  setup margin that ran over 40 um on M2 and M3, the 11 widened slew nets
-  and every rerouted net that ran 50 um on M5 to M7 take the clock nets'
-  layer range (M5 and up) in global routing; and the tap of the block's
-  earliest registers (the sampler's 320, tap north_1) gets one delay
-  buffer, where the hold of the paths from outside the tap allows it.
-  The widened nets keep twice the spacing on M7 and M8 and M7 at its
-  minimum width: at twice the width their short M7 jogs broke M7.W.3
-  (16 markers in the round's first form), and three attempts that widened
-  M3 to M6 or M7 at three times left the router with RECTONLY markers at
-  those nets' via stacks. 1 cell added, 125 nets rerouted, clean at the
-  eighth rule-check session, about 1 h. Whole sign-off with `--record`
-  (`build/signoff/inanga_voc`, 1 h 36 min beside the ECO run): SIGNOFF
-  PASS, 29 checks passing, among them slack (setup +14.7 ps at SS, hold
-  +15.0 ps at SS and +6.5 ps at FF), electrical (no slew pin over 320 ps,
-  worst 319.7 ps), clocks (clock slew 24.4 ps, port skew 29.5 ps), DRC
-  (775 windows), routing, LVS, IR drop (VDD 1.50%, VSS 1.64%), power
-  (595.1 mW), equivalence, bench, gatesim, mutants, rtl, levels and the
-  die-area goals.
-- Flat, both levels routed, the tile after its third round and the top
-  of record (`build/flat_rec4`): core skew 96.3 ps at SS and 74.1 ps at
-  FF (`make clock-skew`); flat timing SS setup +11.1 ps and hold +4.1 ps,
-  FF setup +225.4 ps and hold +1.2 ps (`make flat-timing`), clean at
-  both corners; inside the tiles FF hold +5.3 ps.
-- ECO revision: the scripted ECO (`make top-eco`) on the earlier top of
-  record (run 17 with its first round; six threads on cores 8 to 13):
-  133 cells added, 25 spare gates used, 0 moved, 0 resized, 71 removed,
-  280 nets rerouted; 36 rule-check sessions; request-to-grant loop setup
-  at SS 308.4 ps before and 211.3 ps after on the flow's extraction; the
-  tile's abstract, views and GDS byte-identical to the base's. Its whole
-  sign-off with `--record` (`build/signoff/inanga_voc_eco`,
-  `runs/top_route_9.rst`) passed 28 checks, frozen, equivalence with the
-  ECO RTL, routing, DRC, LVS and the goals on cells added (133) and moved
-  (0) among them, and failed only on that base's setup and slew misses,
-  which the top of record has closed. On the top of record, `make
-  top-eco` (six threads, cores 0 to 5) added 94 cells, used 25 spare
-  gates and removed 71 cells of the base arbiter, and routed its 315 nets
-  with no violation in its first pass (request to grant on placement
-  estimates 327.6 ps before, 247.9 ps after); its rule-check sessions
-  were still running at this commit (88, 55 and 36 markers in sessions
-  1, 4 and 9), so the ECO revision's sign-off has not run on this base
-  (`runs/top_route_11.rst`, section 5).
+- Top of record: release run 2's top, rebuilt by `make signoff` from
+  a clean clone with the AHB slave's mend (eight threads pinned to cores
+  0 to 7). The route stage routed it with no marker; four repair rounds
+  on sign-off's parasitics followed, each rerouting only the nets that it
+  touches with every other net held as special wires, each followed by
+  sessions of the router's rule check. Round 1 rerouted 4,801 nets and
+  its checks were clean at session 69; round 2 added 140 cells (2,703
+  nets, clean at session 19); round 3, on the settings that closed top
+  run 17, took setup from -13.2 to +17.5 ps at SS (no setup repair: the
+  beat path's nets off M2 and M3) and widened four slew nets, which for
+  the grant wire `tile_grant[7]`, driven by the arbiter's `AND5x1`, took
+  its slew from 347.2 to 420.5 ps. Round 4 (`flow/top/slew_driver.tcl`,
+  commit cbeee68) put a `BUFx12f` beside that gate to drive the wire (34
+  nets, clean at session 3). Whole sign-off with `--record`
+  (`build/signoff/inanga_voc` of the release clone, 68 min): SIGNOFF PASS,
+  28 checks passing, among them slack (setup +17.6 ps at SS, from
+  `u_frame_buffer/advance` to `u_bus_centre/top_beat[17]`; hold +25.2 ps
+  at SS, +15.7 ps at TT, +7.1 ps at FF), electrical (no slew pin over 320
+  ps, worst 307.1 ps at `_234_/A2`), clocks (clock slew 33.4 ps at TT,
+  port skew 25.4 ps), equivalence with the synthesised netlist, rtl,
+  crossings, DRC (775 windows), routing (25,601 signal nets, none open,
+  none above M7), LVS, IR drop (VDD 1.50%, VSS 1.64%), power (595.1 mW),
+  bench, coverage, gatesim, mutants and the die-area goals. The top's
+  abstract and Liberty views were written from it (`make block-views`'
+  base rule: 405 signal pins, largest table values 1,268.7, 958.4 and
+  796.6 ps at SS, TT and FF).
+- Flat timing on release run 2's tile and top (`make flat-timing`,
+  `build/flat_r2`): FF passes (setup +214.3 ps, hold +5.3 ps inside the
+  tiles), SS fails: setup -55.0 ps from the port `scan_in[47]` into
+  `u_tile5` (hold +24.3 ps). Sign-off judges slew at the cells' pins by
+  their Liberty limits, and the tile's Liberty views give the tile's pins
+  none: 123 of the tiles' 808 input pins read over 320 ps at SS on
+  sign-off's parasitics (949.0 ps at `u_tile5/scan_in[1]`), mostly the
+  scan inputs, each driven by a port's `BUFx3` or `BUFx4` over 200 um of
+  M3, and bits of `rx_tag` and `rx_data` run up to 200 um on M2. Flat
+  timing sees the slew through the tile's first cells. A fifth round
+  (commit 70ddf59, `REPAIR_TILE_PIN_SLEW_PS`) gives those nets a
+  `BUFx12f` driver or a repeater and a route on M5 and up; it was running
+  at this commit.
+- Earlier top of record, top run 17 with three repair rounds (AHB slave
+  before the mend; `runs/top_route_10.rst`, `runs/top_route_11.rst`):
+  SIGNOFF PASS with setup +14.7 ps at SS and hold +6.5 ps at FF; flat
+  timing clean at SS and FF and core skew 96.3 ps at SS (`build/flat_rec4`).
+  Its netlist is not the RTL of this commit.
+- ECO revision: the scripted ECO (`make top-eco`) was signed off only on
+  the earlier top of record with its first round (`runs/top_route_9.rst`:
+  28 checks passing, failing only on that base's setup and slew misses).
+  On release run 2's top after its fourth round it added 125 cells, used
+  25 spare gates, removed 71 cells of the base arbiter and routed 277
+  nets in 8.8 minutes with no violation, the held clock trunks' shapes
+  grown by their rule's extra spacing (`flow/top/eco_route_layers.tcl`,
+  593 shapes of 65 nets); its rule-check sessions were running at this
+  commit (markers between an ECO net and another: 58, 34, 32, 24, 21, 40
+  at sessions 1 to 19). Two trials on a preview of the mended top (not
+  levels of record, `runs/release_2.rst`, section 6): without the grown
+  shapes the sessions ended at the 13th but a grant wire beside the clock
+  root net took a scan input's hold to -3.1 ps at SS; with them the hold
+  stayed +2.4 ps, but the sessions had not converged at the 44th.
 - `make signoff` runs in stages that a later session resumes
-  (`scripts/signoff_all.sh`), since the whole rebuild takes longer than
-  one working session. Release run 1, a clean clone of commit a857a8e,
-  did not finish its tile stage. Release run 2, a clean clone of commit
-  15c60b7 on eight pinned cores, rebuilt the tile (139 min) and its
-  three repair rounds (181 min): sign-off's figures after each round and
-  on the final tile (`--only parasitics,slack,clocks`) equal the tile of
-  record's (setup +16.5 ps at SS, hold +5.3 ps at FF, port skew 23.6
-  ps). The tile's whole sign-off (the tile-signoff stage, `--record`, on commit
-  836fe5f, 121 min) gave SIGNOFF PASS, 27 checks passing, with every
-  recorded figure equal to the tile of record's (IR drop 0.55%, 73.83
-  mW). The run's top stages run with the AHB slave's mend (keys of commit
-  df49bea): the route stage routed the top with no marker (98 min from
-  the tree on; setup -26.6 ps at SS on the tree's estimates, no
-  overflow), and sign-off's extraction of it gave setup -30.8 ps at SS
-  at 3 endpoints, hold +4.5 ps and 7 slew pins over 320 ps, which the
-  repair rounds take up. The first round rerouted 4,801 nets; its
-  rule-check sessions named 301 markers between a rerouted net and
-  another at the first check and were clean at the 69th, over three
-  working sessions (a round or the ECO stopped in its sessions goes on
-  from the next one, commit b8f557f). Its sessions 34 to 38 repeated one
-  violation between two nets of the AHB slave; since commit e396eb0 a
-  session after two held routings with the same violations also routes
-  the held nets within 2 um of them, and the round's kept inputs and the
-  tile-signoff stamp were given the new keys by hand
-  (`runs/release_2.rst`, section 5). Sign-off's extraction after the
-  first round: setup -8.4 ps at SS at 14 endpoints, hold +4.2 ps, 15
-  slew pins (worst 720.3 ps), for the second round, which was running at
-  this commit. The scripted ECO, tried on a preview of the mended top
-  (through routing on the tile before its rounds), ended its rule-check
-  sessions clean at the 13th but took one scan input's hold to -3.1 ps
-  at SS: its grant wire `tile_grant[3]` ran 75 um beside the clock root
-  net (8.4 fF), because the ECO holds the nets that it does not route as
-  special wires, from which the router keeps only the minimum spacing,
-  not the root net's rule of twice the spacing. Since commit 18093ff the
-  ECO grows those held shapes by the rule's extra spacing
-  (`flow/top/eco_route_layers.tcl`); a second trial on the preview with
-  it was in its sessions at this commit; after its 26th session the root
-  net carried no grant wire's coupling and that scan input's hold was
-  +2.4 ps at SS, but its check at session 37 still named 64 markers
-  between an ECO net and another, more than the first trial's, so
-  whether its sessions end is open (`runs/release_2.rst`, section 6.1). The script behind `make block-views` wrote the top's abstract and
-  three Liberty views on the preview's routed top with sign-off's
-  parasitics, one corner a session, with no error (section 7).
+  (`scripts/signoff_all.sh`): release run 2 has built the tile and its
+  rounds (tile-signoff PASS, every recorded figure equal to the tile of
+  record's), the top's route stage, its rounds and the top's whole
+  sign-off; some stamps were carried to new keys by hand where only
+  records, open rows or code that the stage does not run changed, each
+  recorded in `runs/release_2.rst`.
 
 Closed: the specification, the reference model, the full RTL, the
 testbenches (top bench six runs, coverage 100% of lines and 99.54% of
 branches, the mutants check passing; tile bench nine runs), the port
 trace comparison with the frozen RTL, the constraints by mode, scan at
-both levels, the clock trees of both levels, core skew across tiles and
-top, flat timing at SS and FF, both levels routed clean and streamed to
-GDS, the sign-off of both levels (SIGNOFF PASS, DRC and LVS included),
-static IR drop and power, and the project's own
+both levels, the clock trees of both levels, both levels routed clean
+and streamed to GDS on the RTL of this commit, the sign-off of both
+levels (SIGNOFF PASS, DRC and LVS included), static IR drop and power,
+flat timing at FF, and the project's own
 checks (scan shift simulation of every chain, four-state reset
 simulation of both levels, SLVT share, floorplan check, flat timing and
 flat skew, trace comparison, frozen tiles of the ECO, the ECO bench's
@@ -216,26 +190,30 @@ directed run, each with a self-test that plants a fault).
 
 Open, each listed in `tb/pending` with its figure and cause:
 
-- Both revisions of the top with the AHB slave's mend: routed, signed
-  off with `--record`, and their abstract and Liberty views written (`make
-  block-views`, tried so far only on the preview's routed top, which is
-  not a level of record).
+- Flat timing at SS on release run 2's top: setup -55.0 ps on a scan
+  path into tile 5, behind 123 tile input pins over 320 ps of slew that
+  sign-off does not judge; the fifth repair round (commit 70ddf59) was
+  running at this commit (`tile_pin_slew`).
+- Core skew across tiles and top: 103.7 ps at SS on release run 2's
+  levels, 3.7 ps over the limit; the top's earliest registers (513.7
+  ps) lie 19.6 ps before the tiles' earliest (`flat_skew`).
+- The ECO revision on release run 2's top: its rule-check sessions had
+  not ended (the router's violations gather in the ECO's room of new
+  cells at x 435 to 443 um, y 185 to 199 um), and it is to be redone on
+  the fifth round's result; its sign-off and its views have not run
+  (`eco_script`).
+- The hand-off: `make handoff` needs both revisions' views, so
+  `runs/handoff_manifest.tsv` still lists the preview of the earlier
+  levels; release 1.0.
 - The repair rounds' held routing keeps only the minimum spacing from
   held nets whose rule asks for more (the clock trunks); the ECO keeps
   the rule's spacing, the rounds do not (`held_rule_spacing`).
-- The ECO revision on the top of record: its rule-check sessions did not
-  finish, and its sign-off has not run on this base.
-- The top of record and the tile of record are not exactly what `make
-  signoff` rebuilds from a clean checkout: the top's rounds ran one after
-  another on copies, each from the last one's sign-off, the first under
-  the settings of commit d04c182 and its sessions under successive
-  versions of the rule check. `make signoff` rebuilds the tile of record
-  (release run 2), but no release run has finished.
+- Release run 2's stages are not exactly what one unbroken `make
+  signoff` from a clean checkout gives: some stamps and kept inputs were
+  carried to new keys by hand, each recorded (`top_rebuild`).
 - The testbench holds the staging register to its contents across
   `hresetn` (`cutwrite` and the reset sweep), which the interface leaves
   undefined after either reset.
-- The hand-off (`make handoff`, run only as a preview on the earlier
-  levels) and release 1.0.
 - The bench takes 48.5 s for its six runs, above the 40 s asked for.
 
 `signoff` accepts one list of open items, so `tb/pending` also holds the
