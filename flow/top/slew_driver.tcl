@@ -281,6 +281,41 @@ foreach repeater $added {
     }
   }
 }
+# A rerouted net that ran REPAIR_KEEP_UPPER_UM um or more on M5 to M7
+# keeps to M5 and up, as in a round (flow/route_repair.tcl, section 7):
+# the fifth round of release run 2 rerouted the M7 and M8 nets that the
+# third had widened for two slew pins (scan_out_repeater_69_4/A, wire3059/A),
+# as neighbours of resized buffers, without this, and they came back on
+# the lower layers at 351.5 and 438.6 ps.
+proc upper_um { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0.0
+  }
+  set length 0
+  set walker [odb::dbWirePathItr]
+  $walker begin $wire
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  while { [$walker getNextPath $path] } {
+    while { [$walker getNextShape $piece] } {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if { ![$shape isVia] && [[$shape getTechLayer] getName] in {M5 M6 M7 M8} } {
+        incr length [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  return [to_um $length]
+}
+set kept_upper 0
+if { [env_var_exists_and_non_empty REPAIR_KEEP_UPPER_UM] } {
+  dict for {name n} $touched {
+    if { [$n getSigType] eq "SIGNAL" && [upper_um $n] >= $::env(REPAIR_KEEP_UPPER_UM) } {
+      upper_mark $n
+      incr kept_upper
+    }
+  }
+}
 set destroyed 0
 dict for {name n} $touched {
   set wire [$n getWire]
@@ -289,7 +324,7 @@ dict for {name n} $touched {
     incr destroyed
   }
 }
-utl::info FLW 712 "[llength $added] cells added, [dict size $touched] nets touched ($neighbours beside the new cells), $destroyed wires removed"
+utl::info FLW 712 "[llength $added] cells added or resized, [dict size $touched] nets touched ($neighbours beside the new cells, $kept_upper kept to M5 and up), $destroyed wires removed"
 
 # Held routing, as a round's (flow/route_held.tcl): every other net stays
 # as it is; the nets that a violation names are left for the sessions.
