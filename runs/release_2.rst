@@ -403,7 +403,8 @@ up to 199 um of M2).
 The ``make clock-skew`` script on the same views (one thread, core 14):
 SKEW FAIL at SS, core clock arrivals spread over 103.7 ps (limit 100):
 each tile 533.3 to 617.4 ps (79.8 ps), the top's own registers 513.7 to
-596.7 ps (83.0 ps). The FF run had not finished when this was written.
+596.7 ps (83.0 ps). At FF the spread is 70.0 ps (top's own registers
+329.5 to 371.5 ps, all 329.5 to 399.5 ps), within the limit.
 ``make slvt-share``'s script: tile 19.53%, top 26.55%, block 19.86%
 (limit 32%).
 
@@ -420,7 +421,47 @@ routing; with the nets of cells beside the changed ones, 549 nets. The
 change to ``slew_driver.tcl`` acts only under that setting, so the
 fourth round's stamp was carried to its new key by hand (old stamp
 kept). The message ``69 cells added`` of this round counts the 9
-repeaters and the 60 resized buffers.
+repeaters and the 60 resized buffers. The 123 pins lie on 92 nets (some
+nets feed two tiles). Its held routing of the 549 nets took 13.6
+minutes with no violation; its checks named 39, 6, 3 and 1 markers
+between a routed net and another at sessions 1, 3, 5 and 7, each
+followed by a clean routing, and both checks of session 9 named none: 43
+minutes for the round with its extraction and finish (commit 56bb478,
+cores 0 to 7).
+
+5.5 Sign-off and flat timing after the fifth round
+-------------------------------------------------
+
+``make flat-timing`` and the ``make clock-skew`` script on the fifth
+round's top (``build/flat_r5``, one thread on core 14): flat timing
+passes at SS (setup +17.3 ps, hold +17.7 ps; through the tile pins,
+scan +182.8 ps setup, request to grant +304.7 ps setup and +51.7 ps
+hold) and at FF (setup +213.7 ps, hold +5.3 ps inside the tiles). The
+skew is 104.0 ps at SS (tiles 536.4 to 619.5 ps, the top's own 515.5 to
+605.5 ps) and 70.5 ps at FF. The SLVT share is 26.54% at the top. The
+tile-pin script on the whole sign-off's SS parasitics: 21 of 808 input
+pins still over 320 ps, worst 528.1 ps at ``u_tile1/scan_in[1]`` (a
+``BUFx4`` the round did not resize, since that pin read under 320 ps
+before it, now over 199 um of M7), the rest on 200 to 250 um nets on M6
+and M7 from ``BUFx12f`` and ``BUFx16f`` drivers, and ``rx_tag[1]`` from
+an ``INVx4`` over 193 um of M4.
+
+The top-signoff stage with ``--record`` on commit 56bb478 (69 minutes):
+SIGNOFF FAIL, 27 checks passed, electrical failed: two pins over 320 ps
+at every corner, ``wire3059/A`` (438.6 ps at SS) and
+``scan_out_repeater_69_4/A`` (351.5 ps). Slack passes (setup +17.3 ps
+at SS, hold +14.6 ps at SS and +7.1 ps at FF), as do clocks (port skew
+30.6 ps), DRC, LVS, routing and IR drop (1.64%). Both nets,
+``net5322`` and ``net5270``, are in the round's list of routed nets: the
+third round had widened them on M7 and M8 and routed them on M5 and up,
+and the fifth rerouted them as neighbours of resized buffers without the
+rounds' rule that keeps such a net up, so they came back low. Commit
+0bd6918 adds that rule to ``flow/top/slew_driver.tcl``; it changes the
+fourth and fifth rounds' keys, so they run again, and has not run. The
+run's figures were not copied to ``runs/signoff.csv``, which keeps the
+fourth round's passing run. The fourth round's database, views, sign-off
+folder and flat views were copied aside before the fifth round ran
+(outside the build folder, not committed).
 
 6. The ECO on the preview
 =========================
@@ -571,13 +612,30 @@ in the timing tables is 1,086.8 ps at SS, 845.1 ps at TT and 705.5 ps at
 FF, so each view carries its own corner's delays. The preview is not a
 level of record, and these views are not handed off.
 
+6.3 Third trial on the preview
+------------------------------
+
+The sessions of the second trial and of the release run's ECO failed in
+the ECO's room of new cells, on M2 and M3 beneath the spine's clock
+trunks, whose grown M5 to M8 shapes (593) take the via positions above
+the room. A third trial on the preview (not of record, cores 8 to 13,
+from 20:47) grows only the shapes of 10 um or longer, the runs along
+which a neighbour couples, and leaves short pieces and pads as they were:
+67 shapes of 33 nets. It added the same cells (113, 25 spares, 67
+removed) and routed 288 nets in 11.8 minutes with 18 violations left; its
+checks named 62, 37, 37, 27 and 20 markers between an ECO net and
+another at sessions 3, 5, 8, 14 and 17, and it was still running when
+this was written. The change is not committed.
+
 8. Not run
 ==========
 
-The fifth round of the top had not finished at this record's commit, so
-neither its sign-off nor flat timing and skew on it have run. The ECO's
-sessions on the fourth round's top had not ended and the ECO is to be
-redone on the fifth round's; the ECO revision's sign-off, its views
-(``make block-views``' ECO rule) and ``make handoff`` have not run on
-release run 2. The FF run of the skew script on the fourth round's views
-had not finished.
+The top's rounds of commit 0bd6918 (the fourth and fifth again, with
+the rule that keeps rerouted upper-layer nets up) and a sign-off after
+them have not run; nor a round that lifts the top's earliest clock
+leaves for the flat skew, or one that puts repeaters on the longest
+tile-pin nets. The ECO's sessions on the fourth round's top were ended
+at session 22 unconverged; the ECO is to be redone on the final base
+once its sessions end on the preview. The ECO revision's sign-off, its
+views (``make block-views``' ECO rule) and ``make handoff`` have not run
+on release run 2.

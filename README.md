@@ -47,10 +47,10 @@ figures are on the earlier top of record's first round
 |---|---|---|---|---|
 | Core clock, tile | 983.04 MHz (1017.25 ps) | setup +16.5 ps at SS; hold +15.6 ps at SS, +5.3 ps at FF | tile run 11 with three repair rounds, sign-off (`--record`) | met |
 | Core clock, top | 983.04 MHz (1017.25 ps) | setup +17.6 ps at SS (frame buffer through the scheduler to top_beat[17]); hold +25.2 ps at SS, +7.1 ps at FF | release run 2's top with four repair rounds, sign-off (`--record`, SIGNOFF PASS) | met |
-| Core skew, tiles and top | at most 100 ps | 103.7 ps at SS (flat, both routed): tiles 533.3 to 617.4 ps, the top's own registers from 513.7 ps; each tile 79.8 ps, the top's own 83.0 ps | release run 2's tile and top with four repair rounds, `make clock-skew` script (`build/flat_r2`) | not met, 3.7 ps over (top run 17 with the old AHB slave: 96.3 ps) |
-| Flat timing | clean at SS and FF | SS setup -55.0 ps (port scan_in[47] into u_tile5: a port's BUFx3 drives 200 um of M3 to the tile's pin, 884 ps of slew there), hold +24.3 ps; FF setup +214.3 ps, hold +5.3 ps (inside the tiles) | release run 2's tile and top with four repair rounds, `make flat-timing` (`build/flat_r2`) | not met at SS; a fifth round (commit 70ddf59) takes up the tiles' slow input pins |
+| Core skew, tiles and top | at most 100 ps | 103.7 ps at SS, 70.0 ps at FF (flat, both routed); at SS tiles 533.3 to 617.4 ps, the top's own registers from 513.7 ps; each tile 79.8 ps, the top's own 83.0 ps | release run 2's tile and top with four repair rounds, `make clock-skew` script (`build/flat_r2`) | not met, 3.7 ps over (top run 17 with the old AHB slave: 96.3 ps) |
+| Flat timing | clean at SS and FF | SS setup -55.0 ps (port scan_in[47] into u_tile5: a port's BUFx3 drives 200 um of M3 to the tile's pin, 884 ps of slew there), hold +24.3 ps; FF setup +214.3 ps, hold +5.3 ps (inside the tiles) | release run 2's tile and top with four repair rounds, `make flat-timing` (`build/flat_r2`) | not met at SS on the top of record; met on the fifth round's top (SS setup +17.3 ps, hold +17.7 ps; FF +213.7 ps, +5.3 ps), which fails sign-off's slew check on two pins |
 | Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 51.8 ps worst; top 33.4 ps worst | tile run 11 with three repair rounds, release run 2's top, sign-off | met |
-| Signal slew | at most 320 ps (sign-off) | tile: passes; top: no cell pin over, worst 307.1 ps (_234_/A2); but 123 of the tiles' 808 input pins over 320 ps at SS (up to 949.0 ps), which sign-off does not judge since the tile's Liberty views give its pins no limit | tile run 11 with three repair rounds, release run 2's top, sign-off; tile pins from a script on sign-off's parasitics | met at the cells' pins; not at the tiles' pins (fifth round running) |
+| Signal slew | at most 320 ps (sign-off) | tile: passes; top: no cell pin over, worst 307.1 ps (_234_/A2); but 123 of the tiles' 808 input pins over 320 ps at SS (up to 949.0 ps), which sign-off does not judge since the tile's Liberty views give its pins no limit | tile run 11 with three repair rounds, release run 2's top, sign-off; tile pins from a script on sign-off's parasitics | met at the cells' pins; not at the tiles' pins (21 over after the fifth round, worst 528.1 ps) |
 | Port registers | within sign-off's window of the mean | tile: all within (port skew 23.6 ps); top: all within (port skew 25.4 ps at SS) | tile run 11 with three repair rounds, release run 2's top, sign-off | met |
 | Step length, every weight word in use, the same number of words of each layer in every tile | at most 12,000 cycles | 10,102 cycles (`FIGURE step_cycles`) | testbench run `test=workload` | met in simulation |
 | Coverage | 90% of lines and branches | top 100% of lines, 99.54% of branches; tile with its own bench 673 of 673 lines, 319 of 319 branches | bench, sign-off coverage | met |
@@ -95,9 +95,11 @@ um (385,327 um2, 2.0001:1) with the top's units in a 40 um north margin.
 Both meet the specification's die-area goals.
 Both levels are signed off on the RTL of this commit (SIGNOFF PASS, whole
 runs with `--record`): the tile of record and release run 2's top below.
-Flat timing across the levels fails at SS on release run 2's top (a scan
-path into tile 5, below), and the ECO revision has not been rebuilt on it
-yet, so the ECO revision is not signed off on this RTL.
+Flat timing across the levels fails at SS on that top (a scan path into
+tile 5, below). A fifth repair round closes flat timing but fails
+sign-off's electrical check on two pins, and the flat skew is 104.0 ps
+at SS, so no top of this commit's flow meets every target yet. The ECO
+revision has not been rebuilt on this RTL, so it is not signed off on it.
 
 - Tile of record: tile run 11 after its repair stage and three repair
   rounds (`make tile-repair`). The third round brings the registers'
@@ -144,10 +146,22 @@ yet, so the ECO revision is not signed off on this RTL.
   sign-off's parasitics (949.0 ps at `u_tile5/scan_in[1]`), mostly the
   scan inputs, each driven by a port's `BUFx3` or `BUFx4` over 200 um of
   M3, and bits of `rx_tag` and `rx_data` run up to 200 um on M2. Flat
-  timing sees the slew through the tile's first cells. A fifth round
-  (commit 70ddf59, `REPAIR_TILE_PIN_SLEW_PS`) gives those nets a
-  `BUFx12f` driver or a repeater and a route on M5 and up; it was running
-  at this commit.
+  timing sees the slew through the tile's first cells.
+- Fifth round (commit 70ddf59, `REPAIR_TILE_PIN_SLEW_PS=320`): 60
+  driving buffers resized to `BUFx12f`, 9 repeaters, 23 nets only
+  rerouted, 549 nets routed with their neighbours, clean at rule-check
+  session 9 (43 min). Flat timing then passes at SS (setup +17.3 ps, hold
+  +17.7 ps) and FF (setup +213.7 ps, hold +5.3 ps); 21 tile input pins
+  are still over 320 ps (worst 528.1 ps, 200 um nets on M6 and M7). Its
+  whole sign-off (`--record`, 69 min) failed electrical only, 27 checks
+  passing (setup +17.3 ps at SS, hold +7.1 ps at FF): two pins over 320
+  ps at SS, `wire3059/A` 438.6 ps and `scan_out_repeater_69_4/A` 351.5
+  ps, on nets that the third round had widened and kept to M5 and up and
+  that the fifth rerouted as neighbours of resized buffers without that
+  rule. Since commit 0bd6918 the round's script keeps such nets on M5 and
+  up; that version has not run. The fourth round's top stays the top of
+  record; its database and sign-off are kept outside the build folder,
+  which now holds the fifth round's.
 - Earlier top of record, top run 17 with three repair rounds (AHB slave
   before the mend; `runs/top_route_10.rst`, `runs/top_route_11.rst`):
   SIGNOFF PASS with setup +14.7 ps at SS and hold +6.5 ps at FF; flat
@@ -190,13 +204,17 @@ directed run, each with a self-test that plants a fault).
 
 Open, each listed in `tb/pending` with its figure and cause:
 
-- Flat timing at SS on release run 2's top: setup -55.0 ps on a scan
-  path into tile 5, behind 123 tile input pins over 320 ps of slew that
-  sign-off does not judge; the fifth repair round (commit 70ddf59) was
-  running at this commit (`tile_pin_slew`).
-- Core skew across tiles and top: 103.7 ps at SS on release run 2's
-  levels, 3.7 ps over the limit; the top's earliest registers (513.7
-  ps) lie 19.6 ps before the tiles' earliest (`flat_skew`).
+- Flat timing at SS on the top of record: setup -55.0 ps on a scan path
+  into tile 5, behind 123 tile input pins over 320 ps of slew that
+  sign-off does not judge. The fifth round closes it but leaves 21 tile
+  pins over 320 ps and fails sign-off on two cell pins that it rerouted
+  low; a round that keeps those nets up and gives the longest tile-pin
+  nets a repeater, and the top's sign-off after it, have not run
+  (`tile_pin_slew`).
+- Core skew across tiles and top: 103.7 ps at SS on the top of record
+  (104.0 ps after the fifth round), 3.7 ps over the limit; the top's
+  earliest registers (513.7 ps) lie 19.6 ps before the tiles' earliest
+  (`flat_skew`).
 - The ECO revision on release run 2's top: its rule-check sessions had
   not ended (the router's violations gather in the ECO's room of new
   cells at x 435 to 443 um, y 185 to 199 um), and it is to be redone on
