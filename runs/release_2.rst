@@ -463,6 +463,19 @@ fourth round's passing run. The fourth round's database, views, sign-off
 folder and flat views were copied aside before the fifth round ran
 (outside the build folder, not committed).
 
+5.6 Stamps carried in this part
+-------------------------------
+
+Each carry below gave a stamp the key of a later commit whose change to
+the stage's paths was only the one named (``git diff`` over those paths),
+with the old stamp kept aside: the tile-signoff stamp from d0df2534 to
+3642d05a (commit 33a10e4), to 74e5203d (56bb478) and to 9e8d33dd
+(b1d5d3f), each for open rows of ``tb/pending`` alone; the fourth round's
+stamp from 6b98368c to f816f500 (70ddf59), for the fifth round's code in
+``flow/top/slew_driver.tcl``, which acts only under
+``REPAIR_TILE_PIN_SLEW_PS``. The fourth and fifth rounds of commit 0bd6918
+run again under their own keys (from 22:30 on cores 0 to 7).
+
 6. The ECO on the preview
 =========================
 
