@@ -167,20 +167,24 @@ revision has not been rebuilt on this RTL, so it is not signed off on it.
   SIGNOFF PASS with setup +14.7 ps at SS and hold +6.5 ps at FF; flat
   timing clean at SS and FF and core skew 96.3 ps at SS (`build/flat_rec4`).
   Its netlist is not the RTL of this commit.
-- ECO revision: the scripted ECO (`make top-eco`) was signed off only on
-  the earlier top of record with its first round (`runs/top_route_9.rst`:
-  28 checks passing, failing only on that base's setup and slew misses).
-  On release run 2's top after its fourth round it added 125 cells, used
-  25 spare gates, removed 71 cells of the base arbiter and routed 277
-  nets in 8.8 minutes with no violation, the held clock trunks' shapes
-  grown by their rule's extra spacing (`flow/top/eco_route_layers.tcl`,
-  593 shapes of 65 nets); its rule-check sessions were running at this
-  commit (markers between an ECO net and another: 58, 34, 32, 24, 21, 40
-  at sessions 1 to 19). Two trials on a preview of the mended top (not
-  levels of record, `runs/release_2.rst`, section 6): without the grown
-  shapes the sessions ended at the 13th but a grant wire beside the clock
-  root net took a scan input's hold to -3.1 ps at SS; with them the hold
-  stayed +2.4 ps, but the sessions had not converged at the 44th.
+- ECO revision: the scripted ECO (`make top-eco`) ran its whole sign-off
+  only on the earlier top of record with its first round
+  (`runs/top_route_9.rst`: 28 checks passing, failing only on that base's
+  setup and slew misses). On release run 2's top after its fourth round
+  it added 125 cells, used 25 spare gates, removed 71 cells of the base
+  arbiter and routed 277 nets in 8.8 minutes with no violation, the held
+  clock trunks' shapes grown by their rule's extra spacing
+  (`flow/top/eco_route_layers.tcl`, 593 shapes of 65 nets); its
+  rule-check sessions did not converge (markers between an ECO net and
+  another: 58, 34, 32, 24, 21, 21, 40 at sessions 1 to 19; routings up to
+  114 violations in the ECO's room of new cells) and were ended at
+  session 22, since the base changes. Trials on a preview of the mended
+  top (not levels of record, `runs/release_2.rst`, section 6): without
+  the grown shapes the sessions ended at the 13th but a grant wire beside
+  the clock root net took a scan input's hold to -3.1 ps at SS; with
+  them the hold stayed +2.4 ps, but the sessions had not converged at the
+  44th; a third trial grows only shapes of 10 um or longer (67 shapes)
+  and was in its sessions at this commit.
 - `make signoff` runs in stages that a later session resumes
   (`scripts/signoff_all.sh`): release run 2 has built the tile and its
   rounds (tile-signoff PASS, every recorded figure equal to the tile of
