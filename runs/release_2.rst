@@ -474,7 +474,10 @@ with the old stamp kept aside: the tile-signoff stamp from d0df2534 to
 stamp from 6b98368c to f816f500 (70ddf59), for the fifth round's code in
 ``flow/top/slew_driver.tcl``, which acts only under
 ``REPAIR_TILE_PIN_SLEW_PS``. The fourth and fifth rounds of commit 0bd6918
-run again under their own keys (from 22:30 on cores 0 to 7).
+run again under their own keys (from 22:30 on cores 0 to 7). The fourth
+(18 minutes) added the same repeater, kept 2 of its 34 rerouted nets to
+M5 and up by the new rule, and was clean at session 3; the fifth was in
+its repair when this was written.
 
 6. The ECO on the preview
 =========================
@@ -636,9 +639,9 @@ from 20:47) grows only the shapes of 10 um or longer, the runs along
 which a neighbour couples, and leaves short pieces and pads as they were:
 67 shapes of 33 nets. It added the same cells (113, 25 spares, 67
 removed) and routed 288 nets in 11.8 minutes with 18 violations left; its
-checks named 62, 37, 37, 27 and 20 markers between an ECO net and
-another at sessions 3, 5, 8, 14 and 17, and it was still running when
-this was written. The change is not committed.
+checks named 62, 37, 37, 27, 20, 9 and 34 markers between an ECO net
+and another at sessions 3, 5, 8, 14, 17, 20 and 27, so it had not
+converged either when this was written. The change is not committed.
 
 8. Not run
 ==========

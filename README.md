@@ -183,8 +183,8 @@ revision has not been rebuilt on this RTL, so it is not signed off on it.
   the grown shapes the sessions ended at the 13th but a grant wire beside
   the clock root net took a scan input's hold to -3.1 ps at SS; with
   them the hold stayed +2.4 ps, but the sessions had not converged at the
-  44th; a third trial grows only shapes of 10 um or longer (67 shapes)
-  and was in its sessions at this commit.
+  44th; a third trial that grows only shapes of 10 um or longer (67
+  shapes) had not converged at its 27th (checks 62 to 9, then 34).
 - `make signoff` runs in stages that a later session resumes
   (`scripts/signoff_all.sh`): release run 2 has built the tile and its
   rounds (tile-signoff PASS, every recorded figure equal to the tile of
