@@ -6,7 +6,7 @@
 # ===========================================================================
 #
 # The whole rebuild (tile flow and its three repair rounds, the top's flow
-# and its five rounds with their rule-check sessions, the ECO, four
+# and its six rounds with their rule-check sessions, the ECO, four
 # sign-off runs) takes longer than one working session, and a stopped
 # session ends every run. Each stage therefore leaves a stamp,
 # build/stamps/STAGE, that holds a key: the SHA-256 of the key of the
@@ -52,7 +52,7 @@ git rev-parse --git-dir > /dev/null 2>&1 || fail "not a Git checkout: the stage 
 # checkout's root) and the results that it removes before it runs again.
 # The sign-off runs come last, so that the flow's stages follow one
 # another without a gap.
-STAGES=(tile tile-repair top-route top-repair-1 top-repair-2 top-repair-3 top-repair-4 top-repair-5 top-eco
+STAGES=(tile tile-repair top-route top-repair-1 top-repair-2 top-repair-3 top-repair-4 top-repair-5 top-repair-6 top-eco
         tile-signoff top-signoff top-eco-signoff)
 declare -A PARENT PATHS CMD CLEAN
 SIGNOFF_PATHS=":(exclude)doc :(exclude)runs :(exclude)README.md :(exclude)Makefile :(exclude)scripts/signoff_all.sh :(exclude)flow/top/top.mk :(exclude)scripts/handoff.sh :(exclude)scripts/block_views.tcl ."
@@ -75,20 +75,21 @@ PARENT[top-repair-2]=top-repair-1
 PARENT[top-repair-3]=top-repair-2
 PARENT[top-repair-4]=top-repair-3
 PARENT[top-repair-5]=top-repair-4
-for round in 1 2 3 4 5; do
+PARENT[top-repair-6]=top-repair-5
+for round in 1 2 3 4 5 6; do
   PATHS[top-repair-$round]="$REPAIR_PATHS flow/route_repeated.tcl signoff/inanga_voc.toml signoff/inanga_voc.limits.toml"
   CLEAN[top-repair-$round]=""
 done
 PATHS[top-repair-4]="${PATHS[top-repair-4]} flow/top/slew_driver.tcl"
 PATHS[top-repair-5]="${PATHS[top-repair-5]} flow/top/slew_driver.tcl"
-PARENT[top-eco]=top-repair-5
+PARENT[top-eco]=top-repair-6
 PATHS[top-eco]="eco scripts/eco_rtl.sh scripts/eco_frozen_tiles.sh flow/top/eco.tcl flow/top/eco_loop.tcl flow/top/eco_netlist.tcl flow/top/eco_route_layers.tcl"
 CMD[top-eco]="$MAKE_CMD top-eco $TOP_ARGS $MAKE_ARGS"
 CLEAN[top-eco]="$BUILD/flow/top_eco $BUILD/eco"
 PARENT[tile-signoff]=tile-repair
 PATHS[tile-signoff]="$SIGNOFF_PATHS :(exclude)flow/top :(exclude)eco :(exclude)signoff/inanga_voc* :(exclude)scripts/eco_*"
 CMD[tile-signoff]="signoff run signoff/voc_tile.toml -j $SIGNOFF_J $SIGNOFF_FLAGS"
-PARENT[top-signoff]=top-repair-5
+PARENT[top-signoff]=top-repair-6
 PATHS[top-signoff]="$SIGNOFF_PATHS :(exclude)flow/top/eco*.tcl :(exclude)eco :(exclude)signoff/inanga_voc_eco.toml :(exclude)scripts/eco_*"
 CMD[top-signoff]="signoff run signoff/inanga_voc.toml -j $SIGNOFF_J $SIGNOFF_FLAGS"
 PARENT[top-eco-signoff]=top-eco
@@ -112,7 +113,7 @@ done
 # A round's input database and its sign-off extraction are products of the
 # round before: TOP_REPAIR_INPUT_KEY lets a round that runs again take
 # them as kept when they carry that round's key (flow/top/top.mk)
-for round in 1 2 3 4 5; do
+for round in 1 2 3 4 5 6; do
   CMD[top-repair-$round]="$MAKE_CMD top-repair TOP_REPAIR_FIRST=$round TOP_REPAIR_ROUNDS=$round \
 TOP_REPAIR_INPUT_KEY=${KEY[${PARENT[top-repair-$round]}]} TOP_REPAIR_ROUND_KEY=${KEY[top-repair-$round]} $TOP_ARGS $MAKE_ARGS"
 done

@@ -168,11 +168,12 @@ SIGNOFF_CORES ?= $(TOP_CORES)
 # each on sign-off's extraction of the last GDS (TOP_REPAIR_RC_N).
 # TOP_REPAIR_TOML names the sign-off configuration whose [files] are the
 # work folder's (signoff/inanga_voc.toml for build/flow/top).
-# Five rounds: the third (TOP_REPAIR_R3_ENV below) closed top run 17 and
+# Six rounds: the third (TOP_REPAIR_R3_ENV below) closed top run 17 and
 # the flat core skew; the fourth (TOP_REPAIR_R4_ENV) takes up a slew pin
 # that the third left behind a logic gate, the fifth the tiles' input pins
-# over the cells' slew limit.
-TOP_REPAIR_ROUNDS ?= 5
+# over the cells' slew limit, the sixth (TOP_REPAIR_R6_ENV) the top's
+# earliest clock taps for the flat core skew.
+TOP_REPAIR_ROUNDS ?= 6
 TOP_REPAIR_FIRST  ?= 1
 TOP_REPAIR_TOML   ?= signoff/inanga_voc.toml
 # A sign-off run of the first round's input (its whole run, say) that the
@@ -243,6 +244,21 @@ TOP_REPAIR_R4_ENV = REPAIR_KEEP_UPPER_UM=50 REPAIR_UPPER_LIST=$(TOP_RESULTS)/5_2
 # ports' BUFx3 buffers), and flat timing missed setup by 55.0 ps at SS on
 # the scan path from scan_in[47] into u_tile5.
 TOP_REPAIR_R5_ENV = REPAIR_TILE_PIN_SLEW_PS=320 $(TOP_REPAIR_R4_ENV)
+# The sixth round (flow/route_repair.tcl, the third round's settings) lifts
+# the top's earliest clock taps again for the flat core skew: after the
+# fourth round of release run 2 the tiles' registers were clocked 533.3
+# to 617.4 ps at SS and the top's from 513.7 ps (103.7 ps, limit 100),
+# the earliest on the taps north_2 (the scheduler's lane registers, 513.7
+# to 517.4 ps) and north_1 (the sampler's, 518.9 to 524.3 ps; lifted once
+# by the third round), the next tap north_3 from 526.2 ps. The lift bar of
+# the third round (10 ps after the earliest register) takes both taps and
+# leaves north_3. The worst hold at FF into either tap from outside it
+# was 25.3 and 29.6 ps on sign-off's parasitics, on scan hops between the
+# two taps, which a lift of both leaves as they are; a delay buffer counts
+# 14 ps of hold here (the tap chains' BUFx4f took 8.8 to 11.2 ps at FF
+# once extracted), where 18 ps would leave north_2 7.3 ps, a hair above
+# the 6 ps margin.
+TOP_REPAIR_R6_ENV = $(TOP_REPAIR_R3_ENV) REPAIR_TAP_HOLD_STEP_PS=14
 TOP_LOGS = $(TOP_WORK)/logs/asap7/inanga_voc/base
 # Sessions of held routing and rule check after each round's own
 # (flow/route_unrouted.tcl): each routes what the last one left without
@@ -309,6 +325,7 @@ top-repair:
 	  script=$(TOP_ROOT)/flow/route_repair.tcl; \
 	  if [ $$round = 4 ]; then extra="$(TOP_REPAIR_R4_ENV)"; script=$(TOP_ROOT)/flow/top/slew_driver.tcl; fi; \
 	  if [ $$round = 5 ]; then extra="$(TOP_REPAIR_R5_ENV)"; script=$(TOP_ROOT)/flow/top/slew_driver.tcl; fi; \
+	  if [ $$round = 6 ]; then extra="$(TOP_REPAIR_R6_ENV)"; fi; \
 	  resume=$(TOP_RESULTS)/round_$$round.resume; rkey="$(TOP_REPAIR_ROUND_KEY)"; first=1; \
 	  if [ -n "$$rkey" ] && [ "$$(cat $$resume/key 2> /dev/null)" = "$$rkey" ] && [ -s $$resume/session ]; then \
 	    done_session=$$(cat $$resume/session); first=$$((done_session + 1)); \
