@@ -627,9 +627,24 @@ foreach inst $new_insts {
   $room_group addInst $inst
 }
 
-# Only cells that are new or changed their master move.
+# Only cells that are new or changed their master move. The new cells
+# (the room's group) are legalized with ECO_ROOM_PADDING sites (8 where
+# unset) free on each side. Their starting points lie at the room's top
+# edge, towards the spine's pins, and without padding the legalizer packed
+# them there: on release run 2's ECO the 127 cells filled bins of 2 by
+# 1.08 um at x 434 to 440 um, y 194.9 to 198 um to 97 to 103% with about
+# 90 signal pins each, while the rest of the room stayed empty, and every
+# rule-check session from the first named markers among the ECO's own nets
+# in that clump (M2 and M3 spacing and shorts) without converging.
 proc legalize { } {
-  global block cells_before
+  global block cells_before room_group
+  set pad [expr {[env_var_exists_and_non_empty ECO_ROOM_PADDING] ? $::env(ECO_ROOM_PADDING) : 8}]
+  set padded 0
+  foreach inst [$room_group getInsts] {
+    dpl::set_padding_inst $inst $pad $pad
+    incr padded
+  }
+  utl::info FLW 948 "legalization: $padded cells of the ECO room with $pad sites free on each side"
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -644,6 +659,9 @@ proc legalize { } {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  foreach inst [$room_group getInsts] {
+    dpl::set_padding_inst $inst 0 0
+  }
 }
 legalize
 
