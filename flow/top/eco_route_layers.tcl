@@ -1,6 +1,6 @@
 # ===========================================================================
-# eco_route_layers.tcl  Detailed routing of the ECO within M7, held nets'
-#                       spacing rules kept
+# eco_route_layers.tcl  Detailed routing of the ECO within M7; held nets'
+#                       spacing rules kept where ECO_HELD_RULE_GROW is 1
 # ===========================================================================
 
 # Sourced before each detailed route of the ECO (flow/top/eco.tcl and its
@@ -15,15 +15,31 @@
 # 4.5 ps later than its near one, which took the hold of the scan input
 # centre[66]/SI from above zero to -3.1 ps at SS.
 #
-# Each wire shape of a held net with a non-default rule, on M5 to M8,
-# therefore gets a copy grown on every side by the rule's spacing less the
-# layer's minimum, as another special box of the same net, so that the
-# router keeps the rule's spacing from it. The copies go with the held
-# nets' special wires when those are released after routing. Below M5 the
-# clock nets reach their pins, and growing their shapes there would take
-# access points from neighbouring pins.
+# With ECO_HELD_RULE_GROW=1, each wire shape of a held net with a
+# non-default rule, on M5 to M8, gets a copy grown on every side by the
+# rule's spacing less the layer's minimum, as another special box of the
+# same net, so that the router keeps the rule's spacing from it. The
+# copies go with the held nets' special wires when those are released
+# after routing. Below M5 the clock nets reach their pins, and growing
+# their shapes there would take access points from neighbouring pins.
+#
+# It is off by default: no ECO whose sessions ran with the grown shapes
+# converged (the preview's second, third and fourth trials, ended at
+# sessions 44, 27 and 11, and release run 2's ECO on the fourth and on
+# the sixth round's tops, whose checks named 58 to 21 and then 77, 56,
+# 34, 36 and 53 markers between an ECO net and another), and their last
+# markers lay in the spine's centre along the clock root's M6 wire (x 440
+# to 510 um, corner spacing on M3 and M4); the one trial without them
+# ended clean at its 13th session. Without them the router keeps only the
+# layer's minimum spacing from a clock trunk, as the repair rounds do
+# (open row held_rule_spacing), and sign-off's extraction times whatever
+# coupling results.
 
 source $::env(VOC_ROOT)/flow/top/route_layers.tcl
+if { ![env_var_equals ECO_HELD_RULE_GROW 1] } {
+  utl::info FLW 718 "held nets with a non-default rule keep their shapes as they are (ECO_HELD_RULE_GROW is not 1)"
+  return
+}
 
 set eco_block [ord::get_db_block]
 set eco_grown 0
