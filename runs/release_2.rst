@@ -479,6 +479,126 @@ run again under their own keys (from 22:30 on cores 0 to 7). The fourth
 M5 and up by the new rule, and was clean at session 3; the fifth was in
 its repair when this was written.
 
+5.7 The fourth and fifth rounds of commit 0bd6918
+-------------------------------------------------
+
+The fourth round ran again under its new key (18 minutes, the same
+repeater as before, 2 of its 34 rerouted nets kept to M5 and up by the
+new rule, clean at session 3). The fifth ran again from its repair on
+the release clone at commit e978ccd (cores 0 to 7, 23:43 to 00:30, 46
+minutes with its finish): the same 123 tile pins, 60 drivers resized to
+``BUFx12f``, 9 repeaters, 23 nets only rerouted; with their neighbours
+549 nets, 40 of them kept to M5 and up by the rule. Its held routing took
+14.1 minutes with no violation; its checks named 44, 31, 6, 2 and 2
+markers between a routed net and another at sessions 1, 3, 5, 7 and 10,
+one routing (session 8) left 2 violations, and both checks of session 12
+named none.
+
+Sign-off's extraction and timing of the result (``top_repair_rc_6``,
+the start of the sixth round): setup +17.3 ps at SS, no slew pin over
+320 ps (the two pins that failed the earlier fifth round are gone), but
+hold -21.0 ps at SS and -15.1 ps at FF at ``u_bus_centre/centre[66]``'s
+scan input, the path of section 6.1 from the port ``scan_in[70]``. Its
+capture register hangs on the far branch of the clock root net
+``register_clock_root_net``, whose load on sign-off's SS parasitics went
+from 32.6 fF after the fourth round to 38.8 fF: the round rerouted
+``rx_tag[1]``, ``net243`` (a scan input), ``rx_tag[9]`` and ``net240``
+on M5 and up, and they run beside the root's wire with 4.1, 3.8, 2.3
+and 1.0 fF of coupling to it (1.1 fF from all nets of this kind
+before). The round holds every net that it does not route as special
+wires, so the router kept only the layer's minimum spacing from the
+root net, whose rule asks twice that (``held_rule_spacing``). The far
+branch's repeater took 61.8 ps at SS on that path, the near branch's
+46.0 ps.
+
+A script outside the flow on the same parasitics and the tile's slow
+view read 24 of the tiles' 808 input pins over 320 ps (worst 514.9 ps at
+``u_tile3/rb_rx_tag[3]``, an ``INVx4`` over 145 um of M6): 18 pins on 9
+nets along the spine to tiles 3 and 7 (``rx_tag`` and
+``rx_data`` bits, ``BUFx12f`` or ``BUFx16f`` drivers, 150 to 220 um of
+M6), and 6 scan inputs from the ports at the south edge, 207 um of M7 up
+a channel beside the south row. The channels beside the south row have no
+site rows (``flow/top/channels.tcl`` keeps rows in the bays beside the
+north row only), so no repeater can stand halfway on those six nets
+without a change to the floorplan; the nine spine nets could take one
+in the spine. No round for them has run.
+
+5.8 The sixth round
+-------------------
+
+The sixth round (commit 25b922c: ``flow/route_repair.tcl`` with the third
+round's settings and a delay buffer counted as 14 ps of hold; 00:31 to
+00:53, cores 0 to 7) read the top's earliest register at 515.9 ps on
+sign-off's SS parasitics and lifted the taps whose registers come before
+525.9 ps, each by one ``BUFx4f`` in front of the tap:
+``register_clock_tap_north_2`` (the scheduler's lane registers, 90
+registers, 515.9 to 526.4 ps; hold from outside the tap 25.3 ps, launch
+slack 110.5 ps) and ``register_clock_tap_north_1`` (the sampler's, 320
+registers, 521.2 to 528.6 ps; launch slack 130.3 ps). The worst hold
+into either tap from outside it at FF was on scan hops between the two
+taps (25.3 and 29.6 ps on sign-off's parasitics after the fourth round),
+which a lift of both leaves as it was. Its hold repair found one
+endpoint, ``centre[66]``'s scan input, and put two hold buffers there.
+With the nets of cells beside the four new cells it routed 69 nets (3.5
+minutes, no violation); its checks named 2 and 1 markers between a
+routed net and another at sessions 1 and 3, and both checks of session 5
+named none.
+
+5.9 Flat timing, skew and SLVT share after the sixth round
+----------------------------------------------------------
+
+``make flat-timing`` and the ``make clock-skew`` script on the sixth
+round's top (``build/flat_r6`` of the release clone, one thread on core
+14): flat timing passes at SS (setup +17.3 ps, hold +12.6 ps; inside the
+tiles +33.3 ps and +28.2 ps; through the tile pins, request to grant
++302.4 ps setup and +54.4 ps hold) and at FF (setup +212.4 ps, hold +5.3
+ps inside the tiles). The core clock's spread over the tiles and the
+top is 92.4 ps at SS (SKEW PASS, limit 100): every tile 539.1 to 620.7
+ps, the top's own registers 528.3 to 610.5 ps (82.2 ps); 72.0 ps at FF
+(the top's 330.5 to 383.2 ps, all 330.5 to 402.5 ps). ``make
+slvt-share``: tile 19.53%, top 26.54%, block 19.86% (limit 32%).
+
+5.10 Whole sign-off of the sixth round's top
+--------------------------------------------
+
+The top-signoff stage with ``--record`` on commit 517e498 (cores 0 to 7,
+00:53 to 02:01, 68 minutes, beside the ECO on cores 8 to 13): SIGNOFF
+PASS, 28 checks passed (lock, frozen, antenna, rebuilt, faults and record
+not applicable). This is the top of record.
+
+=============================  ==========================  ==================
+Figure                         Sixth round (of record)     Fourth round
+=============================  ==========================  ==================
+setup, SS                      +17.3 ps (top_beat[23])     +17.6 ps
+hold, SS / TT / FF             +24.0 / +15.7 / +7.1 ps     +25.2 / +15.7 / +7.1
+worst slew at a cell pin       307.1 ps (_234_/A2)         307.1 ps
+clock slew, TT                 33.4 ps                     33.4 ps
+port skew, SS                  33.5 ps (window 50.9)       25.4 ps
+IR drop, VDD / VSS             1.50% / 1.64%               1.50% / 1.64%
+power, TT workload             595.1 mW                    595.1 mW
+signal nets, routing check     25,614, none open           25,601
+placed cells (tiles aside)     24,817                      24,804
+DRC, LVS                       pass (775 windows)          pass
+=============================  ==========================  ==================
+
+``centre[66]``'s scan input, which failed hold after the fifth round,
+reads +30.0 ps at SS and +8.6 ps at FF. Its recorded figures went to
+``runs/signoff.csv`` (the ECO revision's rows there are still those of
+top run 17's ECO). The picture ``runs/inanga_voc_release2_layout.png``
+is this database's final report image.
+
+The top's views (``make block-views``' base rule; three OpenROAD
+sessions, one a corner, four threads on cores 0 to 7, 02:02 to 02:08)
+read this sign-off's parasitics at SS, TT and FF: no error, 407 pins
+(405 signal pins, VDD and VSS) in the abstract and in each Liberty view,
+outline 877.896 by 438.920 um, largest table value 1,287.3 ps at SS,
+971.7 ps at TT and 806.8 ps at FF.
+
+The tile-pin script on this sign-off's SS parasitics: 25 of the 808 pins
+over 320 ps (514.9 ps at ``u_tile3/rb_rx_tag[3]``), the spine nets and
+scan inputs of section 5.7 (7 scan inputs, 198 to 208 um of M7, and 18
+pins on 9 spine nets).
+
 6. The ECO on the preview
 =========================
 
@@ -611,6 +731,51 @@ fifth round, the ECO is to be redone on it; whether the room's density,
 the grown shapes or the doubled spacing of returning nets keeps these
 sessions from ending is not established.
 
+6.3 Third trial on the preview
+------------------------------
+
+The sessions of the second trial and of the release run's ECO failed in
+the ECO's room of new cells, on M2 and M3 beneath the spine's clock
+trunks, whose grown M5 to M8 shapes (593) take the via positions above
+the room. A third trial on the preview (not of record, cores 8 to 13,
+from 20:47) grows only the shapes of 10 um or longer, the runs along
+which a neighbour couples, and leaves short pieces and pads as they were:
+67 shapes of 33 nets. It added the same cells (113, 25 spares, 67
+removed) and routed 288 nets in 11.8 minutes with 18 violations left; its
+checks named 62, 37, 37, 27, 20, 9 and 34 markers between an ECO net
+and another at sessions 3, 5, 8, 14, 17, 20 and 27, so it had not
+converged either when this was written. The change is not committed.
+
+6.4 Fourth trial on the preview: the room's cells spread
+--------------------------------------------------------
+
+A script outside the flow counted cell area and signal pins in bins of 2
+by 1.08 um around the ECO's room on the release run's ECO database after
+its session 22: the 127 new cells stood in bins at x 434 to 440 um, y
+194.9 to 198 um, filled to 97 to 103% with about 90 signal pins each,
+against 25 to 46% and 10 to 16 pins in the spine beside them, while the
+room below y 193.8 um was empty. Each new cell starts at the mean of the
+pins that it connects to, held within the room, and those pins lie in
+the spine above it, so every start point lay at the room's top edge and
+the legalizer packed the cells there. The markers and router violations
+of every unconverged trial lay in that clump. Commit 517e498 legalizes
+the room's cells with 8 sites free on each side (``ECO_ROOM_PADDING``).
+
+The fourth trial on the preview (the script of that commit with the
+grown held shapes of commit 18093ff, cores 8 to 13, from 23:51; not a
+level of record) added 94 cells, used 25 spare gates and removed 66
+cells of the base arbiter (108 added once the hold buffers were in).
+The densest bin then held 40% of cells and 36 pins, and the cells filled
+y 189.5 to 197.8 um. Request to grant on placement estimates: 239.0 ps
+before, 168.6 ps after. The first route took 9.4 minutes and left 9
+violations (18 in the third trial); the checks of sessions 2, 6 and 9
+named 68, 42 and 26 markers between an ECO net and another, nearly all
+in the spine (x 410 to 500 um, y 200 to 210 um), few in the room, and
+the routing of session 10 left 49 violations (16.2 minutes; 17 on M2 at
+x 495 to 500 um in the spine, 13 on M3 at x 435 um, y 190 um in the
+room, most on ``eco_net_20``). The trial was ended in session 11 when
+the release run's ECO needed its cores.
+
 7. The top's views on the preview
 =================================
 
@@ -627,21 +792,6 @@ and VDD and VSS. The largest value
 in the timing tables is 1,086.8 ps at SS, 845.1 ps at TT and 705.5 ps at
 FF, so each view carries its own corner's delays. The preview is not a
 level of record, and these views are not handed off.
-
-6.3 Third trial on the preview
-------------------------------
-
-The sessions of the second trial and of the release run's ECO failed in
-the ECO's room of new cells, on M2 and M3 beneath the spine's clock
-trunks, whose grown M5 to M8 shapes (593) take the via positions above
-the room. A third trial on the preview (not of record, cores 8 to 13,
-from 20:47) grows only the shapes of 10 um or longer, the runs along
-which a neighbour couples, and leaves short pieces and pads as they were:
-67 shapes of 33 nets. It added the same cells (113, 25 spares, 67
-removed) and routed 288 nets in 11.8 minutes with 18 violations left; its
-checks named 62, 37, 37, 27, 20, 9 and 34 markers between an ECO net
-and another at sessions 3, 5, 8, 14, 17, 20 and 27, so it had not
-converged either when this was written. The change is not committed.
 
 8. Not run
 ==========

@@ -1,6 +1,6 @@
 name,figure,value
 inanga_voc,bench_step_cycles,10102
-inanga_voc,cell_area_um2,3846.52
+inanga_voc,cell_area_um2,3859.72
 inanga_voc,core_area_um2,382330
 inanga_voc,die_area_um2,385326
 inanga_voc,excepted_endpoints,404
@@ -8,11 +8,11 @@ inanga_voc,exceptions,10
 inanga_voc,hold_slack_ns,0.00712
 inanga_voc,max_delays_ns,1
 inanga_voc,period_ns,1.01725
-inanga_voc,power_mw,595.123
-inanga_voc,setup_slack_ns,0.017572
+inanga_voc,power_mw,595.136
+inanga_voc,setup_slack_ns,0.017345
 inanga_voc,synth_cells,17720
 inanga_voc,timed_endpoints,17630
-inanga_voc,wire_length_um,424332
+inanga_voc,wire_length_um,424023
 inanga_voc_eco,bench_step_cycles,10102
 inanga_voc_eco,cell_area_um2,3778.55
 inanga_voc_eco,core_area_um2,382330
