@@ -107,3 +107,6 @@ release_2 (top, after round 2),inanga_voc,6_final (sign-off --only),-13.2,-21.2,
 release_2 (top, after round 3),inanga_voc,6_final (sign-off --only),17.5,0,7.1,,,
 release_2 (top, after round 4, whole sign-off --record),inanga_voc,6_final (sign-off),17.6,0,7.1,,0,
 release_2 (tile and top after round 4, flat SS),inanga_voc,flat (make flat-timing),-55.0,-59.0,24.3,,,
+release_2 (top, after round 5 of commit 0bd6918),inanga_voc,6_final (sign-off --only),17.3,0,-21.0,,,
+release_2 (top, after round 6, whole sign-off --record),inanga_voc,6_final (sign-off),17.3,0,7.1,,0,3859.72
+release_2 (tile and top after round 6, flat SS),inanga_voc,flat (make flat-timing),17.3,0,12.6,,,
