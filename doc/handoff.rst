@@ -107,7 +107,7 @@ VDD, VSS                        inputs without arcs, as in the tile's views
 
 From a clean checkout, with the tools that the README lists::
 
-  make signoff     # tile (three repair rounds), top with five repair rounds,
+  make signoff     # tile (three repair rounds), top with six repair rounds,
                    # the ECO, sign-off of each, the project's own checks
   make handoff handoff-manifest   # the top's views (make block-views), then
                                   # the collection and its manifest
@@ -126,21 +126,19 @@ See the README's targets table and state section for the figures, the run
 that made each and the commit its flows come from; the open items are
 listed there and in ``tb/pending``.
 
-``runs/handoff_manifest.tsv`` lists the files that ``make
-handoff-manifest`` collected at the commit that its first line names: the
-tile of record (tile run 11 with three repair rounds, SIGNOFF PASS), the
-earlier top of record (top run 17 with its first repair round and
-rule-check sessions) and its ECO (``runs/top_route_9.rst``), with the
-parasitics and SDC of their whole sign-off runs. Neither of those top
-revisions signed off, so those files are a preview of the hand-off, not a
-release. The manifest does not list the top's abstract and Liberty views.
-
-Release run 2's top, rebuilt by ``make signoff`` with the AHB slave as
-it is now, is signed off (SIGNOFF PASS, ``--record``) after its fourth
-repair round, and its abstract and Liberty views were written from it
-(405 signal pins; the pins, blockages and supply pins above). Its flat
-timing at SS and the tiles' input pin slews are open (README), and a
-fifth round is under way, so these views are not handed off yet. The
-ECO revision has no routed top on this RTL, so ``make handoff`` stops
-on its missing views and the manifest above is unchanged. Release 1.0
-is not recorded.
+``runs/handoff_manifest.tsv`` lists the 28 files that ``make
+handoff-manifest`` collected at the commit that its first line names,
+from release run 2 (``runs/release_2.rst``): the tile of record (tile
+run 11 with three repair rounds, SIGNOFF PASS), the top of record (the
+top with the AHB slave's mend after its six repair rounds, SIGNOFF PASS
+with ``--record``) and its ECO revision (``make top-eco`` on that top,
+SIGNOFF PASS with ``--record``), each with the parasitics and the
+effective SDC of its whole sign-off run and the top's abstract and
+Liberty views written from that run's parasitics (407 pins each, VDD and
+VSS among them; largest table values 1,287.3, 971.7 and 806.8 ps at SS,
+TT and FF for the base revision, 1,295.1, 979.5 and 814.1 ps for the
+ECO revision). The open items that concern integration: 25 of the tiles'
+input pins read over 320 ps of slew inside the block (``tile_pin_slew``),
+and the top's views have not been read into a test top or compared with
+flat timing through the block's ports (``block_views``). Release 1.0 is
+not recorded.

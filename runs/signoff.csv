@@ -14,20 +14,20 @@ inanga_voc,synth_cells,17720
 inanga_voc,timed_endpoints,17630
 inanga_voc,wire_length_um,424023
 inanga_voc_eco,bench_step_cycles,10102
-inanga_voc_eco,cell_area_um2,3778.55
+inanga_voc_eco,cell_area_um2,3864.39
 inanga_voc_eco,core_area_um2,382330
 inanga_voc_eco,die_area_um2,385326
-inanga_voc_eco,eco_cells,133
+inanga_voc_eco,eco_cells,122
 inanga_voc_eco,excepted_endpoints,404
 inanga_voc_eco,exceptions,10
-inanga_voc_eco,hold_slack_ns,0.002843
+inanga_voc_eco,hold_slack_ns,0.00712
 inanga_voc_eco,max_delays_ns,1
 inanga_voc_eco,period_ns,1.01725
-inanga_voc_eco,power_mw,595.102
-inanga_voc_eco,setup_slack_ns,-0.009852
-inanga_voc_eco,synth_cells,17789
+inanga_voc_eco,power_mw,595.14
+inanga_voc_eco,setup_slack_ns,0.017427
+inanga_voc_eco,synth_cells,17777
 inanga_voc_eco,timed_endpoints,17630
-inanga_voc_eco,wire_length_um,426321
+inanga_voc_eco,wire_length_um,427438
 voc_tile,bench_step_cycles,10102
 voc_tile,cell_area_um2,8299.3
 voc_tile,core_area_um2,35963.4

@@ -13,7 +13,7 @@ scheduler, the AXI4-Stream feature and PCM ports and an AHB-Lite port.
 
 The picture is the flow's own routing view (the final report's
 `final_routing` image, copied from the build) of the top of record,
-release run 2's top after its four repair rounds (`runs/release_2.rst`):
+release run 2's top after its six repair rounds (`runs/release_2.rst`):
 eight tiles in two rows of four, the spine between the rows, the top's
 units in the north margin (AHB slave, core registers, scheduler,
 sampler), the frame buffer in the west margin and the PCM unfolder in
@@ -32,35 +32,36 @@ table in `runs/runs.csv`). Timing is at SS (0.63 V, 100 C) for setup and
 FF for hold, with 5% OCV and the specification's uncertainty. Sign-off
 figures come from `signoff run` on tile run 11 after its repair stage
 and three repair rounds (flows of commit 9d865cd; release run 2 rebuilt
-it with the same figures), and on release run 2's top after its four
+it with the same figures), and on release run 2's top after its six
 repair rounds (RTL of commit c382637; stage keys of commits df49bea,
-73c6d60 and cbeee68; whole run on commit 33a10e4, `runs/release_2.rst`),
-whole runs with `--record`, with parasitics extracted by sign-off; flat
-figures from `make flat-timing` and the `make clock-skew` script on release run
-2's routed tile and top (`build/flat_r2`). The top's figures through a
+73c6d60, cbeee68, e978ccd and 25b922c; whole run on commit 517e498,
+`runs/release_2.rst`), whole runs with `--record`, with parasitics
+extracted by sign-off; flat figures from `make flat-timing` and the `make
+clock-skew` script on release run 2's routed tile and top
+(`build/flat_r6`). The top's figures through a
 tile rest on the routed tile's Liberty views, and paths through the
 SRAMs on their typical-only views (estimates). The ECO revision's
-figures are on the earlier top of record's first round
-(`runs/top_route_9.rst`); it is being redone on release run 2's top.
+figures come from its whole sign-off with `--record` on release run 2's
+top of record after `make top-eco` (commit aa15319; see the state section).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock, tile | 983.04 MHz (1017.25 ps) | setup +16.5 ps at SS; hold +15.6 ps at SS, +5.3 ps at FF | tile run 11 with three repair rounds, sign-off (`--record`) | met |
-| Core clock, top | 983.04 MHz (1017.25 ps) | setup +17.6 ps at SS (frame buffer through the scheduler to top_beat[17]); hold +25.2 ps at SS, +7.1 ps at FF | release run 2's top with four repair rounds, sign-off (`--record`, SIGNOFF PASS) | met |
-| Core skew, tiles and top | at most 100 ps | 103.7 ps at SS, 70.0 ps at FF (flat, both routed); at SS tiles 533.3 to 617.4 ps, the top's own registers from 513.7 ps; each tile 79.8 ps, the top's own 83.0 ps | release run 2's tile and top with four repair rounds, `make clock-skew` script (`build/flat_r2`) | not met, 3.7 ps over (top run 17 with the old AHB slave: 96.3 ps) |
-| Flat timing | clean at SS and FF | SS setup -55.0 ps (port scan_in[47] into u_tile5: a port's BUFx3 drives 200 um of M3 to the tile's pin, 884 ps of slew there), hold +24.3 ps; FF setup +214.3 ps, hold +5.3 ps (inside the tiles) | release run 2's tile and top with four repair rounds, `make flat-timing` (`build/flat_r2`) | not met at SS on the top of record; met on the fifth round's top (SS setup +17.3 ps, hold +17.7 ps; FF +213.7 ps, +5.3 ps), which fails sign-off's slew check on two pins |
+| Core clock, top | 983.04 MHz (1017.25 ps) | setup +17.3 ps at SS (frame buffer through the scheduler to top_beat[23]); hold +24.0 ps at SS, +15.7 ps at TT, +7.1 ps at FF | release run 2's top with six repair rounds, sign-off (`--record`, SIGNOFF PASS) | met |
+| Core skew, tiles and top | at most 100 ps | 92.4 ps at SS, 72.0 ps at FF (flat, both routed); at SS tiles 539.1 to 620.7 ps, the top's own registers 528.3 to 610.5 ps; each tile 79.8 ps, the top's own 82.2 ps | release run 2's tile and top with six repair rounds, `make clock-skew` script (`build/flat_r6`) | met (103.7 ps before the sixth round lifted the top's two earliest clock taps) |
+| Flat timing | clean at SS and FF | SS setup +17.3 ps, hold +12.6 ps; FF setup +212.4 ps, hold +5.3 ps (inside the tiles) | release run 2's tile and top with six repair rounds, `make flat-timing` (`build/flat_r6`) | met (SS setup -55.0 ps after the fourth round, before the fifth gave the tiles' scan inputs stronger drivers) |
 | Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 51.8 ps worst; top 33.4 ps worst | tile run 11 with three repair rounds, release run 2's top, sign-off | met |
-| Signal slew | at most 320 ps (sign-off) | tile: passes; top: no cell pin over, worst 307.1 ps (_234_/A2); but 123 of the tiles' 808 input pins over 320 ps at SS (up to 949.0 ps), which sign-off does not judge since the tile's Liberty views give its pins no limit | tile run 11 with three repair rounds, release run 2's top, sign-off; tile pins from a script on sign-off's parasitics | met at the cells' pins; not at the tiles' pins (21 over after the fifth round, worst 528.1 ps) |
-| Port registers | within sign-off's window of the mean | tile: all within (port skew 23.6 ps); top: all within (port skew 25.4 ps at SS) | tile run 11 with three repair rounds, release run 2's top, sign-off | met |
+| Signal slew | at most 320 ps (sign-off) | tile: passes; top: no cell pin over, worst 307.1 ps (_234_/A2); but 25 of the tiles' 808 input pins over 320 ps at SS (up to 514.9 ps at u_tile3/rb_rx_tag[3]), which sign-off does not judge since the tile's Liberty views give its pins no limit | tile run 11 with three repair rounds, release run 2's top with six rounds, sign-off; tile pins from a script on sign-off's parasitics | met at the cells' pins; not at 25 tile pins (123 before the fifth round) |
+| Port registers | within sign-off's window of the mean | tile: all within (port skew 23.6 ps); top: all within (port skew 33.5 ps at SS, window 50.9 ps) | tile run 11 with three repair rounds, release run 2's top, sign-off | met |
 | Step length, every weight word in use, the same number of words of each layer in every tile | at most 12,000 cycles | 10,102 cycles (`FIGURE step_cycles`) | testbench run `test=workload` | met in simulation |
 | Coverage | 90% of lines and branches | top 100% of lines, 99.54% of branches; tile with its own bench 673 of 673 lines, 319 of 319 branches | bench, sign-off coverage | met |
 | Tile size | about 23,000 cells; sign-off plans 46,000 and allows 1.5 times that | 51,254 at synthesis, 58,494 placed with the SRAMs (fill and taps aside) before the third repair round, which added 93 | tile run 11, sign-off size | size check passes; over the 23,000 estimate |
-| Top size, own cells | about 16,500 cells | 17,720 at synthesis; 24,804 placed (sign-off's placement count, tiles aside) | release run 2's top, sign-off | over plan |
+| Top size, own cells | about 16,500 cells | 17,720 at synthesis; 24,817 placed (sign-off's placement count, tiles aside) | release run 2's top, sign-off | over plan |
 | Tile outline | 56% starting utilization | 192.240 x 189.000 um, 56.5% at the floorplan (floorplan check) | RTL freeze | met |
 | Top outline | 2:1, channels at most 10 um | 877.896 x 438.920 um (2.0001:1), channels 9.984 um, spine 9.952 um | top runs 8 to 13 | met |
-| Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; flat, through the tile pins: setup slack 283.1 ps at SS, hold +51.7 ps at SS and +30.0 ps at FF | flat, release run 2's tile and top (`build/flat_r2`) | met |
-| SLVT share | at most 32% | tile 19.53%, top 26.55%, 8 tiles and top 19.86% | `make slvt-share` script on release run 2's tile and top with four repair rounds | met |
-| Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top: no fault, 25,601 signal nets, none open, none above M7 | tile run 11 with three repair rounds, release run 2's top, sign-off (`--record`) | met |
+| Request-to-grant reserve | ECO arbiter delay + 30 ps | 128 ps held in the flow; flat, through the tile pins: setup slack 302.4 ps at SS, hold +54.4 ps at SS; after the ECO 94.1 ps at SS | flat, release run 2's tile and top (`build/flat_r6`) and its ECO (`build/flat_eco`) | met |
+| SLVT share | at most 32% | tile 19.53%, top 26.54%, 8 tiles and top 19.86% | `make slvt-share` script on release run 2's tile and top with six repair rounds | met |
+| Routing | M1 to M6 (tile), to M7 (top) | tile: no fault; top: no fault, 25,614 signal nets, none open, none above M7 | tile run 11 with three repair rounds, release run 2's top, sign-off (`--record`) | met |
 | IR drop | 1% tile, 2% top a rail | tile: 0.55% on the worst rail at 73.83 mW on the workload (SRAMs from their Liberty views, an estimate); top: 1.64% on the worst rail (VSS, 11.5 mV), VDD 1.50%, 595.1 mW with each tile at 73.7 mW | tile run 11 with three repair rounds, release run 2's top, sign-off (`--record`) | met |
 | DRC, LVS | kit deck | tile and top: DRC (775 of the top's 3,872 windows, the deck's choice) and LVS pass (metal and vias traced to the cells' pins; the kit has no device deck) | tile run 11 with three repair rounds, release run 2's top, sign-off (`--record`) | met |
 
@@ -80,8 +81,8 @@ repair stage and three repair rounds (flows of commit 9d865cd), rebuilt
 by release run 2 with the same figures, and release run 2's top (RTL of
 commit c382637 with the AHB slave's mend; its route stage under the
 stage keys of commit df49bea, its first three repair rounds under those
-of commit 73c6d60 and its fourth of commit cbeee68, whole sign-off on
-commit 33a10e4). RTL
+of commit 73c6d60, its fourth and fifth of commit e978ccd and its sixth
+of commit 25b922c; whole sign-off on commit 517e498). RTL
 freeze: the RTL of commit 0eadb68 is frozen. Two changes follow it. The
 sampler's first stage keeps the port trace of every bench run identical
 to it. The AHB slave's crossing (commit c382637) holds its FIFO entry,
@@ -93,13 +94,10 @@ changes the AHB read data of the two runs in which `hresetn` cuts such a write
 (36,333 um2, 56% at the floorplan); the top outline is 877.896 x 438.920
 um (385,327 um2, 2.0001:1) with the top's units in a 40 um north margin.
 Both meet the specification's die-area goals.
-Both levels are signed off on the RTL of this commit (SIGNOFF PASS, whole
-runs with `--record`): the tile of record and release run 2's top below.
-Flat timing across the levels fails at SS on that top (a scan path into
-tile 5, below). A fifth repair round closes flat timing but fails
-sign-off's electrical check on two pins, and the flat skew is 104.0 ps
-at SS, so no top of this commit's flow meets every target yet. The ECO
-revision has not been rebuilt on this RTL, so it is not signed off on it.
+Both levels and both revisions are signed off on the RTL of this commit
+(SIGNOFF PASS, whole runs with `--record`): the tile of record, release
+run 2's top below and its ECO, and flat timing and the flat core skew
+pass on both revisions.
 
 - Tile of record: tile run 11 after its repair stage and three repair
   rounds (`make tile-repair`). The third round brings the registers'
@@ -113,55 +111,47 @@ revision has not been rebuilt on this RTL, so it is not signed off on it.
   DRC and LVS passing. Its views were written again (`make top-views`).
 - Top of record: release run 2's top, rebuilt by `make signoff` from
   a clean clone with the AHB slave's mend (eight threads pinned to cores
-  0 to 7). The route stage routed it with no marker; four repair rounds
+  0 to 7). The route stage routed it with no marker; six repair rounds
   on sign-off's parasitics followed, each rerouting only the nets that it
   touches with every other net held as special wires, each followed by
   sessions of the router's rule check. Round 1 rerouted 4,801 nets and
   its checks were clean at session 69; round 2 added 140 cells (2,703
   nets, clean at session 19); round 3, on the settings that closed top
-  run 17, took setup from -13.2 to +17.5 ps at SS (no setup repair: the
-  beat path's nets off M2 and M3) and widened four slew nets, which for
-  the grant wire `tile_grant[7]`, driven by the arbiter's `AND5x1`, took
-  its slew from 347.2 to 420.5 ps. Round 4 (`flow/top/slew_driver.tcl`,
-  commit cbeee68) put a `BUFx12f` beside that gate to drive the wire (34
-  nets, clean at session 3). Whole sign-off with `--record`
+  run 17, took setup from -13.2 to +17.5 ps at SS and widened four slew
+  nets; round 4 (`flow/top/slew_driver.tcl`) put a `BUFx12f` beside the
+  arbiter's `AND5x1` that drove one of them (34 nets, clean at session
+  3); round 5 (the same script, `REPAIR_TILE_PIN_SLEW_PS=320`) gave the
+  tiles' input pins over 320 ps at SS stronger drivers or a repeater and
+  a route on M5 and up (60 drivers resized, 9 repeaters, 549 nets, clean
+  at session 12), which closed flat timing; round 6 (the third round's
+  settings) lifted the clock taps `north_2` and `north_1`, the top's
+  earliest registers, by one delay buffer each for the flat core skew and
+  put two hold buffers on a scan input that round 5's reroutes had
+  slowed (69 nets, clean at session 5). Whole sign-off with `--record`
   (`build/signoff/inanga_voc` of the release clone, 68 min): SIGNOFF PASS,
-  28 checks passing, among them slack (setup +17.6 ps at SS, from
-  `u_frame_buffer/advance` to `u_bus_centre/top_beat[17]`; hold +25.2 ps
+  28 checks passing, among them slack (setup +17.3 ps at SS, from
+  `u_frame_buffer/advance` to `u_bus_centre/top_beat[23]`; hold +24.0 ps
   at SS, +15.7 ps at TT, +7.1 ps at FF), electrical (no slew pin over 320
   ps, worst 307.1 ps at `_234_/A2`), clocks (clock slew 33.4 ps at TT,
-  port skew 25.4 ps), equivalence with the synthesised netlist, rtl,
-  crossings, DRC (775 windows), routing (25,601 signal nets, none open,
+  port skew 33.5 ps), equivalence with the synthesised netlist, rtl,
+  crossings, DRC (775 windows), routing (25,614 signal nets, none open,
   none above M7), LVS, IR drop (VDD 1.50%, VSS 1.64%), power (595.1 mW),
   bench, coverage, gatesim, mutants and the die-area goals. The top's
   abstract and Liberty views were written from it (`make block-views`'
-  base rule: 405 signal pins, largest table values 1,268.7, 958.4 and
-  796.6 ps at SS, TT and FF).
-- Flat timing on release run 2's tile and top (`make flat-timing`,
-  `build/flat_r2`): FF passes (setup +214.3 ps, hold +5.3 ps inside the
-  tiles), SS fails: setup -55.0 ps from the port `scan_in[47]` into
-  `u_tile5` (hold +24.3 ps). Sign-off judges slew at the cells' pins by
-  their Liberty limits, and the tile's Liberty views give the tile's pins
-  none: 123 of the tiles' 808 input pins read over 320 ps at SS on
-  sign-off's parasitics (949.0 ps at `u_tile5/scan_in[1]`), mostly the
-  scan inputs, each driven by a port's `BUFx3` or `BUFx4` over 200 um of
-  M3, and bits of `rx_tag` and `rx_data` run up to 200 um on M2. Flat
-  timing sees the slew through the tile's first cells.
-- Fifth round (commit 70ddf59, `REPAIR_TILE_PIN_SLEW_PS=320`): 60
-  driving buffers resized to `BUFx12f`, 9 repeaters, 23 nets only
-  rerouted, 549 nets routed with their neighbours, clean at rule-check
-  session 9 (43 min). Flat timing then passes at SS (setup +17.3 ps, hold
-  +17.7 ps) and FF (setup +213.7 ps, hold +5.3 ps); 21 tile input pins
-  are still over 320 ps (worst 528.1 ps, 200 um nets on M6 and M7). Its
-  whole sign-off (`--record`, 69 min) failed electrical only, 27 checks
-  passing (setup +17.3 ps at SS, hold +7.1 ps at FF): two pins over 320
-  ps at SS, `wire3059/A` 438.6 ps and `scan_out_repeater_69_4/A` 351.5
-  ps, on nets that the third round had widened and kept to M5 and up and
-  that the fifth rerouted as neighbours of resized buffers without that
-  rule. Since commit 0bd6918 the round's script keeps such nets on M5 and
-  up; that version has not run. The fourth round's top stays the top of
-  record; its database and sign-off are kept outside the build folder,
-  which now holds the fifth round's.
+  base rule: 407 pins, VDD and VSS among them; largest table values
+  1,287.3, 971.7 and 806.8 ps at SS, TT and FF).
+- Flat timing on release run 2's tile and top (`make flat-timing` and
+  the `make clock-skew` script, `build/flat_r6`): SS setup +17.3 ps,
+  hold +12.6 ps; FF setup +212.4 ps, hold +5.3 ps (inside the tiles);
+  core clock spread 92.4 ps at SS (tiles 539.1 to 620.7 ps, the top's
+  own registers from 528.3 ps) and 72.0 ps at FF. After the fourth round
+  flat timing had failed at SS (setup -55.0 ps from the port
+  `scan_in[47]` into `u_tile5`, a port's `BUFx3` driving 200 um of M3)
+  and the spread was 103.7 ps. Sign-off judges slew at the cells' pins by
+  their Liberty limits, and the tile's Liberty views give the tile's
+  pins none: on the top of record's sign-off parasitics 25 of the tiles'
+  808 input pins still read over 320 ps at SS (514.9 ps at
+  `u_tile3/rb_rx_tag[3]`; 123 before round 5).
 - Earlier top of record, top run 17 with three repair rounds (AHB slave
   before the mend; `runs/top_route_10.rst`, `runs/top_route_11.rst`):
   SIGNOFF PASS with setup +14.7 ps at SS and hold +6.5 ps at FF; flat
@@ -170,26 +160,41 @@ revision has not been rebuilt on this RTL, so it is not signed off on it.
 - ECO revision: the scripted ECO (`make top-eco`) ran its whole sign-off
   only on the earlier top of record with its first round
   (`runs/top_route_9.rst`: 28 checks passing, failing only on that base's
-  setup and slew misses). On release run 2's top after its fourth round
-  it added 125 cells, used 25 spare gates, removed 71 cells of the base
-  arbiter and routed 277 nets in 8.8 minutes with no violation, the held
-  clock trunks' shapes grown by their rule's extra spacing
-  (`flow/top/eco_route_layers.tcl`, 593 shapes of 65 nets); its
-  rule-check sessions did not converge (markers between an ECO net and
-  another: 58, 34, 32, 24, 21, 21, 40 at sessions 1 to 19; routings up to
-  114 violations in the ECO's room of new cells) and were ended at
-  session 22, since the base changes. Trials on a preview of the mended
-  top (not levels of record, `runs/release_2.rst`, section 6): without
-  the grown shapes the sessions ended at the 13th but a grant wire beside
-  the clock root net took a scan input's hold to -3.1 ps at SS; with
-  them the hold stayed +2.4 ps, but the sessions had not converged at the
-  44th; a third trial that grows only shapes of 10 um or longer (67
-  shapes) had not converged at its 27th (checks 62 to 9, then 34).
+  setup and slew misses). On release run 2's tops its rule-check
+  sessions did not converge in any trial with the held clock trunks'
+  shapes grown by their rule's extra spacing (the fourth round's top,
+  ended at session 22; the sixth round's, checks of 77, 56, 34, 36 and 53
+  markers between an ECO net and another at sessions 1 to 14, in the
+  spine along the clock root's wire; three trials on a preview of the
+  mended top). Two causes were found and changed: the new cells were
+  packed against the room's top edge (bins at 97 to 103% with about 90
+  pins each), and they are now legalized with 8 sites free on each side
+  (commit 517e498); and the grown shapes are off (commit 9d5f8b2), as in
+  the one trial that converged (`runs/release_2.rst`, section 6). With
+  both changes, `make top-eco` on release run 2's top of record (six
+  threads, 65 min) added 122 cells with its sizing and hold buffers, used
+  25 spare gates, removed 71 cells of the base arbiter, routed 288 nets
+  with no violation, and its rule-check sessions were clean at the 16th
+  (markers between an ECO net and another: 87, 73, 18, 14, 11, 8, 3, 0);
+  the request to grant loop reads 203.5 ps at SS on the flow's extraction
+  (331.7 ps before), and the frozen tiles check passes. Whole sign-off
+  of the ECO revision with `--record` (`build/signoff/inanga_voc_eco`, 70
+  min): SIGNOFF PASS, 29 checks passing, among them slack (setup +17.4
+  ps at SS, hold +23.6 ps at SS and +7.1 ps at FF), electrical (worst
+  307.1 ps), clocks (port skew 34.2 ps), frozen (no change to the tiles'
+  ports, pins, outline or clock tree), DRC, LVS, routing (25,690 signal
+  nets), IR drop (1.64%) and the ECO's goals (122 cells added of 140, 0
+  moved of 10). Flat timing on it (`build/flat_eco`): SS setup +17.4
+  ps, hold +12.3 ps, request to grant through the tile pins +94.1 ps;
+  FF +213.1 and +5.3 ps; core clock spread 91.4 ps at SS and 71.2 ps at
+  FF. Its views were written from that sign-off (`make block-views`' ECO
+  rule).
 - `make signoff` runs in stages that a later session resumes
   (`scripts/signoff_all.sh`): release run 2 has built the tile and its
   rounds (tile-signoff PASS, every recorded figure equal to the tile of
-  record's), the top's route stage, its rounds and the top's whole
-  sign-off; some stamps were carried to new keys by hand where only
+  record's), the top's route stage, its six rounds, the top's whole
+  sign-off, the ECO and the ECO revision's whole sign-off, every stage
+  of `scripts/signoff_all.sh`; some stamps were carried to new keys by hand where only
   records, open rows or code that the stage does not run changed, each
   recorded in `runs/release_2.rst`.
 
@@ -199,8 +204,11 @@ branches, the mutants check passing; tile bench nine runs), the port
 trace comparison with the frozen RTL, the constraints by mode, scan at
 both levels, the clock trees of both levels, both levels routed clean
 and streamed to GDS on the RTL of this commit, the sign-off of both
-levels (SIGNOFF PASS, DRC and LVS included), static IR drop and power,
-flat timing at FF, and the project's own
+levels and of the ECO revision (SIGNOFF PASS, DRC and LVS included), the
+scripted ECO on the routed top, static IR drop and power, flat timing and
+the flat core skew at SS and FF in both revisions, the hand-off views of
+both revisions (`make handoff`, `runs/handoff_manifest.tsv`), and the
+project's own
 checks (scan shift simulation of every chain, four-state reset
 simulation of both levels, SLVT share, floorplan check, flat timing and
 flat skew, trace comparison, frozen tiles of the ECO, the ECO bench's
@@ -208,28 +216,23 @@ directed run, each with a self-test that plants a fault).
 
 Open, each listed in `tb/pending` with its figure and cause:
 
-- Flat timing at SS on the top of record: setup -55.0 ps on a scan path
-  into tile 5, behind 123 tile input pins over 320 ps of slew that
-  sign-off does not judge. The fifth round closes it but leaves 21 tile
-  pins over 320 ps and fails sign-off on two cell pins that it rerouted
-  low; a round that keeps those nets up and gives the longest tile-pin
-  nets a repeater, and the top's sign-off after it, have not run
+- 25 of the tiles' 808 input pins read over 320 ps of slew at SS on the
+  top of record (514.9 ps worst), which sign-off does not judge: 18 on
+  9 spine nets to tiles 3 and 7, which a repeater in the spine would
+  split, and 7 scan inputs up the channels beside the south row, which
+  have no site rows for a repeater; flat timing passes
   (`tile_pin_slew`).
-- Core skew across tiles and top: 103.7 ps at SS on the top of record
-  (104.0 ps after the fifth round), 3.7 ps over the limit; the top's
-  earliest registers (513.7 ps) lie 19.6 ps before the tiles' earliest
-  (`flat_skew`).
-- The ECO revision on release run 2's top: its rule-check sessions had
-  not ended (the router's violations gather in the ECO's room of new
-  cells at x 435 to 443 um, y 185 to 199 um), and it is to be redone on
-  the fifth round's result; its sign-off and its views have not run
-  (`eco_script`).
-- The hand-off: `make handoff` needs both revisions' views, so
-  `runs/handoff_manifest.tsv` still lists the preview of the earlier
-  levels; release 1.0.
+- The ECO's rule-check sessions converge only without the held clock
+  trunks' grown shapes, so its routing, like the rounds', keeps only the
+  minimum spacing from the trunks (`eco_script`, `held_rule_spacing`).
+- The top's abstract and Liberty views of both revisions have not been
+  read into a test top or compared with flat timing (`block_views`).
 - The repair rounds' held routing keeps only the minimum spacing from
-  held nets whose rule asks for more (the clock trunks); the ECO keeps
-  the rule's spacing, the rounds do not (`held_rule_spacing`).
+  held nets whose rule asks for more (the clock trunks): after the fifth
+  round four rerouted nets beside the clock root net took a scan input's
+  hold to -21.0 ps at SS, which the sixth round's hold buffers mended;
+  the coupling stays, and the ECO's own routing no longer grows the
+  trunks' shapes either (`held_rule_spacing`).
 - Release run 2's stages are not exactly what one unbroken `make
   signoff` from a clean checkout gives: some stamps and kept inputs were
   carried to new keys by hand, each recorded (`top_rebuild`).
