@@ -48,10 +48,10 @@ top of record after `make top-eco` (commit aa15319; see the state section).
 |---|---|---|---|---|
 | Core clock, tile | 983.04 MHz (1017.25 ps) | setup +16.5 ps at SS; hold +15.6 ps at SS, +5.3 ps at FF | tile run 11 with three repair rounds, sign-off (`--record`) | met |
 | Core clock, top | 983.04 MHz (1017.25 ps) | setup +17.3 ps at SS (frame buffer through the scheduler to top_beat[23]); hold +24.0 ps at SS, +15.7 ps at TT, +7.1 ps at FF | release run 2's top with six repair rounds, sign-off (`--record`, SIGNOFF PASS) | met |
-| Core skew, tiles and top | at most 100 ps | 92.4 ps at SS, 72.0 ps at FF (flat, both routed); at SS tiles 539.1 to 620.7 ps, the top's own registers 528.3 to 610.5 ps; each tile 79.8 ps, the top's own 82.2 ps | release run 2's tile and top with six repair rounds, `make clock-skew` script (`build/flat_r6`) | met (103.7 ps before the sixth round lifted the top's two earliest clock taps) |
-| Flat timing | clean at SS and FF | SS setup +17.3 ps, hold +12.6 ps; FF setup +212.4 ps, hold +5.3 ps (inside the tiles) | release run 2's tile and top with six repair rounds, `make flat-timing` (`build/flat_r6`) | met (SS setup -55.0 ps after the fourth round, before the fifth gave the tiles' scan inputs stronger drivers) |
+| Core skew, tiles and top | at most 100 ps | 92.4 ps at SS, 72.0 ps at FF (flat, both routed); at SS tiles 539.1 to 620.7 ps, the top's own registers 528.3 to 610.5 ps; each tile 79.8 ps, the top's own 82.2 ps | release run 2's tile and top with six repair rounds, `make clock-skew` script (`build/flat_r6`) | met |
+| Flat timing | clean at SS and FF | SS setup +17.3 ps, hold +12.6 ps; FF setup +212.4 ps, hold +5.3 ps (inside the tiles) | release run 2's tile and top with six repair rounds, `make flat-timing` (`build/flat_r6`) | met |
 | Clock slew at the registers | at most 60 ps at TT (sign-off) | tile 51.8 ps worst; top 33.4 ps worst | tile run 11 with three repair rounds, release run 2's top, sign-off | met |
-| Signal slew | at most 320 ps (sign-off) | tile: passes; top: no cell pin over, worst 307.1 ps (_234_/A2); but 25 of the tiles' 808 input pins over 320 ps at SS (up to 514.9 ps at u_tile3/rb_rx_tag[3]), which sign-off does not judge since the tile's Liberty views give its pins no limit | tile run 11 with three repair rounds, release run 2's top with six rounds, sign-off; tile pins from a script on sign-off's parasitics | met at the cells' pins; not at 25 tile pins (123 before the fifth round) |
+| Signal slew | at most 320 ps (sign-off) | tile: passes; top: no cell pin over, worst 307.1 ps (_234_/A2); but 25 of the tiles' 808 input pins over 320 ps at SS (up to 514.9 ps at u_tile3/rb_rx_tag[3]), which sign-off does not judge since the tile's Liberty views give its pins no limit | tile run 11 with three repair rounds, release run 2's top with six rounds, sign-off; tile pins from a script on sign-off's parasitics | met at the cells' pins; not at 25 tile pins |
 | Port registers | within sign-off's window of the mean | tile: all within (port skew 23.6 ps); top: all within (port skew 33.5 ps at SS, window 50.9 ps) | tile run 11 with three repair rounds, release run 2's top, sign-off | met |
 | Step length, every weight word in use, the same number of words of each layer in every tile | at most 12,000 cycles | 10,102 cycles (`FIGURE step_cycles`) | testbench run `test=workload` | met in simulation |
 | Coverage | 90% of lines and branches | top 100% of lines, 99.54% of branches; tile with its own bench 673 of 673 lines, 319 of 319 branches | bench, sign-off coverage | met |
@@ -144,33 +144,21 @@ pass on both revisions.
   the `make clock-skew` script, `build/flat_r6`): SS setup +17.3 ps,
   hold +12.6 ps; FF setup +212.4 ps, hold +5.3 ps (inside the tiles);
   core clock spread 92.4 ps at SS (tiles 539.1 to 620.7 ps, the top's
-  own registers from 528.3 ps) and 72.0 ps at FF. After the fourth round
-  flat timing had failed at SS (setup -55.0 ps from the port
-  `scan_in[47]` into `u_tile5`, a port's `BUFx3` driving 200 um of M3)
-  and the spread was 103.7 ps. Sign-off judges slew at the cells' pins by
+  own registers from 528.3 ps) and 72.0 ps at FF. Sign-off judges slew at the cells' pins by
   their Liberty limits, and the tile's Liberty views give the tile's
   pins none: on the top of record's sign-off parasitics 25 of the tiles'
   808 input pins still read over 320 ps at SS (514.9 ps at
-  `u_tile3/rb_rx_tag[3]`; 123 before round 5).
+  `u_tile3/rb_rx_tag[3]`).
 - Earlier top of record, top run 17 with three repair rounds (AHB slave
   before the mend; `runs/top_route_10.rst`, `runs/top_route_11.rst`):
   SIGNOFF PASS with setup +14.7 ps at SS and hold +6.5 ps at FF; flat
   timing clean at SS and FF and core skew 96.3 ps at SS (`build/flat_rec4`).
   Its netlist is not the RTL of this commit.
-- ECO revision: the scripted ECO (`make top-eco`) ran its whole sign-off
-  only on the earlier top of record with its first round
-  (`runs/top_route_9.rst`: 28 checks passing, failing only on that base's
-  setup and slew misses). On release run 2's tops its rule-check
-  sessions did not converge in any trial with the held clock trunks'
-  shapes grown by their rule's extra spacing (the fourth round's top,
-  ended at session 22; the sixth round's, checks of 77, 56, 34, 36 and 53
-  markers between an ECO net and another at sessions 1 to 14, in the
-  spine along the clock root's wire; three trials on a preview of the
-  mended top). Two causes were found and changed: the new cells were
-  packed against the room's top edge (bins at 97 to 103% with about 90
-  pins each), and they are now legalized with 8 sites free on each side
-  (commit 517e498); and the grown shapes are off (commit 9d5f8b2), as in
-  the one trial that converged (`runs/release_2.rst`, section 6). With
+- ECO revision (level priority in the result bus arbiter): the new
+  cells are legalized with 8 sites free on each side in the ECO's room,
+  and the held clock trunks' shapes are not grown (`flow/top/eco.tcl`,
+  `flow/top/eco_route_layers.tcl`; with grown shapes no run's rule-check
+  sessions converged, `runs/release_2.rst`, section 6). With
   both changes, `make top-eco` on release run 2's top of record (six
   threads, 65 min) added 122 cells with its sizing and hold buffers, used
   25 spare gates, removed 71 cells of the base arbiter, routed 288 nets
@@ -188,7 +176,7 @@ pass on both revisions.
   ps, hold +12.3 ps, request to grant through the tile pins +94.1 ps;
   FF +213.1 and +5.3 ps; core clock spread 91.4 ps at SS and 71.2 ps at
   FF. Its views were written from that sign-off (`make block-views`' ECO
-  rule).
+  rule; 407 pins, largest table values 1,295.1, 979.5 and 814.1 ps).
 - `make signoff` runs in stages that a later session resumes
   (`scripts/signoff_all.sh`): release run 2 has built the tile and its
   rounds (tile-signoff PASS, every recorded figure equal to the tile of
